@@ -1,0 +1,359 @@
+Greybull-IBC interface
+======================
+
+Greybull-IBC holds the intra block copy reference buffer of the decoder and
+returns predicted samples for block-vector fetches. You talk to it through
+three valid/ready channels on ``clk`` (requests, reconstruction writes and
+samples), a register ring on ``ring_clk`` and an IEEE 1149.1 TAP on ``tck``.
+This page gives everything that is seen at those ports. The numbers here are
+the ones the testbench and the reference model check.
+
+Buffer and tiles
+----------------
+
+The buffer holds 256 x 128 luma samples with 4:2:0 chroma, 10 bits a sample.
+It is stored as 64 x 32 tiles. Tile ``(tx, ty)`` holds luma samples ``x = 4tx
+.. 4tx+3`` and ``y = 4ty .. 4ty+3`` and the Cb and Cr samples ``cx = 2tx ..
+2tx+1`` and ``cy = 2ty .. 2ty+1``. The buffer is divided into eight 64 x 64
+luma regions. Region ``g = x/64 + 4 (y/64)``, so tile ``(tx, ty)`` lies in
+region ``tx/16 + 4 (ty/16)``.
+
+A tile word has 240 bits.
+
+=============  ==========================================================
+Bits           Contents
+=============  ==========================================================
+``[159:0]``    luma, sample at tile row ``r`` and column ``c`` in bits
+               ``10 (4r + c) + 9 .. 10 (4r + c)``
+``[199:160]``  Cb, sample at row ``r`` and column ``c`` (0 or 1) in bits
+               starting at ``160 + 10 (2r + c)``
+``[239:200]``  Cr, the same layout starting at bit 200
+=============  ==========================================================
+
+Ports
+-----
+
+All ports are on ``clk`` unless the table says otherwise. Every input is
+registered before it reaches logic, and every output comes from a register.
+
+==================  =====  =====  =============================================
+Port                Dir    Width  Function
+==================  =====  =====  =============================================
+``clk``             in     1      core clock, 1.0 GHz
+``rst_n``           in     1      core reset, active low, asynchronous assert,
+                                  held low for at least 8 ``clk`` cycles
+``req_valid``       in     1      request offered
+``req_ready``       out    1      request accepted when both are high
+``req_data``        in     64     request word
+``wr_valid``        in     1      reconstructed tile offered
+``wr_ready``        out    1      write accepted when both are high
+``wr_data``         in     256    write word
+``smp_valid``       out    1      sample word offered
+``smp_ready``       in     1      sample word taken when both are high
+``smp_data``        out    480    32 luma, 8 Cb and 8 Cr samples
+``smp_tag``         out    8      tag of the FETCH
+``smp_last``        out    1      last window of the FETCH
+``smp_err``         out    1      the window touched an invalid region
+``ring_clk``        in     1      register ring clock, 100 MHz, asynchronous
+``ring_rst_n``      in     1      ring reset, active low
+``ring_in_valid``   in     1      ring word in (``ring_clk``)
+``ring_in_data``    in     16     ring word in (``ring_clk``)
+``ring_out_valid``  out    1      ring word out (``ring_clk``)
+``ring_out_data``   out    16     ring word out (``ring_clk``)
+``tck``             in     1      test clock, 25 MHz, asynchronous
+``trst_n``          in     1      TAP reset, active low, asynchronous
+``tms``             in     1      test mode select (``tck``)
+``tdi``             in     1      test data in (``tck``)
+``tdo``             out    1      test data out, changes on the falling edge
+``tdo_en``          out    1      ``tdo`` is driven (Shift-IR and Shift-DR)
+``scan_en``         in     1      scan shift enable, 0 in functional use
+``test_mode``       in     1      test mode, 0 in functional use
+``scan_in``         in     58     scan chain inputs
+``scan_out``        out    58     scan chain outputs
+==================  =====  =====  =============================================
+
+Hold ``scan_en`` and ``test_mode`` low in functional use. The scan chains and
+their order are described in the chain description written by the flow.
+
+Requests
+--------
+
+A request is one 64-bit word. Its operation is in ``req_data[63:62]``.
+
+FETCH (operation 0) reads the reference block of one coding block.
+
+===========  ==========================================================
+Bits         Field
+===========  ==========================================================
+``[63:62]``  0
+``[61:56]``  block x position in units of 4 luma samples (0 to 63)
+``[55:51]``  block y position in units of 4 luma samples (0 to 31)
+``[50:48]``  log2 of the block width (2 to 6)
+``[47:45]``  log2 of the block height (2 to 6)
+``[44:36]``  block vector x, two's complement luma samples
+``[35:28]``  block vector y, two's complement luma samples
+``[27:8]``   reserved, ignored
+``[7:0]``    tag, returned on ``smp_tag``
+===========  ==========================================================
+
+The reference position is ``X = (x + bvx) mod 256`` and ``Y = (y + bvy) mod
+128``. A block of width ``W`` and height ``H`` is returned as windows of 8 x 4
+luma samples, left to right and then top to bottom: window ``(i, j)`` covers
+luma ``x = (X + 8i + k) mod 256`` for ``k = 0 .. 7`` and ``y = (Y + 4j + r) mod
+128`` for ``r = 0 .. 3``. A block 4 samples wide has one window a row, whose
+right half is masked. A 16 x 16 block is eight windows.
+
+The chroma of a window is the 4 x 2 Cb and 4 x 2 Cr samples at ``cx = (X/2 +
+4i + k) mod 128`` for ``k = 0 .. 3`` and ``cy = (Y/2 + 2j + r) mod 64`` for
+``r = 0, 1``, where ``X/2`` and ``Y/2`` round down. It always lies in the
+tiles of the window's luma.
+
+CLAIM (operation 1) marks a rectangle of tiles as being reconstructed.
+
+===========  ==========================================================
+Bits         Field
+===========  ==========================================================
+``[63:62]``  1
+``[61:56]``  first tile column ``tx0``
+``[55:51]``  first tile row ``ty0``
+``[50:47]``  width in tiles, minus 1 (1 to 16 tiles)
+``[46:43]``  height in tiles, minus 1 (1 to 16 tiles)
+``[42:0]``   reserved, ignored
+===========  ==========================================================
+
+The rectangle wraps modulo 64 columns and 32 rows. Every tile in it becomes
+pending.
+
+REGION (operation 2) sets or clears the valid bit of one region.
+
+===========  ==========================================================
+Bits         Field
+===========  ==========================================================
+``[63:62]``  2
+``[61:59]``  region ``g``
+``[58]``     1 sets the region valid, 0 clears it
+``[57:0]``   reserved, ignored
+===========  ==========================================================
+
+Clearing a region also clears the pending state of its 256 tiles. All regions
+are invalid after a core reset.
+
+A request with operation 3, or a FETCH with a log2 width or height outside 2
+to 6, is malformed. It is accepted, dropped without any other effect, and
+counted in ``CNT_MALFORMED``.
+
+Reconstruction writes
+---------------------
+
+A write is one 256-bit word that replaces one tile.
+
+=============  ========================================================
+Bits           Field
+=============  ========================================================
+``[239:0]``    tile word
+``[245:240]``  tile column ``tx``
+``[250:246]``  tile row ``ty``
+``[255:251]``  reserved, ignored
+=============  ========================================================
+
+A write clears the tile's pending bit. A write of a tile that is not pending
+just replaces its data. Writes take effect in their order on the write
+channel. A write of a claimed tile may be sent from the cycle after its CLAIM
+was accepted, even while the CLAIM is still queued behind a FETCH that is
+being split or held.
+
+Each bank partition buffers up to 16 writes. When the buffer of the tile's
+bank is full, ``wr_ready`` stays low until an entry has been written to the
+SRAM. A full buffer never holds a fetch.
+
+Samples
+-------
+
+Each window of a FETCH returns one 480-bit sample word.
+
+=============  ========================================================
+Bits           Field
+=============  ========================================================
+``[319:0]``    luma, row ``r`` (0 to 3) and lane ``k`` (0 to 7) in bits
+               starting at ``10 (8r + k)``
+``[399:320]``  Cb, row ``r`` (0, 1) and lane ``k`` (0 to 3) starting at
+               ``320 + 10 (4r + k)``
+``[479:400]``  Cr, the same layout starting at bit 400
+=============  ========================================================
+
+For a block 4 samples wide, luma lanes 4 to 7 and chroma lanes 2 and 3 are
+zero, and the tiles that only those lanes would touch are neither checked nor
+read. ``smp_tag`` repeats the FETCH's tag on every window and ``smp_last``
+marks the last one.
+
+A window that touches a tile in an invalid region has ``smp_err`` set and
+every unmasked sample equal to 512. It skips the pending check, and
+``CNT_INVALID`` counts it.
+
+Timing and throughput
+---------------------
+
+Count cycles by the rising edges of ``clk`` at which a transfer happens. When
+a FETCH is transferred at edge 0, ``smp_valid`` of its first window is high at
+edge 8, and the window is transferred there if ``smp_ready`` is high and no
+tile is pending. Later windows follow one a cycle. A FETCH that follows
+another FETCH starts in the cycle after the other's last window, so a stream
+of FETCHes returns one window every cycle while ``smp_ready`` stays high.
+
+A CLAIM or REGION that follows a FETCH takes effect right after the check of
+that FETCH's last window, and takes no cycle of its own. A stream of 16 x 16
+FETCHes, each followed by its CLAIM, therefore takes eight cycles a block. A
+CLAIM or REGION after another CLAIM or REGION, or first after idle, takes one
+cycle.
+
+A window is issued only when every tile that it reads is not pending (unless
+it touches an invalid region) and the output queue of eight windows has room.
+A held window holds every later request. When a window has been held for
+``TIMEOUT`` cycles, ``CNT_TIMEOUT`` counts it once, and the window keeps
+waiting.
+
+Ordering where requests meet
+----------------------------
+
+Requests take effect in their order on the request channel. The write channel
+is ordered only with itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - FETCH of a pending tile and the write of that tile, in any cycles
+     - The window waits for the write and returns the written samples.
+   * - FETCH of a tile that is not pending and a write of that tile within a
+       few cycles of each other
+     - The order is free: the window returns the old or the new samples.
+       CLAIM the tile first when the order matters.
+   * - CLAIM of a tile, then a write of that tile from the next cycle on
+     - The tile is pending from the CLAIM's effect until the write, or not
+       at all if the write overtook the CLAIM. A FETCH after the CLAIM sees the
+       written samples.
+   * - Write of a tile accepted before, or in the same cycle as, its CLAIM
+     - Not allowed. The tile can stay pending until it is written again or its
+       region is cleared, and a FETCH of it waits.
+   * - Write of a claimed tile while an earlier FETCH that reads the tile has
+       not delivered its ``smp_last`` window
+     - Not allowed, because the FETCH may return the new samples. Send such a
+       write only after that ``smp_last`` window.
+   * - Two CLAIMs of one tile with no write between
+     - One write clears the tile.
+   * - Two writes of one tile
+     - The later one wins. A FETCH that waited on the tile sees the first or
+       the later one.
+   * - REGION clear or set and a FETCH
+     - In request order. A FETCH before a REGION clear sees the region valid.
+   * - REGION clear and a write of a tile in that region
+     - The write is stored. The tile is not pending afterwards.
+   * - BIST start and traffic
+     - BIST waits until every accepted request and write has finished, holding
+       ``req_ready`` and ``wr_ready`` low, then overwrites every tile. After
+       BIST every region is invalid and no tile is pending.
+
+Register ring
+-------------
+
+The ring moves 16-bit words on ``ring_clk``. A frame is two words, a header and
+then a data word, which may be separated by idle cycles.
+
+==========  =========================================================
+Bits        Header field
+==========  =========================================================
+``[15]``    1 write, 0 read
+``[14:8]``  node address, 0x1C for Greybull-IBC
+``[7:0]``   register address
+==========  =========================================================
+
+Every word leaves on ``ring_out`` one ``ring_clk`` cycle after it arrives.
+Frames for other nodes pass unchanged. In a read frame for this node the data
+word is replaced by the register's value. In a write frame for this node the
+data word passes unchanged and is written to the register.
+
+=======  ==================  ====  ========  ===================================
+Address  Register            Type  Default   Function
+=======  ==================  ====  ========  ===================================
+0x00     ``ID``              RO    0x1BC1    block identifier
+0x01     ``CTRL``            RW    0x0007    bit 0 accepts requests, bit 1 accepts
+                                             writes, bit 2 enables the hold
+                                             timeout count
+0x02     ``TIMEOUT``         RW    1024      hold timeout in ``clk`` cycles
+0x03     ``CNT_INVALID``     RC    0         windows returned with ``smp_err``
+0x04     ``CNT_MALFORMED``   RC    0         malformed requests dropped
+0x05     ``CNT_TIMEOUT``     RC    0         hold timeouts
+0x06     ``STATUS``          RO    --        bit 0 core in reset, bit 1 BIST
+                                             running
+=======  ==================  ====  ========  ===================================
+
+Other addresses read 0 and ignore writes. The counters are 16 bits wide and
+stop at 0xFFFF. A write of any value to a counter clears it. A read returns the
+count as it was at most 16 ``ring_clk`` cycles earlier, and a write to
+``CTRL``, ``TIMEOUT`` or a counter takes effect in the core within 16
+``ring_clk`` cycles.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 0b0001. After Test-Logic-Reset the instruction is IDCODE. The block has
+no boundary-scan register.
+
+===========  =============  ====  =========================================
+Instruction  Code           Bits  Data register
+===========  =============  ====  =========================================
+IDCODE       0001           32    0x1BC10001
+MBIST_CTRL   1000           1     Update-DR with 1 starts BIST; captures 0
+MBIST_STATUS 1001           18    bit 0 done, bit 1 pass, bits 17:2 fail map
+BYPASS       1111 and the   1     bypass register
+             other codes
+===========  =============  ====  =========================================
+
+Data registers shift least significant bit first. In the fail map, bit ``2 +
+2b + m`` is macro ``m`` (0 holds tile bits 127:0, 1 holds bits 239:128) of
+bank ``b``.
+
+Loading a start clears the status. The start crosses to ``clk`` as a request
+and acknowledge. BIST then holds new requests and writes, waits for traffic in
+flight to finish, and runs March C- (ten operations a word) over all 16 SRAM
+macros at once. When it is done, done, pass and the fail map appear in
+MBIST_STATUS. A run takes about 2,600 ``clk`` cycles.
+
+Resets
+------
+
+Each clock domain has its own reset. Hold ``rst_n`` low for at least 8 ``clk``
+cycles. Within 3 cycles after ``rst_n`` falls, ``req_ready``, ``wr_ready`` and
+``smp_valid`` are low, and they stay low while ``rst_n`` is low.
+
+=============  ==============================================================
+Reset alone    Effect
+=============  ==============================================================
+``rst_n``      Clears every region bit, the pending state, the write buffers,
+               the queues and the BIST state, and drops every accepted request
+               and write that has not yet returned or been stored. The samples
+               already stored in the SRAMs stay. The ring node sends its
+               configuration again, and ``req_ready`` and ``wr_ready`` stay low
+               until it has arrived, at most 32 ``ring_clk`` cycles after
+               ``rst_n`` rises. A BIST run in progress stops and reports
+               nothing.
+``ring_rst_n`` Returns the ring registers to their defaults, which keep traffic
+               running, and sends them to the core. The core's counters keep
+               counting. Traffic continues.
+``trst_n``     Resets the TAP to Test-Logic-Reset and clears its status. A
+               BIST run in progress finishes, and its result appears in
+               MBIST_STATUS when done rises. A TAP reset never starts BIST.
+=============  ==============================================================
+
+A start loaded while the core is in reset, or whose request meets a core
+reset, is acknowledged but not run. MBIST_STATUS then stays clear, so load the
+start again after the core reset.
+
+SRAM model
+----------
+
+The buffer's SRAM macros are simulated with the project's own model of the
+kit's ``fakeram_256x128``: a write replaces the word, and read data is valid
+the cycle after a read. BIST and data results rest on that model.
