@@ -1,0 +1,125 @@
+# ibc_top constraints
+
+# Pick the mode
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func mbist shift capture}} {
+  error "ibc_top.sdc: unknown mode $mode"
+}
+set at_speed [expr {$mode in {func mbist}}]
+
+# Core clock, in ps like the libraries
+set clk_period [expr {$at_speed ? 1000 : 10000}]
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Register ring clock
+set ring_period 10000
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# Test clock
+set tck_period [expr {$at_speed ? 40000 : 10000}]
+create_clock -name tck -period $tck_period [get_ports tck]
+
+# Uncertainty on every clock
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so its arcs carry a wider derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Hold the test controls per mode
+# Scan enable and test mode are quasi-static in each mode and are set by the tester or the TAP.
+# In mbist the BIST controller's enable register (QN low) selects the BIST side of every bank's SRAM inputs.
+switch $mode {
+  func {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  mbist {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_pins u_mbist.bist_en*/QN]
+  }
+  shift {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  }
+  capture {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  }
+}
+
+# Clock domain crossings
+# Every crossing goes through a two-flop synchronizer or carries data qualified by a synchronized request,
+# so only its wire delay matters. Bound it to one core period without latency, and drop hold across it.
+foreach from {clk ring_clk tck} {
+  foreach to {clk ring_clk tck} {
+    if {$from eq $to} continue
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+
+# Drive and load every port like a pad buffer
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set at_clk [at_mean_arrival clk]
+set at_ring [at_mean_arrival ring_clk]
+set at_tck [at_mean_arrival tck]
+
+# Request, write and sample channels
+if {$at_speed} {
+  set request_delay 400
+  set write_delay 500
+  set sample_delay 450
+} else {
+  set request_delay [expr {0.4 * $clk_period}]
+  set write_delay $request_delay
+  set sample_delay $request_delay
+}
+set_input_delay {*}$at_clk -max $request_delay [get_ports {req_valid req_data*}]
+set_input_delay {*}$at_clk -min 0 [get_ports {req_valid req_data*}]
+set_output_delay {*}$at_clk -max $request_delay [get_ports req_ready]
+set_output_delay {*}$at_clk -min 0 [get_ports req_ready]
+set_input_delay {*}$at_clk -max $write_delay [get_ports {wr_valid wr_data*}]
+set_input_delay {*}$at_clk -min 0 [get_ports {wr_valid wr_data*}]
+set_output_delay {*}$at_clk -max $write_delay [get_ports wr_ready]
+set_output_delay {*}$at_clk -min 0 [get_ports wr_ready]
+set_input_delay {*}$at_clk -max $sample_delay [get_ports smp_ready]
+set_input_delay {*}$at_clk -min 0 [get_ports smp_ready]
+set_output_delay {*}$at_clk -max $sample_delay [get_ports {smp_valid smp_data* smp_tag* smp_last smp_err}]
+set_output_delay {*}$at_clk -min 0 [get_ports {smp_valid smp_data* smp_tag* smp_last smp_err}]
+
+# Core reset and scan, 40% of the core period
+set core_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
+set_input_delay {*}$at_clk -max [expr {0.4 * $clk_period}] $core_inputs
+set_input_delay {*}$at_clk -min 0 $core_inputs
+set_output_delay {*}$at_clk -max [expr {0.4 * $clk_period}] [get_ports scan_out*]
+set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
+
+# Register ring, 40% of its period
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
+set_input_delay {*}$at_ring -max [expr {0.4 * $ring_period}] $ring_inputs
+set_input_delay {*}$at_ring -min 0 $ring_inputs
+set_output_delay {*}$at_ring -max [expr {0.4 * $ring_period}] [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$at_ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
+
+# TAP, 40% of the test clock period
+set tap_inputs [get_ports {trst_n tms tdi}]
+set_input_delay {*}$at_tck -max [expr {0.4 * $tck_period}] $tap_inputs
+set_input_delay {*}$at_tck -min 0 $tap_inputs
+set_output_delay {*}$at_tck -max [expr {0.4 * $tck_period}] [get_ports {tdo tdo_en}]
+set_output_delay {*}$at_tck -min 0 [get_ports {tdo tdo_en}]
