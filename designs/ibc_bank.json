@@ -1,0 +1,78 @@
+{
+  "top": "ibc_bank",
+  "files": [
+    "rtl/ibc_pkg.sv",
+    "rtl/ibc_bank.sv",
+    "rtl/ibc_sram.sv",
+    "rtl/ibc_icg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ibc_tb",
+    "files": [
+      "rtl/ibc_column_merge.sv",
+      "rtl/ibc_front.sv",
+      "rtl/ibc_mbist.sv",
+      "rtl/ibc_output_queue.sv",
+      "rtl/ibc_ring.sv",
+      "rtl/ibc_ring_counter.sv",
+      "rtl/ibc_rst_sync.sv",
+      "rtl/ibc_sync.sv",
+      "rtl/ibc_tap.sv",
+      "rtl/ibc_top.sv",
+      "rtl/ibc_tracker.sv",
+      "rtl/ibc_wdist.sv",
+      "rtl/ibc_xbar.sv",
+      "tb/ibc_ref.sv",
+      "tb/ibc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=sizes",
+      "+test=hazards",
+      "+test=stress +seed=2",
+      "+test=errors",
+      "+test=resets",
+      "+test=ring",
+      "+test=tap",
+      "+test=bist_resets",
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/ibc_ref.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bank.mk",
+    "sdc": [
+      "constraints/ibc_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_block16",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

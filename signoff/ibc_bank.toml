@@ -1,0 +1,45 @@
+include = "signoff/ibc_bank.limits.toml"
+design = "designs/ibc_bank.json"
+
+[files]
+synth = "build/bank/synth/ibc_bank.v"
+def = "build/bank/5_place.def"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ibc_bank.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ibc_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibc_bank.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ibc_bank.sdc"]
+
+# Every port is registered inside the partition, so the spine gets 80% of the period
+[[timing.port]]
+name = "*"
+input_pct = [0, 80]
+output_pct = [0, 80]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass; the port keeps every partition alike for chip-level test"
