@@ -11,7 +11,7 @@ BANK_MODES := func mbist shift capture
 COMMON_TCL := flow/common/platform.tcl
 LOAD_TCL := $(COMMON_TCL) flow/common/load.tcl flow/common/read_constraints.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-early bank-eqcheck FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-early bank-equiv FORCE
 .SECONDARY:
 FORCE:
 
@@ -96,9 +96,9 @@ bank-early: $(BANK)/5_place.odb
 	signoff run signoff/ibc_bank.toml --early $(BANK)/5_place.def
 
 # Equivalence of the placed netlist and the RTL
-bank-eqcheck: $(BANK)/5_place.odb
+bank-equiv: $(BANK)/5_place.odb
 	@echo "bank: equivalence of the placed netlist"
-	$(call prove_equal,ibc_bank,$(BANK)/eqcheck,$(BANK)/5_place.v,$(BANK)/synth/stages,$(BANK_RTL))
+	$(call prove_equal,ibc_bank,$(BANK)/equiv,$(BANK)/5_place.v,$(BANK)/synth/stages,$(BANK_RTL))
 
 # Top synthesis
 TOP_SYNTH := build/top-synth

@@ -1,0 +1,3 @@
+# Partition settings with signals on M7
+
+set max_signal_layer M7
