@@ -1,0 +1,243 @@
+// Memory BIST controller
+module ibc_mbist (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start_req,
+  output logic        start_ack,
+  input  logic        core_idle,
+  output logic        bist_hold,
+  output logic        bist_active,
+  output logic        bist_clear,
+  output logic        bist_en,
+  output logic        bist_ce,
+  output logic        bist_we,
+  output logic [7:0]  bist_addr,
+  output logic        bist_data,
+  output logic        bist_cmp,
+  output logic        bist_clr,
+  input  logic [15:0] bist_fail,
+  output logic        done,
+  output logic        pass,
+  output logic [15:0] fail_map
+);
+
+  // Let ready fall and busy follow before core_idle is trusted
+  localparam int SETTLE_CYCLES = 4;
+
+  // Open the bank clock gates before the first operation
+  localparam int SETUP_CYCLES = 4;
+
+  // Take the fail map 8 cycles after the last operation leaves. A bank needs
+  // up to 6, and the top may add one register on the broadcast and one on
+  // bist_fail.
+  localparam int DRAIN_CYCLES = 9;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SETTLE,
+    WAIT_IDLE,
+    SETUP,
+    MARCH,
+    DRAIN,
+    FINISH
+  } bist_state_t;
+
+  // Accept start requests
+  logic request_sync;
+  logic armed;
+  logic start;
+  bist_state_t state;
+
+  // Keep this synchronizer out of the core reset. A request still high
+  // across the reset must not look new.
+  ibc_sync u_start_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(start_req),
+    .q(request_sync)
+  );
+
+  assign start = request_sync & !start_ack & armed & (state == IDLE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_ack <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      start_ack <= request_sync;
+
+      if (!request_sync) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  // Decode March C- element
+  // Elements are 0 up (w0), 1 up (r0 w1), 2 up (r1 w0), 3 down (r0 w1),
+  // 4 down (r1 w0) and 5 up (r0).
+  logic [2:0] element;
+  logic       operation;
+  logic [7:0] word;
+  logic [3:0] count;
+  logic       last_operation;
+  logic       march_read;
+  logic       march_data;
+  logic       march_down;
+
+  assign last_operation = (element == 3'd0) | (element == 3'd5) | operation;
+  assign march_read = (element != 3'd0) & !operation;
+  assign march_down = (element == 3'd3) | (element == 3'd4);
+
+  always_comb begin
+    case (element)
+      3'd1:    march_data = operation;
+      3'd2:    march_data = !operation;
+      3'd3:    march_data = operation;
+      3'd4:    march_data = !operation;
+      default: march_data = 1'b0;
+    endcase
+  end
+
+  // Step through the run
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      element <= '0;
+      operation <= 1'b0;
+      word <= '0;
+      count <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= SETTLE;
+            count <= '0;
+          end
+        end
+
+        SETTLE: begin
+          count <= count + 4'd1;
+
+          if (count == 4'(SETTLE_CYCLES - 1)) begin
+            state <= WAIT_IDLE;
+          end
+        end
+
+        WAIT_IDLE: begin
+          if (core_idle) begin
+            state <= SETUP;
+            count <= '0;
+          end
+        end
+
+        SETUP: begin
+          count <= count + 4'd1;
+
+          if (count == 4'(SETUP_CYCLES - 1)) begin
+            state <= MARCH;
+            element <= '0;
+            operation <= 1'b0;
+            word <= '0;
+          end
+        end
+
+        MARCH: begin
+          if (last_operation) begin
+            operation <= 1'b0;
+            word <= word + 8'd1;
+
+            if (word == 8'hFF) begin
+              element <= element + 3'd1;
+
+              if (element == 3'd5) begin
+                state <= DRAIN;
+                count <= '0;
+              end
+            end
+          end else begin
+            operation <= 1'b1;
+          end
+        end
+
+        DRAIN: begin
+          count <= count + 4'd1;
+
+          if (count == 4'(DRAIN_CYCLES - 1)) begin
+            state <= FINISH;
+          end
+        end
+
+        FINISH: begin
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Drive bank commands
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_en <= 1'b0;
+      bist_ce <= 1'b0;
+      bist_cmp <= 1'b0;
+      bist_clr <= 1'b0;
+    end else begin
+      bist_en <= (state == SETUP) | (state == MARCH) | (state == DRAIN);
+      bist_ce <= state == MARCH;
+      bist_cmp <= (state == MARCH) & march_read;
+      bist_clr <= (state == SETUP) & (count == 4'(SETUP_CYCLES - 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_we <= !march_read;
+    bist_addr <= march_down ? ~word : word;
+    bist_data <= march_data;
+  end
+
+  // Hold and clear traffic
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_hold <= 1'b0;
+      bist_clear <= 1'b0;
+    end else begin
+      bist_hold <= start | ((state != IDLE) & (state != FINISH));
+      bist_clear <= (state == DRAIN) & (count == 4'(DRAIN_CYCLES - 1));
+    end
+  end
+
+  assign bist_active = bist_hold;
+
+  // Sample sticky fail bits
+  logic [15:0] fail_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fail_seen <= '0;
+    end else if (state == DRAIN) begin
+      fail_seen <= bist_fail;
+    end
+  end
+
+  // Report result
+  // Reset pass low, so that a result cut short by a core reset reads as a
+  // failure
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+      pass <= 1'b0;
+      fail_map <= '0;
+    end else if (start) begin
+      done <= 1'b0;
+    end else if (state == FINISH) begin
+      done <= 1'b1;
+      pass <= fail_seen == '0;
+      fail_map <= fail_seen;
+    end
+  end
+
+endmodule
