@@ -33,14 +33,18 @@ Bits           Contents
 Ports
 -----
 
-All ports are on ``clk`` unless the table says otherwise. Every input is
-registered before it reaches logic, and every output comes from a register.
+All ports are on ``clk`` unless the table says otherwise. Every output comes
+from a register. Every input is registered before it reaches logic, with these
+exceptions: ``smp_ready`` loads the output register directly, ``req_valid``
+and ``wr_valid`` also open the top's clock gate, and ``ring_in_valid``,
+``ring_in_data``, ``tms`` and ``tdi`` pass a few gates before their first
+register.
 
 ==================  =====  =====  =============================================
 Port                Dir    Width  Function
 ==================  =====  =====  =============================================
 ``clk``             in     1      core clock, 1.0 GHz
-``rst_n``           in     1      core reset, active low, asynchronous assert,
+``rst_n``           in     1      core reset, active low, sampled on ``clk``,
                                   held low for at least 8 ``clk`` cycles
 ``req_valid``       in     1      request offered
 ``req_ready``       out    1      request accepted when both are high
@@ -68,8 +72,8 @@ Port                Dir    Width  Function
 ``tdo_en``          out    1      ``tdo`` is driven (Shift-IR and Shift-DR)
 ``scan_en``         in     1      scan shift enable, 0 in functional use
 ``test_mode``       in     1      test mode, 0 in functional use
-``scan_in``         in     58     scan chain inputs
-``scan_out``        out    58     scan chain outputs
+``scan_in``         in     68     scan chain inputs
+``scan_out``        out    68     scan chain outputs
 ==================  =====  =====  =============================================
 
 Hold ``scan_en`` and ``test_mode`` low in functional use. The scan chains and
@@ -162,9 +166,12 @@ channel. A write of a claimed tile may be sent from the cycle after its CLAIM
 was accepted, even while the CLAIM is still queued behind a FETCH that is
 being split or held.
 
-Each bank partition buffers up to 16 writes. When the buffer of the tile's
-bank is full, ``wr_ready`` stays low until an entry has been written to the
-SRAM. A full buffer never holds a fetch.
+Each bank partition buffers up to 20 writes, and the write distributor holds
+two more. A write whose bank buffer is full waits in the distributor and holds
+every later write, whatever its bank. ``wr_ready`` falls once the distributor
+is full and rises again when that bank has written an entry to its SRAM. A bank
+writes its oldest entry to the SRAM in any cycle without a read, so a full
+buffer never holds a fetch.
 
 Samples
 -------
@@ -200,17 +207,27 @@ tile is pending. Later windows follow one a cycle. A FETCH that follows
 another FETCH starts in the cycle after the other's last window, so a stream
 of FETCHes returns one window every cycle while ``smp_ready`` stays high.
 
-A CLAIM or REGION that follows a FETCH takes effect right after the check of
-that FETCH's last window, and takes no cycle of its own. A stream of 16 x 16
-FETCHes, each followed by its CLAIM, therefore takes eight cycles a block. A
-CLAIM or REGION after another CLAIM or REGION, or first after idle, takes one
-cycle.
+The request queue holds three requests. A CLAIM or REGION that follows a
+FETCH, and has been accepted by the time the FETCH's last window is split,
+takes effect right after the check of that window and takes no cycle of its
+own. A stream of 16 x 16 FETCHes, each followed by its CLAIM, therefore takes
+eight cycles a block. Any other CLAIM or REGION takes one cycle, and so does a
+malformed request. Blocks of one or two windows followed by a CLAIM take two
+cycles a pair.
+
+At most three CLAIMs can be accepted and not yet in effect. When three wait
+behind a held window, ``req_ready`` stays low. A CLAIM takes effect only after
+every write accepted before it, or in the same cycle, has left the write
+distributor.
 
 A window is issued only when every tile that it reads is not pending (unless
 it touches an invalid region) and the output queue of eight windows has room.
-A held window holds every later request. When a window has been held for
-``TIMEOUT`` cycles, ``CNT_TIMEOUT`` counts it once, and the window keeps
-waiting.
+A held window holds every later request. When a window has waited on a pending
+tile for ``TIMEOUT`` cycles, ``CNT_TIMEOUT`` counts it once, and the window
+keeps waiting. Cycles spent waiting for room in the output queue are not
+counted. A ``TIMEOUT`` of 0 counts after 65,536 cycles. After a core reset
+``smp_data`` is unknown until the first window, and ``smp_tag``, ``smp_last``
+and ``smp_err`` are 0.
 
 Ordering where requests meet
 ----------------------------
@@ -292,7 +309,8 @@ Other addresses read 0 and ignore writes. The counters are 16 bits wide and
 stop at 0xFFFF. A write of any value to a counter clears it. A read returns the
 count as it was at most 16 ``ring_clk`` cycles earlier, and a write to
 ``CTRL``, ``TIMEOUT`` or a counter takes effect in the core within 16
-``ring_clk`` cycles.
+``ring_clk`` cycles. ``STATUS`` bit 0 is the core reset as seen on
+``ring_clk``, so a very short core reset may not show.
 
 Test access port
 ----------------
@@ -301,15 +319,15 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads 0b0001. After Test-Logic-Reset the instruction is IDCODE. The block has
 no boundary-scan register.
 
-===========  =============  ====  =========================================
-Instruction  Code           Bits  Data register
-===========  =============  ====  =========================================
-IDCODE       0001           32    0x1BC10001
-MBIST_CTRL   1000           1     Update-DR with 1 starts BIST; captures 0
-MBIST_STATUS 1001           18    bit 0 done, bit 1 pass, bits 17:2 fail map
-BYPASS       1111 and the   1     bypass register
-             other codes
-===========  =============  ====  =========================================
+============  =============  ====  =========================================
+Instruction   Code           Bits  Data register
+============  =============  ====  =========================================
+IDCODE        0001           32    0x1BC10001
+MBIST_CTRL    1000           1     Update-DR with 1 starts BIST; captures 0
+MBIST_STATUS  1001           18    bit 0 done, bit 1 pass, bits 17:2 fail map
+BYPASS        1111 and the   1     bypass register
+              other codes
+============  =============  ====  =========================================
 
 Data registers shift least significant bit first. In the fail map, bit ``2 +
 2b + m`` is macro ``m`` (0 holds tile bits 127:0, 1 holds bits 239:128) of
@@ -319,33 +337,40 @@ Loading a start clears the status. The start crosses to ``clk`` as a request
 and acknowledge. BIST then holds new requests and writes, waits for traffic in
 flight to finish, and runs March C- (ten operations a word) over all 16 SRAM
 macros at once. When it is done, done, pass and the fail map appear in
-MBIST_STATUS. A run takes about 2,600 ``clk`` cycles.
+MBIST_STATUS, two to three ``tck`` cycles later. On an idle core a run takes
+2,580 ``clk`` cycles from the synchronized start to done. A start loaded while
+BIST runs is acknowledged and ignored, and the running test's result then
+appears. Test-Logic-Reset reached through ``tms`` only selects IDCODE. Only
+``trst_n`` clears the status and a pending start, and ``trst_n`` is ignored
+while ``scan_en`` and ``test_mode`` are both high.
 
 Resets
 ------
 
 Each clock domain has its own reset. Hold ``rst_n`` low for at least 8 ``clk``
-cycles. Within 3 cycles after ``rst_n`` falls, ``req_ready``, ``wr_ready`` and
+cycles. Within 6 cycles after ``rst_n`` falls, ``req_ready``, ``wr_ready`` and
 ``smp_valid`` are low, and they stay low while ``rst_n`` is low.
 
-=============  ==============================================================
-Reset alone    Effect
-=============  ==============================================================
-``rst_n``      Clears every region bit, the pending state, the write buffers,
-               the queues and the BIST state, and drops every accepted request
-               and write that has not yet returned or been stored. The samples
-               already stored in the SRAMs stay. The ring node sends its
-               configuration again, and ``req_ready`` and ``wr_ready`` stay low
-               until it has arrived, at most 32 ``ring_clk`` cycles after
-               ``rst_n`` rises. A BIST run in progress stops and reports
-               nothing.
-``ring_rst_n`` Returns the ring registers to their defaults, which keep traffic
-               running, and sends them to the core. The core's counters keep
-               counting. Traffic continues.
-``trst_n``     Resets the TAP to Test-Logic-Reset and clears its status. A
-               BIST run in progress finishes, and its result appears in
-               MBIST_STATUS when done rises. A TAP reset never starts BIST.
-=============  ==============================================================
+===============  ==============================================================
+Reset alone      Effect
+===============  ==============================================================
+``rst_n``        Clears every region bit, the pending state, the write buffers,
+                 the queues, the error counters and the BIST state, and drops
+                 every accepted request and write that has not yet returned or
+                 been stored. The samples already stored in the SRAMs stay. The
+                 ring node sends its configuration again, and ``req_ready`` and
+                 ``wr_ready`` stay low until it has arrived, at most 32
+                 ``ring_clk`` cycles after ``rst_n`` rises. A BIST run in
+                 progress stops and never reports a pass.
+``ring_rst_n``   Returns the ring registers to their defaults, which keep traffic
+                 running, and sends them to the core. Ring words at the first
+                 four ``ring_clk`` edges after ``ring_rst_n`` rises are dropped.
+                 The core's counters keep counting, and reads return them again
+                 after the first new snapshot. Traffic continues.
+``trst_n``       Resets the TAP to Test-Logic-Reset and clears its status. A
+                 BIST run in progress finishes, and its result appears in
+                 MBIST_STATUS when done rises. A TAP reset never starts BIST.
+===============  ==============================================================
 
 A start loaded while the core is in reset, or whose request meets a core
 reset, is acknowledged but not run. MBIST_STATUS then stays clear, so load the

@@ -16,7 +16,7 @@ package ibc_pkg;
   localparam int ERROR_SAMPLE = 512;
 
   // write buffer depth of a bank partition, 12 to 20
-  localparam int WB_DEPTH = 16;
+  localparam int WB_DEPTH = 20;
 
   // output queue and issue credits
   localparam int OUT_QUEUE = 8;
@@ -27,8 +27,8 @@ package ibc_pkg;
   localparam logic [1:0] OP_REGION = 2'd2;
 
   // scan chain ports
-  localparam int BANK_CHAINS = 6;
-  localparam int TOP_CHAINS = 10;
+  localparam int BANK_CHAINS = 7;
+  localparam int TOP_CHAINS = 12;
   localparam int SCAN_CHAINS = BANKS * BANK_CHAINS + TOP_CHAINS;
 
   // register ring

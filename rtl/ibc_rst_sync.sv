@@ -9,12 +9,15 @@ module ibc_rst_sync (
   logic [2:0] stages;
 
   // Sample the raw reset as data, because no ASAP7 scan flop has an
-  // asynchronous clear. Assertion and release both take three cycles.
+  // asynchronous clear
   always_ff @(posedge clk) begin
     stages <= {stages[1:0], rst_n_in};
   end
 
-  // Let the tester drive reset directly in test mode
-  assign rst_n_out = test_mode ? rst_n_in : stages[2];
+  // Register the selected reset so that the raw pin never reaches the
+  // reset tree through logic. The tester drives it directly in test mode.
+  always_ff @(posedge clk) begin
+    rst_n_out <= test_mode ? rst_n_in : stages[2];
+  end
 
 endmodule

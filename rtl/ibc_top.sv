@@ -102,6 +102,9 @@ module ibc_top
                       | bist_active
                       | bist_clear
                       | ready_inputs_changed
+                      | ev_invalid
+                      | ev_malformed
+                      | ev_timeout
                       | req_valid
                       | wr_valid
                       | any_busy;
@@ -423,8 +426,8 @@ module ibc_top
     .bist_fail (bist_fail[1:0]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[5:0]),
-    .scan_out  (scan_out[5:0])
+    .scan_in   (scan_in[0*BANK_CHAINS +: BANK_CHAINS]),
+    .scan_out  (scan_out[0*BANK_CHAINS +: BANK_CHAINS])
   );
 
   ibc_bank u_bank1 (
@@ -449,8 +452,8 @@ module ibc_top
     .bist_fail (bist_fail[3:2]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[11:6]),
-    .scan_out  (scan_out[11:6])
+    .scan_in   (scan_in[1*BANK_CHAINS +: BANK_CHAINS]),
+    .scan_out  (scan_out[1*BANK_CHAINS +: BANK_CHAINS])
   );
 
   ibc_bank u_bank2 (
@@ -475,8 +478,8 @@ module ibc_top
     .bist_fail (bist_fail[5:4]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[17:12]),
-    .scan_out  (scan_out[17:12])
+    .scan_in   (scan_in[2*BANK_CHAINS +: BANK_CHAINS]),
+    .scan_out  (scan_out[2*BANK_CHAINS +: BANK_CHAINS])
   );
 
   ibc_bank u_bank3 (
@@ -501,8 +504,8 @@ module ibc_top
     .bist_fail (bist_fail[7:6]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[23:18]),
-    .scan_out  (scan_out[23:18])
+    .scan_in   (scan_in[3*BANK_CHAINS +: BANK_CHAINS]),
+    .scan_out  (scan_out[3*BANK_CHAINS +: BANK_CHAINS])
   );
 
   ibc_bank u_bank4 (
@@ -527,8 +530,8 @@ module ibc_top
     .bist_fail (bist_fail[9:8]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[29:24]),
-    .scan_out  (scan_out[29:24])
+    .scan_in   (scan_in[4*BANK_CHAINS +: BANK_CHAINS]),
+    .scan_out  (scan_out[4*BANK_CHAINS +: BANK_CHAINS])
   );
 
   ibc_bank u_bank5 (
@@ -553,8 +556,8 @@ module ibc_top
     .bist_fail (bist_fail[11:10]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[35:30]),
-    .scan_out  (scan_out[35:30])
+    .scan_in   (scan_in[5*BANK_CHAINS +: BANK_CHAINS]),
+    .scan_out  (scan_out[5*BANK_CHAINS +: BANK_CHAINS])
   );
 
   ibc_bank u_bank6 (
@@ -579,8 +582,8 @@ module ibc_top
     .bist_fail (bist_fail[13:12]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[41:36]),
-    .scan_out  (scan_out[41:36])
+    .scan_in   (scan_in[6*BANK_CHAINS +: BANK_CHAINS]),
+    .scan_out  (scan_out[6*BANK_CHAINS +: BANK_CHAINS])
   );
 
   ibc_bank u_bank7 (
@@ -605,8 +608,8 @@ module ibc_top
     .bist_fail (bist_fail[15:14]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[47:42]),
-    .scan_out  (scan_out[47:42])
+    .scan_in   (scan_in[7*BANK_CHAINS +: BANK_CHAINS]),
+    .scan_out  (scan_out[7*BANK_CHAINS +: BANK_CHAINS])
   );
 
   // Scan chains of the top are stitched by the flow

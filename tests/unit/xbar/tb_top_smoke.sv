@@ -127,7 +127,7 @@ module tb_top_smoke;
   logic [31:0] status;
 
   // cycles from rst_n falling to req_ready, wr_ready and smp_valid low
-  localparam int RESET_CYCLES = 3;
+  localparam int RESET_CYCLES = 5;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
