@@ -60,11 +60,12 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=sizes",
       "+test=hazards",
+      "+test=stress +seed=1",
       "+test=stress +seed=2",
       "+test=errors",
       "+test=resets",
@@ -72,7 +73,8 @@
       "+test=tap",
       "+test=bist_resets",
       "+test=idle"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/ibc_ref.sv",

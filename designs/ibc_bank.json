@@ -40,12 +40,13 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 12,
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
       "+test=sizes",
       "+test=hazards",
+      "+test=stress +seed=1",
       "+test=stress +seed=2",
       "+test=errors",
       "+test=resets",
@@ -53,7 +54,8 @@
       "+test=tap",
       "+test=bist_resets",
       "+test=idle"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/ibc_ref.sv",

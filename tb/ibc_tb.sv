@@ -1,0 +1,1799 @@
+// Greybull-IBC top-level testbench
+module ibc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ibc_pkg::*;
+  import ibc_ref::*;
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real TCK_PERIOD_NS = 40.0;
+  localparam real WATCHDOG_NS = 120000.0;
+  localparam int HANG_CYCLES = 5000;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic req_valid;
+  wire req_ready;
+  logic [63:0] req_data;
+  logic wr_valid;
+  wire wr_ready;
+  logic [255:0] wr_data;
+  wire smp_valid;
+  logic smp_ready;
+  wire [SMP_BITS-1:0] smp_data;
+  wire [7:0] smp_tag;
+  wire smp_last;
+  wire smp_err;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_in_valid;
+  logic [15:0] ring_in_data;
+  wire ring_out_valid;
+  wire [15:0] ring_out_data;
+  logic tck;
+  logic trst_n;
+  logic tms;
+  logic tdi;
+  wire tdo;
+  wire tdo_en;
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  ibc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .wr_data(wr_data),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .smp_data(smp_data),
+    .smp_tag(smp_tag),
+    .smp_last(smp_last),
+    .smp_err(smp_err),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  longint edge_count = 0;
+  string test_name;
+  int seed;
+  bit verbose;
+  real period_ns;
+  int error_count;
+  ibc_model model;
+  ibc_random rng;
+
+  // failures
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30) $display("ERROR edge %0d: %s", edge_count, message);
+    if (error_count == 30) $display("ERROR further messages suppressed");
+  endfunction
+
+  task automatic finish_bench();
+    if (model.expected.size() != 0) fail($sformatf("%0d windows never returned", model.expected.size()));
+    $display("windows checked %0d, FETCHes completed %0d, tiles skipped as unknown %0d",
+             model.windows_checked, model.fetches_done, model.skipped_tiles);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    #0.23;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    #1.37;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    tck = 0;
+    #3.71;
+    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+  end
+
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  // watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog after %0.0f ns", WATCHDOG_NS));
+    finish_bench();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stimulus state used by the tests and the clk-side driver
+
+  typedef struct {
+    bit [63:0] word;
+    bit auto_write;
+  } request_entry_t;
+
+  typedef struct {
+    int tile;
+    tile_word_t data;
+    bit free;
+    longint earliest;
+  } write_entry_t;
+
+  typedef enum {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM} generator_t;
+  typedef enum {READY_ALWAYS, READY_RANDOM, READY_NEVER} ready_policy_t;
+
+  request_entry_t request_queue [$];
+  write_entry_t write_queue [$];
+  int writes_queued [TILES];
+  generator_t generator;
+  ready_policy_t ready_policy;
+  int ready_percent;
+  int auto_write_delay;
+  bit driver_on;
+  bit free_writes;
+
+  // handshake state of the driver
+  bit request_taken;
+  bit request_auto_write;
+  bit write_taken;
+  int write_tile;
+  bit sample_held;
+  logic [SMP_BITS-1:0] held_data;
+  logic [7:0] held_tag;
+  logic held_last;
+  logic held_err;
+
+  // records for figures and timing checks
+  longint fetch_first_edge [int];
+  longint fetch_last_edge [int];
+  int recent_latency;
+  int workload_fetches [$];
+  bit record_windows;
+  longint window_edges [$];
+  int writes_accepted;
+  int requests_accepted;
+  longint reset_fall_edge;
+  bit reset_seen_low;
+  longint last_progress_edge;
+
+  // workload generator
+  int workload_blocks_left;
+  int workload_cell;
+  bit workload_claim_next;
+  int workload_tag;
+
+  // random generator
+  int random_requests_left;
+
+  function automatic void push_request(bit [63:0] word, bit auto_write = 0);
+    request_entry_t entry;
+    entry.word = word;
+    entry.auto_write = auto_write;
+    request_queue.push_back(entry);
+  endfunction
+
+  function automatic void push_write(int tile, bit free = 1, longint earliest = 0);
+    write_entry_t entry;
+    entry.tile = tile;
+    entry.data = rng.tile();
+    entry.free = free;
+    entry.earliest = earliest;
+    writes_queued[tile]++;
+    write_queue.push_back(entry);
+  endfunction
+
+  // tiles covered by a block at luma (x, y), as a superset of what it reads
+  function automatic bit block_readable(int x, int y, int width, int height, bit allow_claimed);
+    int t;
+    for (int ty = y / 4; ty <= (y + height - 1) / 4; ty++) begin
+      for (int tx = x / 4; tx <= (x + width - 1) / 4; tx++) begin
+        t = tile_index(tx, ty);
+        if (!model.region_valid[tile_region(t)]) return 0;
+        if (model.claimed[t] && !allow_claimed) return 0;
+        if (!model.claimed[t] && (!model.known(t) || writes_queued[t] != 0)) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit rectangle_claimable(int tx0, int ty0, int width, int height);
+    int t;
+    for (int j = 0; j < height; j++) begin
+      for (int i = 0; i < width; i++) begin
+        t = tile_index(tx0 + i, ty0 + j);
+        if (model.claimed[t] || writes_queued[t] != 0) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // cells of 4x4 tiles, walked CTU by CTU
+  function automatic void workload_cell_origin(int cell_number, output int tx0, output int ty0);
+    int region;
+    int position;
+    region = (cell_number / 16) % REGIONS;
+    position = cell_number % 16;
+    tx0 = 16 * (region % 4) + 4 * (position % 4);
+    ty0 = 16 * (region / 4) + 4 * (position / 4);
+  endfunction
+
+  function automatic bit generate_workload(output bit [63:0] word, output bit auto_write);
+    int x;
+    int y;
+    int tx0;
+    int ty0;
+    auto_write = 0;
+    word = '0;
+    if (workload_blocks_left == 0) return 0;
+    workload_cell_origin(workload_cell, tx0, ty0);
+    if (workload_claim_next) begin
+      if (!rectangle_claimable(tx0, ty0, 4, 4)) return 0;
+      word = ibc_words::claim(rng, tx0, ty0, 4, 4);
+      auto_write = 1;
+      workload_claim_next = 0;
+      workload_cell++;
+      workload_blocks_left--;
+      return 1;
+    end
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      x = rng.below(256);
+      y = rng.below(128);
+      if (block_readable(x, y, 16, 16, 0)) begin
+        word = ibc_words::fetch_to(rng, tx0, ty0, x, y, 4, 4, workload_tag);
+        workload_tag = (workload_tag + 1) % 256;
+        workload_claim_next = 1;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit generate_random(output bit [63:0] word, output bit auto_write);
+    int choice;
+    int x;
+    int y;
+    int log_width;
+    int log_height;
+    int width;
+    int height;
+    int region;
+    int valid_regions;
+    auto_write = 0;
+    word = '0;
+    if (random_requests_left == 0) return 0;
+    choice = rng.below(100);
+    if (choice < 55) begin
+      log_width = 2 + rng.below(5);
+      log_height = 2 + rng.below(5);
+      if (rng.below(3) != 0) begin
+        log_width = 2 + rng.below(3);
+        log_height = 2 + rng.below(3);
+      end
+      width = 1 << log_width;
+      height = 1 << log_height;
+      for (int attempt = 0; attempt < 32; attempt++) begin
+        x = rng.below(256);
+        y = rng.below(128);
+        if (block_readable(x, y, width, height, rng.below(4) == 0)) begin
+          word = ibc_words::fetch_to(rng, rng.below(64), rng.below(32), x, y, log_width, log_height, rng.below(256));
+          random_requests_left--;
+          return 1;
+        end
+      end
+      // a block into an invalid region, if any
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        x = rng.below(256);
+        y = rng.below(128);
+        if (!model.region_valid[x / 64 + 4 * (y / 64)]) begin
+          word = ibc_words::fetch_to(rng, rng.below(64), rng.below(32), x, y, log_width, log_height, rng.below(256));
+          random_requests_left--;
+          return 1;
+        end
+      end
+      return 0;
+    end
+    if (choice < 90) begin
+      width = 1 + rng.below(4);
+      height = 1 + rng.below(4);
+      x = rng.below(64);
+      y = rng.below(32);
+      if (!rectangle_claimable(x, y, width, height)) return 0;
+      word = ibc_words::claim(rng, x, y, width, height);
+      auto_write = 1;
+      random_requests_left--;
+      return 1;
+    end
+    if (choice < 93) begin
+      region = rng.below(REGIONS);
+      valid_regions = 0;
+      foreach (model.region_valid[g]) valid_regions += model.region_valid[g];
+      if (model.region_valid[region] && valid_regions <= 5) return 0;
+      word = ibc_words::region(rng, region, !model.region_valid[region]);
+      random_requests_left--;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // the window the bench waits for, for hang reports
+  function automatic string next_window();
+    ibc_window window;
+    string text;
+    if (model.expected.size() == 0) return "none";
+    window = model.expected[0];
+    text = $sformatf("FETCH %0d window at (%0d,%0d)", window.fetch, window.x, window.y);
+    if (window.masked) text = {text, " masked"};
+    if (window.err) text = {text, " error"};
+    text = {text, ", tiles"};
+    for (int n = 0; n < window.tiles; n++) begin
+      text = {text, $sformatf(" (%0d,%0d)", tile_column(window.tile[n]), tile_row(window.tile[n]))};
+      if (model.claimed[window.tile[n]]) text = {text, " claimed"};
+    end
+    return text;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // clk-side driver and checker: inputs change on the falling edge, and a
+  // transfer decided here happens at the next rising edge
+
+  always @(negedge clk) begin
+    longint next_edge;
+    string message;
+    ibc_window window;
+    bit [63:0] word;
+    bit auto_write;
+    int t;
+    write_entry_t head;
+    next_edge = edge_count + 1;
+
+    if (driver_on) begin
+
+      // outputs must be known once reset has acted
+      if ($isunknown({req_ready, wr_ready, smp_valid})) fail($sformatf("outputs unknown: req_ready %b wr_ready %b smp_valid %b", req_ready, wr_ready, smp_valid));
+
+      // reset of the core port
+      if (rst_n !== 1'b1) begin
+        if (!reset_seen_low) begin
+          reset_seen_low = 1;
+          reset_fall_edge = edge_count;
+        end
+        req_valid = 0;
+        wr_valid = 0;
+        smp_ready = 0;
+        request_taken = 0;
+        write_taken = 0;
+        sample_held = 0;
+        if (edge_count - reset_fall_edge >= 6 && (req_ready !== 1'b0 || wr_ready !== 1'b0 || smp_valid !== 1'b0)) begin
+          fail($sformatf("%0d edges into reset: req_ready %b wr_ready %b smp_valid %b",
+                         edge_count - reset_fall_edge, req_ready, wr_ready, smp_valid));
+        end
+      end
+      else begin
+        reset_seen_low = 0;
+
+        // samples: a held word must stay put
+        if (sample_held) begin
+          if (smp_valid !== 1'b1 || smp_data !== held_data || smp_tag !== held_tag || smp_last !== held_last
+              || smp_err !== held_err) begin
+            fail("sample word changed or withdrawn while smp_ready was low");
+          end
+        end
+        case (ready_policy)
+          READY_ALWAYS: smp_ready = 1;
+          READY_RANDOM: smp_ready = rng.below(100) < ready_percent;
+          default: smp_ready = 0;
+        endcase
+        sample_held = smp_valid === 1'b1 && !smp_ready;
+        held_data = smp_data;
+        held_tag = smp_tag;
+        held_last = smp_last;
+        held_err = smp_err;
+
+        // a window due for a long time means a hang
+        if (model.expected.size() == 0 || ready_policy == READY_NEVER) last_progress_edge = next_edge;
+        if (next_edge - last_progress_edge > HANG_CYCLES) begin
+          fail($sformatf("no window for %0d cycles, next %s", HANG_CYCLES, next_window()));
+          model.expected.delete();
+          finish_bench();
+        end
+
+        // requests
+        if (request_taken) begin
+          req_valid = 0;
+          request_taken = 0;
+        end
+        if (!req_valid) begin
+          if (request_queue.size() != 0) begin
+            req_data = request_queue[0].word;
+            request_auto_write = request_queue[0].auto_write;
+            void'(request_queue.pop_front());
+            req_valid = 1;
+          end
+          else if (generator == GEN_WORKLOAD && generate_workload(word, auto_write)) begin
+            req_data = word;
+            request_auto_write = auto_write;
+            req_valid = 1;
+          end
+          else if (generator == GEN_RANDOM && generate_random(word, auto_write)) begin
+            req_data = word;
+            request_auto_write = auto_write;
+            req_valid = 1;
+          end
+        end
+        if (req_valid && req_ready === 1'b1) begin
+          request_taken = 1;
+          requests_accepted++;
+          model.request(req_data, next_edge);
+          if (verbose) $display("edge %0d: request %0d word %h", next_edge, model.request_seq, req_data);
+          if (req_data[63:62] == OP_FETCH && generator == GEN_WORKLOAD && workload_claim_next) begin
+            workload_fetches.push_back(model.request_seq);
+          end
+          if (req_data[63:62] == OP_CLAIM && request_auto_write) begin
+            for (int j = 0; j <= int'(req_data[46:43]); j++) begin
+              for (int i = 0; i <= int'(req_data[50:47]); i++) begin
+                push_write(tile_index(int'(req_data[61:56]) + i, int'(req_data[55:51]) + j), 0,
+                           next_edge + 1 + auto_write_delay);
+              end
+            end
+          end
+        end
+
+        // writes
+        if (write_taken) begin
+          wr_valid = 0;
+          write_taken = 0;
+        end
+        if (!wr_valid) begin
+          if (write_queue.size() == 0 && free_writes && rng.below(8) == 0) begin
+            t = rng.below(TILES);
+            if (!model.claimed[t] && writes_queued[t] == 0) push_write(t, 1);
+          end
+          if (write_queue.size() != 0) begin
+            head = write_queue[0];
+            if (head.earliest <= next_edge && (head.free || model.write_rule(head.tile, next_edge) == "")) begin
+              void'(write_queue.pop_front());
+              wr_data = ibc_words::write(rng, head.tile, head.data);
+              write_tile = head.tile;
+              wr_valid = 1;
+            end
+          end
+        end
+        if (wr_valid && wr_ready === 1'b1) begin
+          write_taken = 1;
+          writes_accepted++;
+          writes_queued[write_tile]--;
+          message = model.write(wr_data, next_edge);
+          if (verbose) $display("edge %0d: write of tile (%0d,%0d)", next_edge, wr_data[245:240], wr_data[250:246]);
+          if (message != "") fail({"stimulus breaks the decoder rule: ", message});
+        end
+
+        // sample transfer, checked after the writes of the same edge
+        if (smp_valid === 1'b1 && smp_ready) begin
+          if ($isunknown({smp_tag, smp_last, smp_err})) fail("smp_tag, smp_last or smp_err unknown in a transfer");
+          message = model.check_window(smp_data, int'(smp_tag), smp_last, smp_err, next_edge, window);
+          if (message != "") fail(message);
+          if (window != null) begin
+            if (window.first) begin
+              fetch_first_edge[window.fetch] = next_edge;
+              recent_latency = int'(next_edge - window.fetch_edge);
+            end
+            if (window.last) fetch_last_edge[window.fetch] = next_edge;
+          end
+          last_progress_edge = next_edge;
+          if (record_windows) window_edges.push_back(next_edge);
+          if (verbose && window != null) begin
+            $display("edge %0d: window of FETCH %0d at (%0d,%0d), last %0d", next_edge, window.fetch, window.x,
+                     window.y, window.last);
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register ring: words change on the falling edge of ring_clk
+
+  bit ring_check_on;
+  bit ring_next_header;
+  bit ring_read_frame;
+  bit ring_word_valid;
+  logic [15:0] ring_word;
+  bit ring_word_replaced;
+  int ring_results [$];
+
+  // record each word at the edge that samples it, and whether the node answers it
+  always @(posedge ring_clk) begin
+    ring_word_valid = 0;
+    ring_word_replaced = 0;
+    ring_word = ring_in_data;
+    if (ring_rst_n !== 1'b1) begin
+      ring_next_header = 1;
+    end
+    else if (ring_in_valid === 1'b1) begin
+      ring_word_valid = 1;
+      if (ring_next_header) ring_read_frame = !ring_in_data[15] && ring_in_data[14:8] == RING_NODE;
+      else ring_word_replaced = ring_read_frame;
+      ring_next_header = !ring_next_header;
+    end
+  end
+
+  // compare what leaves with what arrived one cycle earlier
+  always @(negedge ring_clk) begin
+    if (ring_check_on && ring_rst_n === 1'b1) begin
+      if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
+      else if (ring_out_valid !== ring_word_valid) begin
+        fail($sformatf("ring_out_valid %b one cycle after ring_in_valid %b", ring_out_valid, ring_word_valid));
+      end
+      else if (ring_word_valid) begin
+        if (ring_word_replaced) ring_results.push_back(int'(ring_out_data));
+        else if (ring_out_data !== ring_word) fail($sformatf("ring word 0x%04h passed as 0x%04h", ring_word, ring_out_data));
+      end
+    end
+  end
+
+  typedef struct {
+    bit write;
+    int node;
+    int address;
+    bit [15:0] data;
+  } ring_frame_t;
+
+  ring_frame_t ring_frames [$];
+  int ring_frames_done;
+  int ring_answer;
+
+  // send queued frames, with idle cycles at random between the words
+  always begin : ring_server
+    ring_frame_t frame;
+    int answers_before;
+    wait (ring_frames.size() != 0);
+    frame = ring_frames.pop_front();
+    answers_before = ring_results.size();
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = {frame.write, 7'(frame.node), 8'(frame.address)};
+    repeat (rng.below(3)) begin
+      @(negedge ring_clk);
+      ring_in_valid = 0;
+      ring_in_data = 16'(rng.next());
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = frame.data;
+    repeat (1 + rng.below(2)) begin
+      @(negedge ring_clk);
+      ring_in_valid = 0;
+      ring_in_data = 16'(rng.next());
+    end
+
+    // collect the register value of a read
+    ring_answer = -1;
+    if (!frame.write && frame.node == int'(RING_NODE)) begin
+      repeat (4) begin
+        if (ring_results.size() == answers_before) @(negedge ring_clk);
+      end
+      if (ring_results.size() == answers_before) fail($sformatf("no answer to a ring read of 0x%02h", frame.address));
+      else ring_answer = ring_results[answers_before];
+    end
+    ring_frames_done++;
+  end
+
+  task automatic ring_frame(bit write, int node, int address, bit [15:0] data, output int answer);
+    ring_frame_t frame;
+    int ticket;
+    frame.write = write;
+    frame.node = node;
+    frame.address = address;
+    frame.data = data;
+    ticket = ring_frames_done + ring_frames.size() + 1;
+    ring_frames.push_back(frame);
+    wait (ring_frames_done >= ticket);
+    answer = ring_answer;
+  endtask
+
+  task automatic ring_read(int address, output int value);
+    ring_frame(0, RING_NODE, address, 16'(rng.next()), value);
+  endtask
+
+  task automatic ring_write(int address, int value);
+    int ignored;
+    ring_frame(1, RING_NODE, address, 16'(value), ignored);
+  endtask
+
+  task automatic ring_expect(int address, int expected, string what);
+    int value;
+    ring_read(address, value);
+    if (value != expected) fail($sformatf("ring register 0x%02h (%s): expected 0x%04h, read 0x%04h",
+                                         address, what, expected, value));
+  endtask
+
+  task automatic ring_wait(int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  // let counter snapshots catch up before a read
+  task automatic ring_settle();
+    ring_wait(20);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TAP: tms and tdi change on the falling edge of tck, tdo is sampled on the rising edge
+
+  typedef enum {TLR, RTI, SEL_DR, CAP_DR, SH_DR, EX1_DR, PAU_DR, EX2_DR, UPD_DR,
+                SEL_IR, CAP_IR, SH_IR, EX1_IR, PAU_IR, EX2_IR, UPD_IR} tap_state_t;
+  tap_state_t tap_state;
+  realtime tap_update_time;
+  bit tap_check_on;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit mode);
+    case (state)
+      TLR: return mode ? TLR : RTI;
+      RTI: return mode ? SEL_DR : RTI;
+      SEL_DR: return mode ? SEL_IR : CAP_DR;
+      CAP_DR: return mode ? EX1_DR : SH_DR;
+      SH_DR: return mode ? EX1_DR : SH_DR;
+      EX1_DR: return mode ? UPD_DR : PAU_DR;
+      PAU_DR: return mode ? EX2_DR : PAU_DR;
+      EX2_DR: return mode ? UPD_DR : SH_DR;
+      UPD_DR: return mode ? SEL_DR : RTI;
+      SEL_IR: return mode ? TLR : CAP_IR;
+      CAP_IR: return mode ? EX1_IR : SH_IR;
+      SH_IR: return mode ? EX1_IR : SH_IR;
+      EX1_IR: return mode ? UPD_IR : PAU_IR;
+      PAU_IR: return mode ? EX2_IR : PAU_IR;
+      EX2_IR: return mode ? UPD_IR : SH_IR;
+      default: return mode ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  typedef struct {
+    bit [127:0] modes;
+    bit [127:0] data_in;
+    int count;
+  } tap_steps_t;
+
+  tap_steps_t tap_queue [$];
+  int tap_steps_done;
+  bit [127:0] tap_data_out;
+
+  // clock queued tms and tdi sequences through the TAP
+  always begin : tap_server
+    tap_steps_t steps;
+    bit shifting;
+    wait (tap_queue.size() != 0);
+    steps = tap_queue.pop_front();
+    tap_data_out = '0;
+    for (int n = 0; n < steps.count; n++) begin
+      @(negedge tck);
+      if (tap_state == UPD_DR) tap_update_time = $realtime;
+      tms = steps.modes[n];
+      tdi = steps.data_in[n];
+      @(posedge tck);
+      shifting = tap_state == SH_DR || tap_state == SH_IR;
+      tap_data_out[n] = tdo;
+      if (tap_check_on) begin
+        if (tdo_en !== shifting) fail($sformatf("tdo_en %b in TAP state %s", tdo_en, tap_state.name()));
+        if (shifting && $isunknown(tdo)) fail("tdo unknown while shifting");
+      end
+      tap_state = tap_next(tap_state, steps.modes[n]);
+    end
+    tap_steps_done++;
+  end
+
+  task automatic tap_run(bit [127:0] modes, bit [127:0] data_in, int count, output bit [127:0] data_out);
+    tap_steps_t steps;
+    int ticket;
+    steps.modes = modes;
+    steps.data_in = data_in;
+    steps.count = count;
+    ticket = tap_steps_done + tap_queue.size() + 1;
+    tap_queue.push_back(steps);
+    wait (tap_steps_done >= ticket);
+    data_out = tap_data_out;
+  endtask
+
+  task automatic tap_clock(bit mode, bit data_in, output bit data_out);
+    bit [127:0] out;
+    tap_run(128'(mode), 128'(data_in), 1, out);
+    data_out = out[0];
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit [127:0] out;
+    tap_run(128'b011111, '0, 6, out);
+    if (tap_state != RTI) fail("TAP model not in Run-Test/Idle");
+  endtask
+
+  // from Run-Test/Idle through Shift-IR and back
+  task automatic tap_shift_ir(bit [3:0] code, output bit [3:0] captured);
+    bit [127:0] out;
+    tap_run(128'b01_1000_0011, 128'(code) << 4, 10, out);
+    captured = out[7:4];
+  endtask
+
+  task automatic tap_load_ir(bit [3:0] code);
+    bit [3:0] captured;
+    tap_shift_ir(code, captured);
+    if (captured != 4'b0001) fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+  endtask
+
+  // from Run-Test/Idle through Shift-DR and back
+  task automatic tap_shift_dr(bit [63:0] data_in, int length, output bit [63:0] data_out);
+    bit [127:0] modes;
+    bit [127:0] out;
+    modes = 128'b1;
+    modes[length + 2] = 1;
+    modes[length + 3] = 1;
+    tap_run(modes, 128'(data_in) << 3, length + 5, out);
+    data_out = 64'(out >> 3);
+  endtask
+
+  task automatic tap_pulse_reset();
+    #(TCK_PERIOD_NS * 0.3);
+    trst_n = 0;
+    #(TCK_PERIOD_NS * 1.6);
+    trst_n = 1;
+    tap_state = TLR;
+  endtask
+
+  task automatic bist_start();
+    bit [63:0] out;
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_shift_dr(64'd1, 1, out);
+    if (out[0] !== 1'b0) fail("MBIST_CTRL captured 1, expected 0");
+  endtask
+
+  // read bit 0 alone; returns 1 when done is set
+  task automatic bist_poll_done(output bit done);
+    bit [63:0] out;
+    tap_shift_dr(64'd0, 1, out);
+    done = out[0];
+  endtask
+
+  task automatic bist_status(output bit [17:0] status);
+    bit [63:0] out;
+    tap_shift_dr(64'd0, 18, out);
+    status = out[17:0];
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test steps
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  function automatic bit traffic_idle();
+    return request_queue.size() == 0 && !req_valid && write_queue.size() == 0 && !wr_valid && model.idle()
+           && (generator == GEN_NONE || (generator == GEN_WORKLOAD && workload_blocks_left == 0)
+               || (generator == GEN_RANDOM && random_requests_left == 0));
+  endfunction
+
+  int idle_limit;
+  string idle_what;
+  int idle_requests;
+  int idle_done;
+
+  // wait for the bench's traffic to finish; a hang ends the run
+  always begin : idle_server
+    int waited;
+    wait (idle_requests > idle_done);
+    waited = 0;
+    while (!traffic_idle() && waited < idle_limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!traffic_idle()) begin
+      fail($sformatf("%s: traffic not finished after %0d cycles (%0d requests, %0d writes queued, %0d windows due)",
+                     idle_what, idle_limit, request_queue.size(), write_queue.size(), model.expected.size()));
+      if (model.expected.size() != 0) $display("next window: %s", next_window());
+      model.expected.delete();
+      finish_bench();
+    end
+    idle_done++;
+  end
+
+  task automatic wait_idle(int limit, string what);
+    idle_limit = limit;
+    idle_what = what;
+    idle_requests++;
+    wait (idle_done == idle_requests);
+  endtask
+
+  // quiet time so that every write buffer drains into the SRAMs
+  task automatic settle_buffer();
+    wait_idle(20000, "settle");
+    wait_cycles(64);
+    model.settle();
+  endtask
+
+  task automatic set_all_regions(bit valid);
+    for (int g = 0; g < REGIONS; g++) push_request(ibc_words::region(rng, g, valid));
+  endtask
+
+  task automatic fill_buffer();
+    $display("filling the buffer at edge %0d", edge_count);
+    set_all_regions(1);
+    for (int t = 0; t < TILES; t++) push_write(t, 1);
+    settle_buffer();
+    $display("buffer filled at edge %0d", edge_count);
+  endtask
+
+  task automatic wait_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while ((req_ready !== 1'b1 || wr_ready !== 1'b1) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (req_ready !== 1'b1 || wr_ready !== 1'b1) fail($sformatf("%s: req_ready/wr_ready not high after %0d cycles",
+                                                               what, limit));
+  endtask
+
+  // drop rst_n between edges, hold it, and drop the bench's queued traffic with it
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    request_queue.delete();
+    write_queue.delete();
+    foreach (writes_queued[t]) writes_queued[t] = 0;
+    generator = GEN_NONE;
+    @(negedge clk);
+    model.core_reset();
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1;
+  endtask
+
+  // a ring configuration must reach the core within 32 ring_clk cycles of the reset
+  task automatic wait_config_after_reset(string what);
+    wait_ready(int'(32.0 * RING_PERIOD_NS / period_ns) + 8, what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    int first;
+    int last;
+    real per_block;
+    fill_buffer();
+
+    // latency from idle
+    push_request(ibc_words::fetch_to(rng, 0, 0, 13, 9, 4, 4, 200));
+    wait_idle(200, "latency FETCH");
+    $display("FIGURE latency_cycles %0d", recent_latency);
+
+    $display("FIGURE workload_start_ns %0.0f", $realtime);
+    workload_blocks_left = 256;
+    workload_cell = 0;
+    workload_claim_next = 0;
+    workload_tag = 0;
+    generator = GEN_WORKLOAD;
+    while (workload_blocks_left != 0) begin
+      wait_cycles(500);
+      $display("workload: %0d blocks to go, %0d windows checked, %0d writes queued",
+               workload_blocks_left, model.windows_checked, write_queue.size());
+    end
+    wait_idle(20000, "workload");
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    generator = GEN_NONE;
+    ring_settle();
+    ring_expect(8'h03, 0, "CNT_INVALID after the workload");
+    ring_expect(8'h04, 0, "CNT_MALFORMED after the workload");
+    ring_expect(8'h05, 0, "CNT_TIMEOUT after the workload");
+
+    // steady stretch between the 32nd and the 224th block
+    if (workload_fetches.size() < 256) fail($sformatf("only %0d workload FETCHes", workload_fetches.size()));
+    else begin
+      first = workload_fetches[32];
+      last = workload_fetches[224];
+      if (!fetch_last_edge.exists(first) || !fetch_last_edge.exists(last)) fail("workload FETCH never finished");
+      else begin
+        per_block = real'(fetch_last_edge[last] - fetch_last_edge[first]) / 192.0;
+        $display("FIGURE cycles_per_block16 %0.2f", per_block);
+      end
+    end
+  endtask
+
+  task automatic test_sizes();
+    int x;
+    int y;
+    int count;
+    fill_buffer();
+    count = 0;
+    for (int log_width = 2; log_width <= 6; log_width++) begin
+      for (int log_height = 2; log_height <= 6; log_height++) begin
+
+        // latency of each size from idle
+        wait_idle(4000, "sizes");
+        push_request(ibc_words::fetch_to(rng, rng.below(64), rng.below(32), 4 * rng.below(64) + 1,
+                              4 * rng.below(32) + 3, log_width, log_height, count));
+        wait_idle(4000, "sizes");
+        if (recent_latency != 8) fail($sformatf("%0dx%0d FETCH from idle: first window after %0d edges, expected 8",
+                                                1 << log_width, 1 << log_height, recent_latency));
+
+        // every alignment, back to back
+        for (int align = 0; align < 16; align++) begin
+          x = 4 * rng.below(64) + align % 4;
+          y = 4 * rng.below(32) + align / 4;
+          push_request(ibc_words::fetch_to(rng, rng.below(64), rng.below(32), x, y, log_width, log_height, count));
+          count++;
+        end
+
+        // wrap at 256 and 128
+        for (int align = 0; align < 4; align++) begin
+          x = 256 - 4 + align;
+          y = 128 - 4 + (3 - align);
+          push_request(ibc_words::fetch_to(rng, rng.below(64), rng.below(32), x, y, log_width, log_height, count));
+          push_request(ibc_words::fetch_to(rng, rng.below(64), rng.below(32), 256 - (1 << log_width) / 2 + align,
+                                128 - (1 << log_height) / 2 - align, log_width, log_height, count));
+          count += 2;
+        end
+        $display("sizes: %0dx%0d queued, %0d windows checked", 1 << log_width, 1 << log_height,
+                 model.windows_checked);
+      end
+    end
+    wait_idle(40000, "sizes");
+  endtask
+
+  task automatic test_hazards();
+    int t;
+    int p;
+    int u;
+    int checked;
+    int tx0;
+    int ty0;
+    fill_buffer();
+
+    // R1: CLAIM queued behind a long FETCH, its writes arriving first
+    $display("hazards: CLAIM behind a 64x64 FETCH");
+    push_request(ibc_words::fetch_to(rng, 0, 0, 1, 1, 6, 6, 1));
+    push_request(ibc_words::claim(rng, 40, 20, 4, 4), 1);
+    push_request(ibc_words::fetch_to(rng, 2, 2, 161, 81, 4, 4, 2));
+    wait_idle(3000, "R1 long FETCH");
+
+    // R1: several CLAIMs queued behind a long FETCH
+    $display("hazards: three CLAIMs behind a 64x64 FETCH");
+    push_request(ibc_words::fetch_to(rng, 0, 0, 1, 1, 6, 6, 1));
+    push_request(ibc_words::claim(rng, 40, 0, 2, 2), 1);
+    push_request(ibc_words::claim(rng, 44, 0, 2, 2), 1);
+    push_request(ibc_words::claim(rng, 48, 0, 2, 2), 1);
+    push_request(ibc_words::fetch_to(rng, 2, 2, 161, 1, 6, 3, 2));
+    wait_idle(3000, "R1 three CLAIMs");
+
+    // R1: the write meets the CLAIM's effect in every cycle of a short sweep
+    $display("hazards: CLAIM and write timing sweep");
+    for (int length = 0; length < 4; length++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        tx0 = 4 * (length * 6 + delay) % 64;
+        ty0 = 24 + (length * 6 + delay) / 16 * 2;
+        auto_write_delay = delay;
+        push_request(ibc_words::fetch_to(rng, 0, 0, 1 + 8 * delay, 1, 3, 2 + length, 3));
+        push_request(ibc_words::claim(rng, tx0, ty0, 2, 2), 1);
+        push_request(ibc_words::fetch_to(rng, 1, 1, 4 * tx0 + 1, 4 * ty0 + 1, 2, 2, 4));
+        wait_idle(500, "R1 sweep");
+
+        // the same CLAIM second in a row, so that it does not ride with the FETCH
+        push_request(ibc_words::fetch_to(rng, 0, 0, 1 + 8 * delay, 1, 3, 2 + length, 5));
+        push_request(ibc_words::claim(rng, 62, 31, 1, 1), 1);
+        push_request(ibc_words::claim(rng, tx0 + 2, ty0, 2, 3), 1);
+        push_request(ibc_words::fetch_to(rng, 1, 1, 4 * tx0 + 9, 4 * ty0 + 1, 3, 3, 6));
+        wait_idle(500, "R1 sweep, second CLAIM");
+      end
+    end
+    auto_write_delay = 0;
+
+    // R1: the same behind a FETCH stalled by a full output queue
+    $display("hazards: CLAIM behind a FETCH stalled by smp_ready");
+    for (int hold = 0; hold < 12; hold++) begin
+      tx0 = 4 * (hold % 16);
+      ty0 = 20 + 2 * (hold / 16);
+      ready_policy = READY_NEVER;
+      push_request(ibc_words::fetch_to(rng, 0, 0, 1 + hold, 1, 4, 5, 30));
+      push_request(ibc_words::claim(rng, tx0, ty0, 3, 1), 1);
+      push_request(ibc_words::fetch_to(rng, 1, 1, 4 * tx0 + 2, 4 * ty0 + 1, 3, 2, 31));
+      wait_cycles(12 + hold);
+      ready_policy = READY_ALWAYS;
+      wait_idle(500, $sformatf("R1 behind a stalled FETCH, release after %0d cycles", 12 + hold));
+    end
+
+    // R1: a CLAIM riding with a one-window FETCH that waits for queue room
+    $display("hazards: CLAIM riding with a FETCH stalled by smp_ready");
+    for (int hold = 0; hold < 8; hold++) begin
+      tx0 = 4 * (hold % 16);
+      ty0 = 26;
+      ready_policy = READY_NEVER;
+      push_request(ibc_words::fetch_to(rng, 0, 0, 1, 1 + hold, 4, 4, 32));
+      push_request(ibc_words::fetch_to(rng, 0, 0, 130, 3, 3, 2, 33));
+      push_request(ibc_words::claim(rng, tx0, ty0, 3, 1), 1);
+      push_request(ibc_words::fetch_to(rng, 1, 1, 4 * tx0 + 2, 4 * ty0 + 1, 3, 2, 34));
+      wait_cycles(10 + 3 * hold);
+      ready_policy = READY_ALWAYS;
+      wait_idle(500, $sformatf("R1 riding CLAIM, release after %0d cycles", 10 + 3 * hold));
+    end
+
+    // R1: CLAIM queued behind a held FETCH
+    $display("hazards: CLAIM behind a held FETCH");
+    p = tile_index(50, 25);
+    push_request(ibc_words::claim(rng, 50, 25, 1, 1));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 200, 100, 2, 2, 5));
+    push_request(ibc_words::claim(rng, 40, 4, 4, 4), 1);
+    push_request(ibc_words::fetch_to(rng, 0, 0, 161, 17, 4, 4, 6));
+    wait_cycles(60);
+    checked = model.windows_checked;
+    if (model.expected.size() == 0) fail("FETCH of a pending tile was not held");
+    push_write(p, 0);
+    wait_idle(500, "R1 held FETCH");
+    if (model.windows_checked - checked != 9) fail("held FETCH or the FETCH behind it returned the wrong count");
+
+    // R6: a 4x8 block whose 8-wide window covers its own claimed tile
+    $display("hazards: 4x8 block with vector (-4,0)");
+    push_request(ibc_words::claim(rng, 20, 10, 1, 2));
+    push_request(ibc_words::fetch(20, 10, 2, 3, -4, 0, 7));
+    wait_cycles(100);
+    if (!model.idle()) fail("4x8 FETCH with vector (-4,0) waits on its own masked tile");
+    push_write(tile_index(20, 10), 0);
+    push_write(tile_index(20, 11), 0);
+    wait_idle(500, "R6");
+
+    // R10: CLAIM riding with the last window of the FETCH before it
+    $display("hazards: CLAIM and REGION after a FETCH");
+    push_request(ibc_words::fetch_to(rng, 3, 3, 4 * 30 + 2, 4 * 12 + 1, 4, 4, 8));
+    push_request(ibc_words::claim(rng, 30, 12, 4, 4), 1);
+    push_request(ibc_words::fetch_to(rng, 4, 4, 4 * 30 + 2, 4 * 12 + 1, 4, 4, 9));
+    wait_idle(1000, "R10 CLAIM");
+
+    // R10: no cycle lost to a CLAIM or REGION after a FETCH
+    push_request(ibc_words::fetch_to(rng, 5, 5, 33, 65, 4, 4, 10));
+    push_request(ibc_words::claim(rng, 60, 28, 2, 2), 1);
+    push_request(ibc_words::fetch_to(rng, 6, 6, 97, 17, 4, 4, 11));
+    push_request(ibc_words::region(rng, 1, 1));
+    push_request(ibc_words::fetch_to(rng, 7, 7, 45, 101, 4, 4, 12));
+    wait_idle(1000, "R10 timing");
+    if (fetch_first_edge[model.request_seq - 2] != fetch_last_edge[model.request_seq - 4] + 1
+        || fetch_first_edge[model.request_seq] != fetch_last_edge[model.request_seq - 2] + 1) begin
+      fail($sformatf("windows around a riding CLAIM/REGION not back to back: %0d-%0d, %0d-%0d, %0d-%0d",
+                     fetch_first_edge[model.request_seq - 4], fetch_last_edge[model.request_seq - 4],
+                     fetch_first_edge[model.request_seq - 2], fetch_last_edge[model.request_seq - 2],
+                     fetch_first_edge[model.request_seq], fetch_last_edge[model.request_seq]));
+    end
+
+    // REGION against FETCH, in request order
+    $display("hazards: REGION against FETCH");
+    push_request(ibc_words::fetch_to(rng, 8, 8, 4 * 20 + 3, 4 * 4 + 2, 4, 4, 13));
+    push_request(ibc_words::region(rng, 1, 0));
+    push_request(ibc_words::fetch_to(rng, 8, 8, 4 * 20 + 3, 4 * 4 + 2, 4, 4, 14));
+    push_request(ibc_words::region(rng, 1, 1));
+    push_request(ibc_words::fetch_to(rng, 8, 8, 4 * 20 + 3, 4 * 4 + 2, 4, 4, 15));
+    wait_idle(1000, "REGION against FETCH");
+
+    // R11: an invalid region skips the pending check
+    $display("hazards: invalid region and pending tiles");
+    push_request(ibc_words::region(rng, 7, 0));
+    push_request(ibc_words::claim(rng, 50, 20, 2, 2));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 50 + 1, 4 * 20 + 2, 3, 3, 16));
+    wait_cycles(60);
+    if (!model.idle()) fail("FETCH into an invalid region waits on a pending tile");
+    push_request(ibc_words::region(rng, 7, 1));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 50 + 1, 4 * 20 + 2, 3, 3, 17));
+    wait_cycles(60);
+    if (model.idle()) fail("FETCH of a pending tile was not held after its region was set");
+    for (int j = 0; j < 2; j++) begin
+      for (int i = 0; i < 2; i++) push_write(tile_index(50 + i, 20 + j), 0);
+    end
+    wait_idle(500, "R11");
+
+    // R11: an abandoned CTU leaves nothing pending
+    push_request(ibc_words::claim(rng, 36, 20, 4, 4));
+    push_request(ibc_words::region(rng, 6, 0));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 36, 4 * 20, 4, 4, 18));
+    push_request(ibc_words::region(rng, 6, 1));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 36 + 2, 4 * 20 + 2, 3, 3, 19));
+    wait_idle(500, "abandoned CTU");
+
+    // FETCH and write of one tile that nobody claimed, a few cycles apart
+    $display("hazards: FETCH and write of one tile");
+    for (int offset = -3; offset <= 3; offset++) begin
+      u = tile_index(8 + 2 * offset + 6, 28);
+      if (offset < 0) begin
+        push_write(u, 1);
+        wait_cycles(-offset);
+        push_request(ibc_words::fetch_to(rng, 0, 0, 4 * tile_column(u), 4 * tile_row(u), 2, 2, 20));
+      end
+      else begin
+        push_request(ibc_words::fetch_to(rng, 0, 0, 4 * tile_column(u), 4 * tile_row(u), 2, 2, 20));
+        wait_cycles(offset);
+        push_write(u, 1);
+      end
+      wait_idle(200, "FETCH and write");
+      wait_cycles(20);
+      push_request(ibc_words::fetch_to(rng, 0, 0, 4 * tile_column(u) + 1, 4 * tile_row(u) + 1, 2, 2, 21));
+      wait_idle(200, "FETCH after write");
+    end
+
+    // the same with a claimed tile: the FETCH must see the write
+    for (int offset = -1; offset <= 1; offset++) begin
+      u = tile_index(30 + offset, 30);
+      push_request(ibc_words::claim(rng, tile_column(u), tile_row(u), 1, 1));
+      wait_cycles(3);
+      if (offset < 0) begin
+        push_write(u, 0);
+        wait_cycles(1);
+        push_request(ibc_words::fetch_to(rng, 0, 0, 4 * tile_column(u), 4 * tile_row(u), 2, 2, 22));
+      end
+      else begin
+        push_request(ibc_words::fetch_to(rng, 0, 0, 4 * tile_column(u), 4 * tile_row(u), 2, 2, 22));
+        wait_cycles(offset);
+        push_write(u, 0);
+      end
+      wait_idle(200, "claimed FETCH and write");
+    end
+
+    // a CLAIM of 16x16 tiles wrapping at both edges
+    $display("hazards: wrapping 16x16 CLAIM");
+    push_request(ibc_words::claim(rng, 56, 28, 16, 16), 1);
+    push_request(ibc_words::fetch_to(rng, 0, 0, 9, 9, 3, 3, 27));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 250, 125, 3, 2, 28));
+    wait_idle(1500, "wrapping CLAIM");
+
+    // REGION clear between a CLAIM and its write
+    $display("hazards: REGION clear before the write");
+    t = tile_index(44, 6);
+    push_request(ibc_words::claim(rng, 44, 6, 1, 1));
+    push_request(ibc_words::region(rng, 2, 0));
+    wait_cycles(10);
+    push_write(t, 1);
+    push_request(ibc_words::region(rng, 2, 1));
+    wait_idle(200, "REGION clear and write");
+    wait_cycles(20);
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 44 + 1, 4 * 6 + 1, 2, 2, 29));
+    wait_idle(200, "FETCH after REGION clear and write");
+
+    // two writes of one tile, and two CLAIMs of one tile
+    $display("hazards: two writes, two CLAIMs");
+    t = tile_index(12, 30);
+    push_request(ibc_words::claim(rng, 12, 30, 1, 1));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 48, 120, 2, 2, 23));
+    wait_cycles(20);
+    push_write(t, 0);
+    push_write(t, 1);
+    wait_idle(200, "two writes");
+    wait_cycles(20);
+    push_request(ibc_words::fetch_to(rng, 0, 0, 49, 121, 2, 2, 24));
+    push_request(ibc_words::claim(rng, 13, 30, 1, 1));
+    push_request(ibc_words::claim(rng, 13, 30, 1, 1));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 52, 120, 2, 2, 25));
+    wait_cycles(30);
+    push_write(tile_index(13, 30), 0);
+    push_request(ibc_words::fetch_to(rng, 0, 0, 53, 121, 2, 2, 26));
+    wait_idle(300, "two CLAIMs");
+  endtask
+
+  task automatic test_stress();
+    int accepted_before_stall;
+    bit stalled;
+    int gaps;
+    fill_buffer();
+
+    // random decoder traffic with random back-pressure
+    $display("stress: random traffic, smp_ready %0d%%", ready_percent);
+    ready_policy = READY_RANDOM;
+    free_writes = 1;
+    random_requests_left = 1500;
+    generator = GEN_RANDOM;
+    while (random_requests_left != 0) begin
+      wait_cycles(500);
+      $display("stress: %0d requests to go, %0d windows checked, %0d due, %0d writes queued",
+               random_requests_left, model.windows_checked, model.expected.size(), write_queue.size());
+    end
+    free_writes = 0;
+    wait_idle(40000, "random traffic");
+    generator = GEN_NONE;
+    ready_policy = READY_ALWAYS;
+    set_all_regions(1);
+    settle_buffer();
+
+    // a write burst into bank 0 while every window reads bank 0
+    $display("stress: full write buffer in bank 0");
+    for (int n = 0; n < 8; n++) push_request(ibc_words::fetch_to(rng, 0, 0, 2, 1 + n, 3, 6, n));
+    while (model.windows_checked == 0 || model.expected.size() == 128) @(posedge clk);
+    wait_cycles(2);
+    record_windows = 1;
+    window_edges.delete();
+    accepted_before_stall = writes_accepted;
+    for (int n = 0; n < 40; n++) push_write(tile_index(4 + 4 * (n % 15), 2 * (n / 15) + 20), 1);
+    stalled = 0;
+    while (!stalled && model.expected.size() > 8) begin
+      @(negedge clk);
+      if (wr_valid && wr_ready === 1'b0) stalled = 1;
+    end
+    accepted_before_stall = writes_accepted - accepted_before_stall;
+    if (!stalled) fail("wr_ready never fell while bank 0 was read every cycle");
+    else if (accepted_before_stall > WB_DEPTH + 4) fail($sformatf("%0d writes taken by a full bank", accepted_before_stall));
+    $display("stress: %0d writes taken before wr_ready fell", accepted_before_stall);
+    wait_idle(2000, "full write buffer");
+    record_windows = 0;
+    gaps = 0;
+    for (int n = 1; n < window_edges.size(); n++) begin
+      if (window_edges[n] != window_edges[n - 1] + 1) gaps++;
+    end
+    if (gaps != 0) fail($sformatf("%0d gaps in the window stream while a write buffer was full", gaps));
+  endtask
+
+  task automatic test_errors();
+    int p;
+    int count;
+    fill_buffer();
+    ring_write(8'h03, 0);
+    ring_write(8'h04, 0);
+    ring_write(8'h05, 0);
+    ring_settle();
+    ring_expect(8'h03, 0, "CNT_INVALID cleared");
+
+    // invalid regions
+    $display("errors: invalid regions");
+    push_request(ibc_words::region(rng, 3, 0));
+    push_request(ibc_words::region(rng, 6, 0));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 200, 10, 5, 4, 1));
+    push_request(ibc_words::fetch_to(rng, 1, 1, 190, 30, 4, 4, 2));
+    push_request(ibc_words::fetch_to(rng, 2, 2, 60, 66, 3, 3, 3));
+    push_request(ibc_words::fetch_to(rng, 3, 3, 60, 40, 2, 3, 4));
+    push_request(ibc_words::fetch_to(rng, 4, 4, 130, 70, 2, 5, 5));
+    push_request(ibc_words::fetch_to(rng, 7, 7, 188, 20, 2, 4, 7));
+    push_request(ibc_words::fetch_to(rng, 5, 5, 9, 9, 4, 4, 6));
+    wait_idle(1000, "invalid regions");
+
+    // malformed requests are dropped and counted
+    $display("errors: malformed requests");
+    push_request(ibc_words::malformed(rng));
+    for (int bad = 0; bad < 8; bad++) begin
+      if (bad >= 2 && bad <= 6) continue;
+      push_request(ibc_words::fetch(1, 1, bad, 3, 5, 5, 30));
+      push_request(ibc_words::fetch(1, 1, 3, bad, 5, 5, 31));
+    end
+    push_request(ibc_words::fetch_to(rng, 6, 6, 77, 11, 3, 3, 32));
+    wait_idle(1000, "malformed");
+
+    // a malformed request last before idle is counted once
+    push_request(ibc_words::malformed(rng));
+    wait_idle(1000, "malformed before idle");
+    wait_cycles(300);
+    ring_settle();
+    ring_expect(8'h03, model.invalid_windows, "CNT_INVALID");
+    ring_expect(8'h04, model.malformed_requests, "CNT_MALFORMED");
+    ring_write(8'h03, 16'h1234);
+    ring_settle();
+    ring_expect(8'h03, 0, "CNT_INVALID after a clear");
+    ring_expect(8'h04, model.malformed_requests, "CNT_MALFORMED after CNT_INVALID was cleared");
+    model.invalid_windows = 0;
+    push_request(ibc_words::region(rng, 3, 1));
+    push_request(ibc_words::region(rng, 6, 1));
+
+    // hold timeout
+    $display("errors: hold timeout");
+    ring_write(8'h02, 40);
+    ring_settle();
+    count = 0;
+    for (int hold = 0; hold < 4; hold++) begin
+      p = tile_index(10 + hold, 5);
+      if (hold == 3) begin
+        ring_write(8'h01, 16'h0003);
+        ring_settle();
+      end
+      push_request(ibc_words::claim(rng, 10 + hold, 5, 1, 1));
+      push_request(ibc_words::fetch_to(rng, 0, 0, 4 * (10 + hold) + 1, 21, 2, 2, 40 + hold));
+      wait_cycles(hold == 1 ? 15 : 150);
+      push_write(p, 0);
+      wait_idle(500, "hold timeout");
+      if (hold != 1 && hold != 3) count++;
+      ring_settle();
+      ring_expect(8'h05, count, $sformatf("CNT_TIMEOUT after hold %0d", hold));
+    end
+    ring_write(8'h01, 16'h0007);
+    ring_write(8'h02, TIMEOUT_DEFAULT);
+    ring_write(8'h05, 0);
+    ring_settle();
+    ring_expect(8'h05, 0, "CNT_TIMEOUT after a clear");
+    ring_expect(8'h03, 0, "CNT_INVALID with no error window");
+  endtask
+
+  task automatic test_ring();
+    int value;
+    fill_buffer();
+
+    // defaults and identity
+    $display("ring: defaults");
+    ring_expect(8'h00, RING_ID, "ID");
+    ring_expect(8'h01, 16'h0007, "CTRL default");
+    ring_expect(8'h02, TIMEOUT_DEFAULT, "TIMEOUT default");
+    ring_expect(8'h03, 0, "CNT_INVALID default");
+    ring_expect(8'h04, 0, "CNT_MALFORMED default");
+    ring_expect(8'h05, 0, "CNT_TIMEOUT default");
+    ring_expect(8'h06, 0, "STATUS");
+    ring_expect(8'h07, 0, "unused address 0x07");
+    ring_expect(8'h3C, 0, "unused address 0x3C");
+    ring_expect(8'hFF, 0, "unused address 0xFF");
+
+    // read-only and unused addresses ignore writes
+    ring_write(8'h00, 16'hFFFF);
+    ring_write(8'h06, 16'hFFFF);
+    ring_write(8'h07, 16'hBEEF);
+    ring_expect(8'h00, RING_ID, "ID after a write");
+    ring_expect(8'h06, 0, "STATUS after a write");
+    ring_expect(8'h07, 0, "unused address after a write");
+
+    // read and write back
+    $display("ring: registers");
+    ring_write(8'h02, 16'hA5C3);
+    ring_expect(8'h02, 16'hA5C3, "TIMEOUT");
+    ring_write(8'h02, 16'h5A3C);
+    ring_expect(8'h02, 16'h5A3C, "TIMEOUT");
+    ring_write(8'h01, 16'h0005);
+    ring_expect(8'h01, 16'h0005, "CTRL");
+    ring_write(8'h01, 16'h0007);
+
+    // frames of other nodes pass untouched
+    $display("ring: other nodes");
+    ring_frame(1, RING_NODE - 1, 8'h02, 16'h1111, value);
+    ring_frame(0, RING_NODE + 1, 8'h00, 16'h2222, value);
+    ring_frame(1, 7'h7F, 8'h01, 16'h0000, value);
+    ring_frame(0, 7'h00, 8'h02, 16'h3333, value);
+    ring_expect(8'h02, 16'h5A3C, "TIMEOUT after frames to other nodes");
+    ring_expect(8'h01, 16'h0007, "CTRL after frames to other nodes");
+    ring_write(8'h02, TIMEOUT_DEFAULT);
+
+    // CTRL enables
+    $display("ring: CTRL enables");
+    ring_write(8'h01, 16'h0006);
+    ring_wait(16);
+    wait_cycles(20);
+    value = requests_accepted;
+    push_request(ibc_words::fetch_to(rng, 0, 0, 21, 13, 3, 3, 1));
+    wait_cycles(100);
+    if (requests_accepted != value || req_ready !== 1'b0) fail("request accepted with CTRL bit 0 clear");
+    ring_write(8'h01, 16'h0007);
+    wait_idle(int'(20 * RING_PERIOD_NS / period_ns) + 100, "CTRL request enable");
+    ring_write(8'h01, 16'h0005);
+    ring_wait(16);
+    wait_cycles(20);
+    value = writes_accepted;
+    push_write(tile_index(3, 3), 1);
+    wait_cycles(100);
+    if (writes_accepted != value || wr_ready !== 1'b0) fail("write accepted with CTRL bit 1 clear");
+    ring_write(8'h01, 16'h0007);
+    wait_idle(int'(20 * RING_PERIOD_NS / period_ns) + 100, "CTRL write enable");
+
+    // counters clear on a write of any value
+    $display("ring: counters");
+    repeat (3) push_request(ibc_words::malformed(rng));
+    push_request(ibc_words::region(rng, 2, 0));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 140, 12, 3, 3, 2));
+    push_request(ibc_words::region(rng, 2, 1));
+    wait_idle(500, "counters");
+    ring_settle();
+    ring_expect(8'h04, 3, "CNT_MALFORMED");
+    ring_expect(8'h03, 2, "CNT_INVALID");
+    ring_write(8'h04, 16'h0000);
+    ring_write(8'h03, 16'hFFFF);
+    ring_settle();
+    ring_expect(8'h04, 0, "CNT_MALFORMED after a clear");
+    ring_expect(8'h03, 0, "CNT_INVALID after a clear");
+
+    // STATUS shows the core reset
+    $display("ring: STATUS in a core reset");
+    fork
+      core_reset(400);
+      begin
+        ring_wait(12);
+        ring_read(8'h06, value);
+        if (value != 1) fail($sformatf("STATUS in a core reset read 0x%04h, expected 0x0001", value));
+      end
+    join
+    wait_config_after_reset("after core reset");
+    ring_settle();
+    ring_expect(8'h06, 0, "STATUS after the core reset");
+  endtask
+
+  // a core reset in mid-traffic, then an access in the first cycle after it
+  task automatic reset_core_in_traffic();
+    int t;
+    $display("resets: core reset in mid-traffic");
+    workload_blocks_left = 1000;
+    workload_claim_next = 0;
+    generator = GEN_WORKLOAD;
+    ready_policy = READY_RANDOM;
+    wait_cycles(300);
+    ring_settle();
+    ring_expect(8'h04, 0, "CNT_MALFORMED in traffic before a core reset");
+    core_reset(12);
+    ready_policy = READY_ALWAYS;
+    t = tile_index(5, 5);
+    push_request(ibc_words::region(rng, 0, 1));
+    push_write(t, 1);
+    push_request(ibc_words::fetch_to(rng, 1, 1, 20, 20, 3, 3, 1));
+    @(negedge clk);
+    #(period_ns * 0.1);
+    if (!req_valid || !wr_valid) fail("bench did not offer a request and a write in the first cycle after reset");
+    if (req_ready === 1'b1 || wr_ready === 1'b1) fail("ready in the first cycle after a core reset");
+    wait_config_after_reset("after core reset");
+    wait_idle(500, "after core reset");
+    set_all_regions(1);
+    push_request(ibc_words::fetch_to(rng, 2, 2, 21, 17, 6, 6, 2));
+    push_request(ibc_words::fetch_to(rng, 3, 3, 130, 66, 6, 6, 3));
+    wait_idle(1000, "stored tiles after core reset");
+  endtask
+
+  task automatic test_resets();
+    int value;
+    bit ignored;
+    bit [63:0] out;
+    fill_buffer();
+
+    reset_core_in_traffic();
+    settle_buffer();
+    ring_settle();
+    ring_expect(8'h04, 0, "CNT_MALFORMED after a core reset with no malformed request");
+
+    // ring reset in mid-traffic: defaults, counters kept, traffic goes on
+    $display("resets: ring reset in mid-traffic");
+    push_request(ibc_words::malformed(rng));
+    push_request(ibc_words::malformed(rng));
+    ring_write(8'h02, 16'd300);
+    ring_write(8'h01, 16'h0003);
+    ring_settle();
+    ring_expect(8'h02, 300, "TIMEOUT before the ring reset");
+    ring_expect(8'h04, 2, "CNT_MALFORMED before the ring reset");
+    workload_blocks_left = 40;
+    workload_cell = 64;
+    workload_claim_next = 0;
+    generator = GEN_WORKLOAD;
+    wait_cycles(100);
+    ring_check_on = 1;
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    ring_wait(4);
+    #(RING_PERIOD_NS * 0.4);
+    ring_rst_n = 1;
+
+    // the node drops words at the first four edges after its reset
+    ring_wait(4);
+    ring_read(8'h02, value);
+    if (value != TIMEOUT_DEFAULT) fail($sformatf("TIMEOUT read 0x%04h in the first frame after a ring reset", value));
+    ring_expect(8'h01, 16'h0007, "CTRL after a ring reset");
+    ring_settle();
+    ring_expect(8'h04, 2, "CNT_MALFORMED kept across a ring reset");
+    wait_idle(10000, "traffic across a ring reset");
+    generator = GEN_NONE;
+
+    // TAP reset in mid-traffic: IDCODE at once, no BIST
+    $display("resets: TAP reset in mid-traffic");
+    tap_reset_by_tms();
+    tap_load_ir(IR_MBIST_STATUS);
+    workload_blocks_left = 40;
+    workload_claim_next = 0;
+    generator = GEN_WORKLOAD;
+    wait_cycles(200);
+    @(posedge tck);
+    tap_pulse_reset();
+    tap_clock(0, 0, ignored);
+    tap_shift_dr(64'd0, 32, out);
+    if (out[31:0] != IDCODE) fail($sformatf("IDCODE after a TAP reset read 0x%08h", out[31:0]));
+    wait_idle(10000, "traffic across a TAP reset");
+    generator = GEN_NONE;
+    ring_expect(8'h06, 0, "STATUS after a TAP reset");
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_shift_dr(64'd0, 18, out);
+    if (out[17:0] != 0) fail($sformatf("MBIST_STATUS 0x%05h after a TAP reset with no BIST", out[17:0]));
+    push_request(ibc_words::fetch_to(rng, 4, 4, 3, 3, 6, 6, 4));
+    wait_idle(1000, "data after a TAP reset");
+  endtask
+
+  task automatic run_bist(string what, bit expect_done, output int cycles);
+    bit done;
+    bit [17:0] status;
+    realtime started;
+    int polls;
+    tap_load_ir(IR_MBIST_STATUS);
+    started = tap_update_time;
+    done = 0;
+    polls = 0;
+    while (!done && polls < 40) begin
+      bist_poll_done(done);
+      polls++;
+    end
+    cycles = int'(($realtime - started) / period_ns);
+    bist_status(status);
+    if (expect_done) begin
+      if (status[0] !== 1'b1) fail($sformatf("%s: BIST not done after %0d cycles", what, cycles));
+      else if (status !== 18'b11) fail($sformatf("%s: MBIST_STATUS 0x%05h, expected done and pass", what, status));
+    end
+    else if (status !== 18'b0) fail($sformatf("%s: MBIST_STATUS 0x%05h, expected clear", what, status));
+  endtask
+
+  task automatic test_tap();
+    bit [63:0] out;
+    bit [3:0] captured;
+    bit [17:0] status;
+    int cycles;
+    int value;
+    realtime started;
+    bit done;
+    tap_check_on = 1;
+
+    // IDCODE from Test-Logic-Reset, IR capture, BYPASS
+    $display("tap: IDCODE, IR capture, BYPASS");
+    tap_reset_by_tms();
+    tap_shift_dr(64'hFFFF_FFFF, 32, out);
+    if (out[31:0] != IDCODE) fail($sformatf("IDCODE read 0x%08h", out[31:0]));
+    tap_shift_ir(IR_IDCODE, captured);
+    if (captured != 4'b0001) fail($sformatf("Capture-IR gave %b", captured));
+    tap_shift_dr(64'd0, 32, out);
+    if (out[31:0] != IDCODE) fail($sformatf("IDCODE after loading it read 0x%08h", out[31:0]));
+    for (int code = 0; code < 16; code++) begin
+      if (code == int'(IR_IDCODE) || code == int'(IR_MBIST_CTRL) || code == int'(IR_MBIST_STATUS)) continue;
+      tap_load_ir(4'(code));
+      tap_shift_dr(64'hB3, 9, out);
+      if (out[8:0] != 9'h166) fail($sformatf("BYPASS with code %b shifted out 0x%03h", 4'(code), out[8:0]));
+    end
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_shift_dr(64'd0, 18, out);
+    if (out[17:0] != 0) fail($sformatf("MBIST_STATUS 0x%05h before any BIST", out[17:0]));
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_shift_dr(64'd0, 1, out);
+    if (out[0] != 0) fail("MBIST_CTRL captured 1");
+
+    // BIST while traffic is in flight
+    $display("tap: BIST with traffic in flight");
+    set_all_regions(1);
+    for (int t = 0; t < 640; t++) push_write(t, 1);
+    settle_buffer();
+    push_request(ibc_words::fetch_to(rng, 0, 0, 1, 1, 6, 5, 1));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 65, 3, 6, 5, 2));
+    for (int t = 700; t < 740; t++) push_write(t, 1);
+    push_request(ibc_words::claim(rng, 60, 30, 1, 1));
+    wait_cycles(4);
+    bist_start();
+    fork
+      run_bist("BIST with traffic", 1, cycles);
+      begin
+        wait_idle(2000, "traffic before BIST");
+        ring_wait(20);
+        ring_read(8'h06, value);
+        if (value != 2) fail($sformatf("STATUS during BIST read 0x%04h, expected 0x0002", value));
+        if (req_ready !== 1'b0 || wr_ready !== 1'b0) fail("req_ready or wr_ready high during BIST");
+      end
+    join
+    $display("FIGURE mbist_cycles %0d", cycles);
+    model.bist_done();
+
+    // all regions invalid after BIST, and the buffer works again
+    push_request(ibc_words::fetch_to(rng, 0, 0, 10, 10, 3, 2, 3));
+    wait_idle(200, "FETCH after BIST");
+    set_all_regions(1);
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 60, 4 * 30, 2, 2, 5));
+    for (int t = 0; t < 64; t++) push_write(t, 1);
+    push_request(ibc_words::fetch_to(rng, 0, 0, 1, 1, 6, 2, 4));
+    wait_idle(1000, "traffic after BIST");
+    ring_expect(8'h06, 0, "STATUS after BIST");
+
+    // loading a start clears the status
+    $display("tap: a new start clears the status");
+    bist_start();
+    tap_load_ir(IR_MBIST_STATUS);
+    bist_poll_done(done);
+    if (done) fail("MBIST_STATUS still done right after a new start");
+    run_bist("second BIST", 1, cycles);
+    model.bist_done();
+    settle_buffer();
+  endtask
+
+  task automatic test_bist_resets();
+    int cycles;
+    int value;
+    bit [63:0] out;
+    tap_check_on = 1;
+    set_all_regions(1);
+    for (int t = 0; t < 128; t++) push_write(t, 1);
+    settle_buffer();
+
+    // a TAP reset during a run lets it finish
+    $display("bist: TAP reset during a run");
+    tap_reset_by_tms();
+    bist_start();
+    wait_cycles(800);
+    tap_pulse_reset();
+    tap_reset_by_tms();
+    run_bist("BIST across a TAP reset", 1, cycles);
+    model.bist_done();
+    wait_ready(200, "after BIST");
+
+    // a TAP reset never starts BIST
+    $display("bist: TAP reset with no start");
+    set_all_regions(1);
+    for (int t = 0; t < 128; t++) push_write(t, 1);
+    settle_buffer();
+    tap_pulse_reset();
+    tap_reset_by_tms();
+    for (int n = 0; n < 30; n++) begin
+      wait_cycles(100);
+      if (req_ready !== 1'b1) fail("req_ready fell after a TAP reset with no start");
+    end
+    ring_expect(8'h06, 0, "STATUS after a TAP reset");
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_shift_dr(64'd0, 18, out);
+    if (out[17:0] != 0) fail($sformatf("MBIST_STATUS 0x%05h after a TAP reset with no start", out[17:0]));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 2, 2, 6, 3, 1));
+    wait_idle(500, "data after a TAP reset");
+
+    // a start loaded in a core reset is acknowledged and not run
+    $display("bist: start during a core reset");
+    fork
+      core_reset(1200);
+      begin
+        wait_cycles(20);
+        bist_start();
+      end
+    join
+    wait_config_after_reset("after core reset");
+    run_bist("start in a core reset", 0, cycles);
+    for (int n = 0; n < 20; n++) begin
+      wait_cycles(100);
+      if (req_ready !== 1'b1) fail("BIST ran after a start loaded in a core reset");
+    end
+    ring_expect(8'h06, 0, "STATUS after a start in a core reset");
+    bist_start();
+    run_bist("start after a core reset", 1, cycles);
+    model.bist_done();
+    wait_ready(200, "after BIST");
+
+    // a core reset during a run stops it and reports nothing
+    $display("bist: core reset during a run");
+    bist_start();
+    wait_cycles(900);
+    core_reset(20);
+    wait_config_after_reset("after a core reset in BIST");
+    model.bist_done();
+    run_bist("core reset during BIST", 0, cycles);
+    ring_expect(8'h06, 0, "STATUS after a core reset in BIST");
+    set_all_regions(1);
+    for (int t = 0; t < 32; t++) push_write(t, 1);
+    push_request(ibc_words::fetch_to(rng, 0, 0, 1, 1, 5, 3, 2));
+    wait_idle(500, "traffic after BIST resets");
+  endtask
+
+  task automatic test_idle();
+    int value;
+    bit busy;
+    fill_buffer();
+    push_request(ibc_words::fetch_to(rng, 0, 0, 33, 17, 4, 4, 1));
+    wait_idle(200, "before idle");
+    wait_cycles(50);
+    $display("FIGURE idle_start_ns %0.0f", $realtime);
+    busy = 0;
+    for (int n = 0; n < 3000; n++) begin
+      @(posedge clk);
+      if (smp_valid !== 1'b0 || req_ready !== 1'b1 || wr_ready !== 1'b1) busy = 1;
+    end
+    $display("FIGURE idle_end_ns %0.0f", $realtime);
+    if (busy) fail("outputs moved while idle");
+    push_request(ibc_words::fetch_to(rng, 0, 0, 34, 18, 4, 4, 2));
+    wait_idle(200, "after idle");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start-up and run selection
+
+  initial begin
+    error_count = 0;
+    idle_requests = 0;
+    idle_done = 0;
+    ring_frames_done = 0;
+    tap_steps_done = 0;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    rng = new(seed);
+    foreach (writes_queued[t]) writes_queued[t] = 0;
+
+    // inputs at rest, every domain in reset
+    rst_n = 0;
+    ring_rst_n = 0;
+    trst_n = 0;
+    req_valid = 0;
+    req_data = '0;
+    wr_valid = 0;
+    wr_data = '0;
+    smp_ready = 0;
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    tms = 1;
+    tdi = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    generator = GEN_NONE;
+    ready_policy = READY_ALWAYS;
+    ready_percent = 70;
+    auto_write_delay = 0;
+    free_writes = 0;
+    record_windows = 0;
+    tap_state = TLR;
+    ring_check_on = 0;
+    tap_check_on = 0;
+    driver_on = 0;
+    request_taken = 0;
+    write_taken = 0;
+    sample_held = 0;
+    record_windows = 0;
+    writes_accepted = 0;
+    requests_accepted = 0;
+    last_progress_edge = 0;
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Judge the outputs from the eighth edge of the power-on reset, which has
+    // no falling edge for the three-cycle rule to count from.
+    repeat (8) @(posedge clk);
+    driver_on = 1;
+    reset_seen_low = 1;
+    reset_fall_edge = 5;
+    repeat (32) @(posedge clk);
+    trst_n = 1;
+    #(RING_PERIOD_NS * 0.61);
+    ring_rst_n = 1;
+    @(negedge ring_clk);
+    ring_check_on = 1;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1;
+    wait_config_after_reset("after the first reset");
+    $display("out of reset at edge %0d", edge_count);
+
+    case (test_name)
+      "workload": test_workload();
+      "sizes": test_sizes();
+      "hazards": test_hazards();
+      "stress": test_stress();
+      "errors": test_errors();
+      "resets": test_resets();
+      "ring": test_ring();
+      "tap": test_tap();
+      "bist_resets": test_bist_resets();
+      "idle": test_idle();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_idle(20000, "end of run");
+    finish_bench();
+  end
+
+endmodule
