@@ -1,0 +1,595 @@
+Greybull-IBC design specification
+=================================
+
+Greybull-IBC is the intra block copy predictor of a VVC decoder. It holds the
+IBC virtual buffer (256 x 128 luma samples with 4:2:0 chroma, 10 bits a
+sample), takes block-vector fetches and returns one unaligned 8 x 4 luma
+window with its 4 x 2 Cb and 4 x 2 Cr samples per cycle at 1.0 GHz.
+Reconstructed tiles come back on a second channel. The block is built in ASAP7
+as one top level, ``ibc_top``, which holds eight copies of one hardened
+partition, ``ibc_bank``.
+
+The ports, request and write formats, register ring, TAP instructions and the
+outcome wherever requests meet are specified in Greybull-IBC interface and are
+not repeated here. Faults found in the plan before design work, and their
+fixes, are listed in Design review. Each figure below names the run that
+measured it (see `Runs quoted`_). A figure that rests on the SRAM's
+typical-only timing or power view is marked as an estimate, and a figure that
+no run has measured yet is marked open.
+
+Storage and bank mapping
+------------------------
+
+A tile holds 4 x 4 luma samples with their 2 x 2 Cb and 2 x 2 Cr samples, 240
+bits in all, and the buffer holds 64 x 32 tiles. Tile ``(tx, ty)`` is stored
+in bank ``b = (tx mod 4) + 4 (ty mod 2)`` at address ``a = {ty[4:1],
+tx[5:2]}``, so each bank holds 256 tiles. An unaligned 8 x 4 window touches at
+most three consecutive tile columns and two consecutive tile rows. The columns
+land in three different columns of banks and the rows in the north and south
+bank of each column, wrap-around included, so a window reads all of its tiles
+in one cycle. The chroma of a window lies in the tiles of its luma.
+
+Each bank keeps a tile word in two ``fakeram_256x128`` macros (256 words of
+128 bits). The 16 spare bits of the second macro are written as zero and are
+still covered by BIST. The kit's behavioral model of the macro ORs each write
+into the array, so the project simulates the macro with a model written for
+it, with the same module name and ports, in which a write replaces the word
+and read data is valid the cycle after the read. The BIST and data results of
+RTL and netlist simulation rest on that model.
+
+Units
+-----
+
+===========================  ====================  ================================================
+Unit                         Module                Function
+===========================  ====================  ================================================
+Request front end            ``ibc_front``         request queue of three, block splitter, reference
+                                                   position, banks, addresses and rotation
+Validity and hazard tracker  ``ibc_tracker``       region bits, 2,048-bit scoreboard, three CLAIM
+                                                   slots, issue decision, output credits, timeout
+Rotate-and-align crossbar    ``ibc_xbar``          mid-spine registers, merge cells
+                                                   (``ibc_column_merge``), sample bus, output queue
+                                                   (``ibc_output_queue``)
+Write distributor            ``ibc_wdist``         two-entry write queue, bank decode, credits per
+                                                   bank, scoreboard clear, write bus
+Register ring node           ``ibc_ring``          configuration, enables and error counters
+TAP                          ``ibc_tap``           IEEE 1149.1 controller with a 4-bit IR
+BIST controller              ``ibc_mbist``         March C- over all 16 macros at ``clk``
+Bank partition               ``ibc_bank``          port registers, write buffer, forwarding, drain,
+                                                   SRAMs, rotation, BIST collar, root clock gate
+===========================  ====================  ================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers stand behind the
+wrappers ``ibc_sram``, ``ibc_icg``, ``ibc_sync`` and ``ibc_rst_sync``. Shared
+constants such as ``WB_DEPTH`` and the chain counts are in ``ibc_pkg``.
+
+The partition's ports are all on its spine edge and are registered inside it.
+
+======================  =====  ==========  =============================================
+Port                    Dir    Width       Function
+======================  =====  ==========  =============================================
+``clk``                 in     1           core clock, ungated
+``rst_n``               in     1           the top's synchronized core reset, active low
+``wake``                in     1           high in the cycle before any cycle with a
+                                           command or a write
+``cmd_valid``           in     1           read command
+``cmd_addr``            in     8           tile address in the bank
+``cmd_rot``             in     4           ``{Y[1:0], X[1:0]}`` of the window
+``tile_data``           out    240         rotated tile, from cycle ``c + 3`` for a
+                                           command in cycle ``c``, held until the next
+                                           read
+``wb_valid``            in     1           write into the write buffer
+``wb_addr``             in     8           tile address in the bank
+``wb_data``             in     240         tile word
+``wb_credit``           out    1           one pulse per entry written to the SRAM
+``bist_en``             in     1           BIST owns the SRAM inputs
+``bist_ce``             in     1           March operation enable, broadcast to all
+                                           banks
+``bist_we``             in     1           March write
+``bist_addr``           in     8           March address
+``bist_data``           in     1           data bit, copied to every bit of the word
+``bist_cmp``            in     1           compare the read data
+``bist_clr``            in     1           clear the fail bits
+``bist_fail``           out    2           sticky fail per macro, from cycle ``p + 4``
+                                           for an operation in cycle ``p``
+``scan_en``             in     1           scan shift, also the clock gate's test enable
+``test_mode``           in     1           unused inside, kept so that all partitions
+                                           match at chip-level test
+``scan_in``             in     7           chain inputs
+``scan_out``            out    7           chain outputs
+======================  =====  ==========  =============================================
+
+Read pipeline
+-------------
+
+Cycle 0 is the cycle that ends with the request accepted into the request
+queue. Columns 0 and 1 hold banks 0, 1, 4 and 5, and columns 2 and 3 hold
+banks 2, 3, 6 and 7.
+
+=====  ==========  =============================================================
+Cycle  Where       Work
+=====  ==========  =============================================================
+1      front end   split, reference position, tiles, banks, addresses
+2      tracker     scoreboard and region lookup, output credit, issue or hold
+3      spine       commands reach the command registers of columns 0 and 1 and
+                   the mid-spine command register
+4      bank        columns 0 and 1 read the SRAM and match the write buffer,
+                   columns 2 and 3 register their commands
+5      bank        columns 0 and 1 select forwarded or SRAM data, rotate and
+                   load the output register, columns 2 and 3 read the SRAM
+6      spine       merge and sample bus over columns 0 and 1 into the
+                   mid-spine sample register, columns 2 and 3 load their
+                   output registers
+7      spine       merge and sample bus over columns 2 and 3, output queue
+8      east edge   ``smp_valid`` of the first window
+=====  ==========  =============================================================
+
+The east half runs one cycle behind the west half, so each column's tile meets
+the sample bus in the cycle the bus passes it. Without contention the latency
+is 8 cycles and a 16 x 16 block takes eight consecutive cycles. The crossbar's
+unit testbench checked 1,024 windows, all at 8 cycles.
+
+Each bank rotates its tile by ``cmd_rot = {Y[1:0], X[1:0]}`` so that luma lane
+``k`` holds tile column ``(X[1:0] + k) mod 4`` and lane row ``r`` holds tile
+row ``(Y[1:0] + r) mod 4``. Chroma lane ``k`` holds chroma column ``(X[1] + k)
+mod 2`` and chroma row ``r`` holds ``(Y[1] + r) mod 2``. The merge cell of a
+column then picks the north or the south bank for each lane row, and the
+sample bus picks one of the four columns for each lane. Only 4 x 240 bits
+enter the merge cells and 480 bits run east, so the 1,920 bits of bank read
+data never travel along the spine.
+
+The output queue holds eight windows, including the output register, and the
+``smp_*`` outputs and the credit return come straight from flops.
+``smp_ready`` drives the output register's load and the queue pointers
+directly, because a full-rate valid/ready output can't register ready first.
+The tracker issues a window only with a free output credit. The loop from an
+issue decision through the queue and back to the tracker as a registered
+credit is 8 cycles, so eight slots hold full rate while ``smp_ready`` is high.
+A held window holds the requests behind it.
+
+The front end masks the right half of each window of a 4-wide block, so a 4 x
+8 block whose window covers a tile claimed for the block itself can't wait on
+it for good (Design review, R6). A window that touches an invalid region skips
+the pending check but still needs an output credit and reads its banks.
+
+Write path and hazards
+----------------------
+
+A write is accepted at the end of cycle 0 into the write distributor, which
+holds two writes. It is decoded in cycle 1 and leaves on the write bus at the
+end of cycle 1, but only with a credit for its bank. The tile's pending bit
+clears on that same edge. In cycle 2 the write crosses the spine to the port
+registers of columns 0 and 1, and writes for columns 2 and 3 pass the
+mid-spine register and arrive one cycle later, like their commands. The write
+enters the bank's write buffer at the end of cycle 3.
+
+A write on a bank's port in cycle ``t`` is returned to each command on the
+port from cycle ``t + 1``, and a command in cycle ``t`` gets the data from
+before the write. A window held on the tile issues with its commands on the
+spine in cycle 3 after the write's cycle 0, one cycle after the write reached
+the bank's port, so it sees the new data. That one cycle is the whole margin:
+a register added to the command path must be matched on the write path.
+
+Each bank holds ``WB_DEPTH`` = 20 entries. An incoming write marks older live
+entries of the same address as superseded, so at most one entry matches a read
+and the youngest wins without a priority encoder. The match is registered a
+cycle ahead of the SRAM data, which leaves only an AND-OR of the entries, one
+2:1 select and the rotation after the SRAM output. The oldest entry drains in
+any cycle without a command, outside reset and BIST, and ``wb_credit`` pulses
+the cycle after the drain. The shortest credit loop is a write on the port at
+``t``, drained at ``t + 2`` and credited at ``t + 3``. Writes to one address
+are not merged, so each write returns one credit.
+
+Depth 20 is the deepest the requirements accept. Partition synthesis at depth
+16 gave 19,810 cells a partition against the estimate of 25,000, and depth 20
+brings it nearer the estimate while absorbing longer reconstruction bursts.
+The peak read rate does not depend on the depth.
+
+The request queue, the CLAIM riding rule and the order of CLAIMs against
+writes are specified in Greybull-IBC interface, section Timing and throughput.
+The tracker implements them as follows.
+
+* ``req_ready`` is registered. A request accepted on the same edge counts as a
+  CLAIM, because its operation is decoded only once it is registered.
+* The tracker keeps three CLAIM slots. Each slot counts the writes that were
+  already in the distributor when its CLAIM arrived, and the CLAIM takes
+  effect only after they have left. Such a write answers an earlier CLAIM of
+  the tile and would otherwise clear the new pending bit.
+* A write accepted after the CLAIM that leaves the distributor while the CLAIM
+  is still queued marks its tile in the CLAIM's mask, and the CLAIM skips
+  marked tiles. The mask is indexed by the tile coordinates mod 16, which are
+  distinct within a rectangle of at most 16 x 16 tiles.
+* A clear wins over a set on the same edge, because a write may leave the
+  distributor in the cycle its CLAIM takes effect.
+
+In the front end's unit testbench a stream of 16 x 16 FETCHes, each followed
+by its CLAIM, took 8 cycles a block (128 windows in consecutive cycles).
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The ordering rules were model-checked in Murphi before the tracker and bank
+RTL was written, and ``make model`` runs both models. The message model has
+two tiles, up to three requests and two writes. The pipeline model runs the
+issue, write and bank pipelines cycle by cycle with one tile in column 0, one
+in column 2 behind the mid-spine register, a write buffer of two and an output
+queue of two. Both check that no tile stays pending without a write owed to
+clear it, that each window returns data that the request order allows, and
+that no state with work left is stuck. The pipeline model also checks that
+output and write-buffer credits are conserved. Neither found an error
+(2,369,747 and 1,400,874 states in the last model runs), and each design or
+decoder rule that was switched off in either model gave a counterexample.
+
+Three decisions came from the models: a write accepted before a CLAIM of its
+tile must leave the distributor before the CLAIM takes effect, the decoder
+rule of Greybull-IBC interface, and a REGION clear may not abandon a claimed
+tile that a later FETCH still waits for, because the clear queues behind that
+FETCH. The models leave out BIST, resets and the ring, and two tiles are the
+smallest size at which requests collide on one tile and on one bank.
+
+Clocks, resets and crossings
+----------------------------
+
+The three clocks, ``clk``, ``ring_clk`` and ``tck``, are asynchronous to one
+another, and their periods in each mode are given in `Modes and budgets`_.
+
+Each clock domain has a separate reset, and its logic uses synchronous resets
+because no ASAP7 scan flop has an asynchronous one. The TAP alone resets
+asynchronously on ``trst_n``, as IEEE 1149.1 requires, with 31 of the kit's
+set/reset flops behind scan muxes. What each reset does alone is specified in
+Greybull-IBC interface, section Resets.
+
+``ibc_rst_sync`` samples the raw reset through three flops and registers the
+selected output, with ``test_mode`` selecting the raw pin. The last register
+was added because synthesis folded the test bypass into the reset's consumers,
+which left a 143 ps miss from ``rst_n`` (top placement). In the top-level
+smoke testbench ``req_ready``, ``wr_ready`` and ``smp_valid`` fell 5 cycles
+after ``rst_n``. After a core reset the ring node sends its configuration
+again, and ``req_ready`` and ``wr_ready`` stay low until it has arrived
+(``cfg_valid``), at worst 6.6 ``ring_clk`` cycles after ``rst_n`` rose in the
+ring's unit testbench.
+
+Each crossing passes a two-flop ``ibc_sync`` or carries data qualified by a
+synchronized signal.
+
+=============================  ============================  ==========================
+Crossing                       Synchronizer                  Qualified data
+=============================  ============================  ==========================
+configuration, ring to core    ``u_ring.u_req_sync``         ``u_ring.config_hold``
+acknowledge, core to ring      ``u_ring.u_ack_sync``         ``u_ring.snapshot``
+core status to ring            ``u_ring.u_status_sync``      none
+BIST start, TAP to core        ``u_mbist.u_start_sync``      none
+BIST done, core to TAP         ``u_tap.u_status_sync``       ``u_tap.status``
+=============================  ============================  ==========================
+
+The BIST start crosses as a four-phase request and acknowledge, and each reset
+clears only the level on its side. The ``clk`` side acknowledges each request
+but starts only on a request that it has seen low since the last core reset,
+so a reset on either side does not start a run. Its synchronizer is kept out
+of the core reset, so that a request held high across that reset does not look
+new. The pass flag resets low, so a run cut short by a core reset reads as a
+fail.
+
+BIST raises ``bist_hold`` one cycle after the start, which drops ``req_ready``
+and ``wr_ready``. It waits until no request or write is in flight, runs, and
+clears the region bits and the scoreboard with ``bist_clear`` in its last
+cycle. The hold drops one cycle later.
+
+Clock gating
+------------
+
+The top and each partition have one root clock gate (``ibc_icg``, an
+``ICGx2_ASAP7_75t_L``) whose test enable is ``scan_en``, so shift and capture
+use the same gates as functional traffic.
+
+The top gate opens on ``req_valid`` or ``wr_valid`` straight from the ports,
+on any unit being busy, during the core reset, while BIST holds, runs or
+clears, while an error-event pulse is high, and for one cycle whenever
+``cfg_valid``, ``cfg_req_en``, ``cfg_wr_en`` or ``bist_hold`` changes. The
+last term lets ``req_ready`` follow the configuration while no traffic runs
+the clock. The gate's latch closes at the rising edge, so the enable keeps the
+rest of the cycle after the 500 ps input delay of the write channel.
+
+``wake`` to the partitions is a flop on the ungated clock of ``req_valid |
+wr_valid`` or any busy unit, one cycle ahead of any command or write. A
+partition's gate opens on its registered ``wake``, during reset, while its
+registered ``bist_en`` is high and for two cycles after it falls, and while a
+command, a write or a write-buffer entry is in flight. That last flag is a
+cycle early and slightly pessimistic, so the gate enable is driven by a
+dedicated flop and not by the wide enables. The gate-enable logic, ``wake``
+and ``rst_n`` port registers, the BIST port registers and the ``clk`` side of
+each synchronizer run on the ungated clock.
+
+With no request or write in flight and the write buffers empty, all nine gates
+close and the SRAMs are deselected. Idle standard-cell power is open.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The SRAMs stand unrotated at the partition's short ends, the west one mirrored
+(MY) and the east one in R0, with their pins facing the logic between them.
+Turning them by 90 degrees would put their gates across the permitted
+direction of the FinFET process, so only R0, R180, MX and MY are used (Design
+review, S3). The macro is 16.72 x 84.0 um, so the outline follows from its
+height.
+
+=================================  ===========================================
+Quantity                           Derivation
+=================================  ===========================================
+Rows                               84.0 / 0.27 = 311.1, so 312 rows, a core
+                                   84.24 um tall
+Die height                         84.24 + 2 x 1.08 margin = 86.40 um
+Die width, 2:1                     2 x 86.40 = 172.80 um
+Core width                         172.80 - 2 x 1.08 = 170.64 um (3,160 sites
+                                   of 0.054 um)
+Core area                          170.64 x 84.24 = 14,374.7 um2
+SRAMs                              2 x 16.72 x 84.0 = 2,809.0 um2
+Cells and taps for 54%             0.54 x 14,374.7 - 2,809.0 = 4,953 um2
+=================================  ===========================================
+
+The rows stop 2.16 um short of each SRAM's pin edge for pin access. The
+partition's logic fills far less than 4,953 um2, so it falls short of the
+required 54%.
+
+==============================  ==========  ===========  ================================
+Run                             Cells and   Utilization  Source
+                                taps (um2)
+==============================  ==========  ===========  ================================
+Depth 16                        3,396.5     43.2%        partition placement, depth 16
+Depth 20                        4,126.6     48.2%        trial placement, depth 20
+==============================  ==========  ===========  ================================
+
+This requirement is not met and must be settled with the customer. The core
+can't be shorter than the SRAM, and adding cells to reach a figure is out of
+scope. Keeping 54% with the SRAMs upright would take a core of 6,935.6 / 0.54
+= 12,844 um2, which is 152.5 um wide, so an outline of about 154.6 x 86.4 um
+(1.79:1) at depth 20.
+
+All 538 signal pins (depth 20, seven chains) are on M5 on the south edge every
+0.192 um, with ``clk`` at x = 86.4 um. The groups run west to east: BIST,
+write, command, reset and wake, then ``clk``, tile data, scan and test. They
+span 28.6 to 138.4 um (trial placement, depth 20). The partition is mirrored
+(MX) in the south row, so its pins face the spine in both rows.
+
+Top
+~~~
+
+The partitions stand in two rows of four along a horizontal spine, the north
+row ``u_bank0`` to ``u_bank3`` in R0 and the south row ``u_bank4`` to
+``u_bank7`` in MX. Column ``j`` holds banks ``j`` and ``j + 4``.
+
+=================================  ===========================================
+Quantity                           Derivation
+=================================  ===========================================
+Column pitch                       172.80 + 4.0 channel, rounded up to the
+                                   0.432 um grid = 177.12 um (channel 4.32 um)
+Edge channels                      4.32 um west and east, 4.05 um (15 rows)
+                                   north and south
+Spine                              48.06 um (178 rows)
+Die width                          2 x 4.32 + 3 x 177.12 + 172.80 = 712.80 um
+Die height                         2 x 4.05 + 2 x 86.40 + 48.06 = 228.96 um
+                                   (0.163 mm2)
+=================================  ===========================================
+
+The 0.432 um grid holds the cell site and the M3 and M5 tracks, so each
+partition sees its pins on the top's tracks. Channels are 4.32 um against the
+12 um limit.
+
+The spine carries the write bus and the commands east, the sample bus east and
+the merge cells under each column. Its busiest cut has about 900 wires (write
+bus 256, commands 104, sample bus and sideband about 500, BIST 30, others
+about 10). East-west routing on M4 and M6 gives 20.83 + 15.63 = 36.5 tracks
+per um. With half the tracks kept for through buses the spine needs 900 / (0.5
+x 36.5) = 49 um, and 48 um gives 1,000 M4 and 750 M6 tracks, of which the 900
+wires take 51%. The top placement measured 935, 1,038 and 1,129 nets across
+the three column boundaries, and its trial global route used 49% of M4 and 45%
+of M6.
+
+The top-level logic is placed by the placer near the spine centre. Only the
+mid-spine crossbar registers (``u_xbar.partial`` and ``u_xbar.east_*``) get a
+region, 40 um long at the die centre (772 cells, 225 um2). The plan had the
+front end, tracker, ring, TAP and BIST controller at the west end and the
+output queue at the east end, but regions at the die ends missed setup by 258
+to 708 ps and overflowed global routing, while the placer alone keeps these
+units nearer the middle. The region is twice as long as its registers need,
+because at 20 um their pins crowded global routing. Cells, taps and partitions
+fill 81.8% of the core and the spine rows are 24.0% full (top placement).
+
+Pins of the top are on the west edge (requests and writes) and the east edge
+(samples) within the spine on M4 and M6, because only M7 may pass over a
+partition and M7 runs north and south. Ring, TAP, scan, ``test_mode`` and
+``rst_n`` are on the south edge on M7, and ``clk`` is fixed in the middle of
+the south edge. The pin counts by edge are given in Greybull-IBC integration
+notes.
+
+Partitions route on M1 to M6 with supply pins on M6. The top routes signals on
+M2 to M7, only M7 passes over partitions, and M8 and M9 carry the power mesh.
+
+Clock tree and power
+--------------------
+
+The ``clk`` pin feeds a trunk along the spine from its middle to the eight
+partition clock pins and the top's root gate. In a partition the root gate
+sits next to the clock pin and the SRAM clock pins hang on the register tree.
+The routed partition (depth 16) has an insertion delay of 194.6 to 199.6 ps to
+its registers with 5.0 ps of skew, and up to 263 ps to the SRAM clock pins.
+The top's leaf latency is to be matched to that insertion delay for a core
+skew within 100 ps across the hierarchy, which is open until the top's clock
+tree is built.
+
+Clock trunks cross dense SRAM bays and logic on the same layers, and their
+interconnect capacitance differs because interlevel dielectric thickness
+follows local pattern density (statistical metrology paper on CMP interlevel
+dielectric variation, sections I, Variation identification, and IV, Circuit
+impact modeling). The 5% OCV derate stands for that difference. Flops and
+clock cells are LVT, and SLVT is used only where a path needs it. SLVT cells
+are 2.4% of the partition's cells at depth 16 and 2.0% at depth 20 (partition
+placement at depth 16, trial placement at depth 20), against the 32% limit.
+The top's share is open.
+
+============  ===========================================================
+Level         Grid
+============  ===========================================================
+Partition     M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, M6
+              straps 0.288 um every 5.4 um carrying the supply pins, SRAM
+              M4 supply bars joined to the M5 straps by vias
+Top           M1 and M2 rails in the spine rows, M5 0.12 um every 2.16 um
+              and M6 0.288 um every 8.64 um in the spine, M7 0.544 um every
+              10.8 um over the whole core reaching the partitions' M6 pins,
+              M8 2.0 um every 12.5 um, M9 4.0 um every 50 um over the bump
+              columns
+============  ===========================================================
+
+The bumps sit at 50 um pitch on each rail in a checkerboard centred on the
+die. The 65 VDD bumps and 52 VSS bumps are listed with their coordinates in
+Greybull-IBC integration notes.
+
+Because the drops of the two levels add, the 3% static limit per rail at 1.25
+times the sustained-workload power is shared out at the workload power as 1.8%
+for the top and 0.6% for a partition. (1.8 + 0.6) x 1.25 = 3.0%. Each SRAM
+counts 4 mW. Its Liberty gives 2.8 mW at one access a cycle (2 x 1.345 pJ at 1
+GHz and 0.13 mW of leakage), and sign-off adds 1.2 mW to each instance. The 16
+macros thus count 64 mW (estimate, typical-only view). Standard-cell power and
+the IR drop of both levels are open.
+
+Test
+----
+
+Every flop except the TAP's 31 set/reset flops, which sit behind scan muxes in
+the RTL, is swapped for a muxed-D scan flop after the floorplan. Chains are
+stitched by placement at each level, with a lockup latch wherever a chain
+passes from one root gate's subtree or clock to another. One chain length
+serves the whole block, because all chains must be within 5% of one another
+and at most 900 flops long.
+
+================  ========  ======  =============  ===================================
+Level             Flops     Chains  Length         Source
+================  ========  ======  =============  ===================================
+``ibc_bank``      5,581     7       797 to 798     trial placement, depth 20
+``ibc_top``       9,359     12      about 780      top synthesis, current RTL
+================  ========  ======  =============  ===================================
+
+Six partition chains would be 931 flops long, over 900, so the partition takes
+seven. The top's 9,359 flops exclude the TAP's 31. Eleven top chains of 851
+would leave the partition's chains 6.2% shorter, and thirteen of 720 would be
+9.8% shorter than the partition's, so twelve is the only count within 5%. That
+gives 8 x 7 + 12 = 68 chain ports. The top's twelve chains are not stitched
+yet. The partition needed four lockup latches at depth 20. ``test_mode``
+bypasses the reset synchronizers.
+
+The BIST controller broadcasts March C- (elements w0 up, r0 w1 up, r1 w0 up,
+r0 w1 down, r1 w0 down and r0 up, ten operations a word) to all 16 macros over
+the partitions' ``bist_*`` ports. Each bank's collar compares all 128 bits of
+each macro, spare bits included, with the broadcast data and keeps a sticky
+fail bit per macro, which shows on ``bist_fail`` four cycles after the
+operation is on the port. On an idle core a run takes 2,580 ``clk`` cycles
+from the synchronized start to done: 4 settle, 1 idle check, 4 setup, 2,560
+March, 9 drain and 2 to finish (BIST unit testbench). That is within the
+10,000-cycle limit. The TAP starts BIST and reads done, pass and the fail map.
+The block has no boundary-scan register, which the chip's pad ring provides.
+
+Modes and budgets
+-----------------
+
+========  ==========================================  ===================================
+Mode      Clocks                                      Held by case analysis
+========  ==========================================  ===================================
+func      ``clk`` 1 ns, ``ring_clk`` 10 ns, ``tck``   ``scan_en`` 0, ``test_mode`` 0
+          40 ns
+mbist     as func                                     ``scan_en`` 0, ``test_mode`` 0, BIST
+                                                      side of the SRAM inputs
+shift     all 10 ns                                   ``scan_en`` 1, ``test_mode`` 1
+capture   all 10 ns                                   ``scan_en`` 0, ``test_mode`` 1
+========  ==========================================  ===================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on all clocks. Cells and
+nets are derated by 5%, and the SRAM's arcs by 10% because it has only a
+typical view. Port delays count from the mean clock arrival. The top's port
+budgets are the requirements' figures. Paths between registers of different
+clocks are bounded to 1.0 ns without clock latency and have no hold check.
+Scan inputs are left out of that bound, so a chain that passes from one clock
+to another keeps its checks behind its lockup latch. Outside shift and
+capture, ``rst_n``, ``ring_rst_n`` and ``trst_n`` are asynchronous. Each is
+bounded to 1.0 ns from its pin, so that every first synchronizer stage (or TAP
+flop) sees the release within a cycle, and its hold is not timed. The layout
+flow repairs the partition in a fifth, combined mode at the functional clock
+with the test controls free, so that shift paths get hold repair too. Sign-off
+times the four modes above.
+
+The partition's ports are registered next to the spine edge, so the spine
+keeps 80% of the period (800 ps) on either side. Inside, an input takes about
+115 ps for the port buffer, wire and setup, and an output about 117 ps for
+clock-to-output, an inverter and a buffer (partition placement, depth 16).
+With the 30 ps uncertainty that leaves 1,000 - 800 - 117 - 30 = 53 ps, about
+50 ps, for the spread of the partition's clock around its mean arrival.
+
+The routed partition (depth 16) meets setup with +16.2 ps at the slow corner
+and +81.8 ps at the fast corner, and hold with +13.8 ps and +7.3 ps, after
+2,055 hold buffers (175.6 um2, 4.9% of the cell area). The top has been timed
+only at placement and before the reset synchronizer change. Its worst
+functional path missed by 143 ps from ``rst_n``, which that change removes,
+then by 17.6 ps into ``out_credit`` and 9.4 ps out to ``wr_ready``. In shift
+and capture it missed by 3.2 ns, because the 1.0 ns bound between ``clk`` and
+``ring_clk`` took in the 4 ns input delay of ``rst_n``. The bound now names
+registers at both ends, and the asynchronous resets have their own bound.
+
+The SRAM access is 218 ps by its typical view. The partition's slack from the
+SRAM outputs was +360 ps and into the SRAM inputs +256 ps, and the worst
+register-to-register path (write-buffer match to the output register) had +206
+ps (partition placement, depth 16, estimates).
+
+Sizes
+-----
+
+=================  =========  ==========  =======================================
+Level              Cells      Registers   Source
+=================  =========  ==========  =======================================
+``ibc_bank``       19,810     4,575       partition synthesis, depth 16
+``ibc_bank``       23,828     5,581       trial synthesis, depth 20
+``ibc_top`` logic  38,193     9,390       top synthesis, current RTL
+=================  =========  ==========  =======================================
+
+The requirements estimate 25,000 cells per partition and 15,000 in the top,
+and the locked ceilings are 50,000 and 30,000. At depth 20 a partition has
+6,175.8 um2 of cells and SRAMs in synthesis with +46.9 ps of estimated slack.
+
+The top-level logic is over its ceiling. The customer's estimate left out the
+output queue (eight windows of about 490 bits) and the 2,048-bit scoreboard.
+
+==========================  =====================  =====================
+Unit                        Flops (top synthesis,  Cells (first top
+                            current RTL)           synthesis)
+==========================  =====================  =====================
+Crossbar and output queue   4,791                  17,932, of which the
+                                                   queue holds 14,360
+Tracker                     3,012                  14,264
+Write distributor           809                    2,775
+Front end                   368                    1,581
+==========================  =====================  =====================
+
+The first top synthesis gave 39,267 cells in all. The top's cell count must be
+settled with the customer, together with the partition's utilization.
+
+Runs quoted
+-----------
+
+=============================  ================================================================
+Run                            What it was
+=============================  ================================================================
+partition synthesis, depth 16  synthesis of ``ibc_bank`` at SS with ``WB_DEPTH`` 16
+partition placement, depth 16  run ``bank-p1``, that netlist through global placement, timed at
+                               SS in all four modes with ideal clocks
+routed partition, depth 16     the same database through clock tree, routing and fill
+trial synthesis and            synthesis, placement and chain stitching of ``ibc_bank`` at
+placement, depth 20            ``WB_DEPTH`` 20
+top synthesis, current RTL     ``ibc_top`` with black-box partitions, depth 20, registered
+                               reset synchronizer
+first top synthesis            ``ibc_top`` before the reset synchronizer change
+top placement                  run ``top-p1``, the top through global placement with the
+                               depth-16 partition views, before the reset synchronizer change
+unit testbenches               the front end, crossbar, ring, TAP and BIST controller alone,
+                               and a top-level smoke testbench
+=============================  ================================================================

@@ -1,0 +1,138 @@
+# Greybull-IBC
+
+Greybull-IBC is the intra block copy predictor of a VVC decoder, built in
+ASAP7 for 1.0 GHz. It holds the IBC virtual buffer (256 x 128 luma samples
+with 4:2:0 chroma, 10 bits) in 16 SRAM macros spread over eight identical
+bank partitions (`ibc_bank`) under one top level (`ibc_top`). For every
+block-vector fetch it returns one unaligned 8 x 4 luma window with its Cb and
+Cr samples per cycle, eight cycles after the request, and it takes
+reconstructed tiles back on a second channel. It has full scan, March C-
+memory BIST and an IEEE 1149.1 TAP.
+
+![Placed top level: eight bank partitions in two rows around the spine](doc/images/top_place.png)
+
+The design is not signed off. The table compares the requirements with the
+latest measured figures. Each figure names its run, and the runs are
+described in the design specification, section Runs quoted. Figures that
+rest on the SRAM's typical-only view are estimates.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met | partition +16.2 ps setup, +7.3 ps hold (estimate); top open | routed partition, depth 16 |
+| Latency, request to samples | 8 cycles at most | 8 cycles on 1,024 windows | crossbar unit testbench |
+| 16 x 16 FETCH and CLAIM stream | 8 cycles a block | 8 cycles | front-end unit testbench |
+| BIST over all 16 macros | under 10,000 cycles | 2,580 cycles | BIST unit testbench |
+| Core skew across the hierarchy | 100 ps at most | 5.0 ps in a partition, hierarchy open | routed partition, depth 16 |
+| Hold buffers | under 8% of cell area | 4.9% in a partition, top open | routed partition, depth 16 |
+| Idle standard-cell power | 15% of full load at most | open | |
+| SLVT instances | 32% at most | 2.0% in a partition, top open | trial placement, depth 20 |
+| Partition utilization | 54% | 48.2%, **not met** | trial placement, depth 20 |
+| Top channels | 12 um at most | 4.32 um | top placement |
+| Scan chains | 900 flops at most, within 5% | partition 797 to 798, top not stitched | trial placement, depth 20 |
+| Static IR drop | 3% per rail at 1.25 x workload power | open | |
+| Cells per partition | 25,000 estimate, 50,000 ceiling | 23,828 | trial synthesis, depth 20 |
+| Cells in the top-level logic | 15,000 estimate, 30,000 ceiling | 38,193, **over the ceiling** | top synthesis, current RTL |
+| DRC | no class beyond a stock block's | partition 0 markers after detailed route, top open | routed partition, depth 16 |
+
+The partition's utilization and the top's cell count are not met and must be
+settled with the customer. The design specification derives both.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [Greybull-IBC interface](doc/interface.rst) | ports, request and write formats, ordering, register ring, TAP, resets |
+| [Greybull-IBC design specification](doc/plan.rst) | units, pipelines, clocking, floorplan, power, test, sizes and margins |
+| [Greybull-IBC integration notes](doc/integration.rst) | what the block needs around it, pins, bumps and hand-off views |
+| [Design review](doc/design_review.rst) | faults found in the plan, their fixes and the tests that cover them |
+| [Tools](tools/README.rst) | tool versions and which tool runs each step |
+
+## Required tools
+
+The project's sign-off is the installed `signoff` command, and every build
+and check needs it. Synthesis, the router, the simulator and the equivalence
+check are named, with their versions, in [tools/README.rst](tools/README.rst),
+which is also where you change them. Besides these you need the ASAP7 kit
+under `$FLOW_HOME/platforms/asap7`, OpenROAD for the layout pictures, KLayout
+for the GDS merge, Verilator for the testbench, Rumur for the protocol models
+(`make model`), GNU make and Python 3.
+
+## Building
+
+Every target writes under `build/`, which is not kept in the repository.
+Stages rebuild when the content of their inputs changes.
+
+| Target | What it builds |
+|---|---|
+| `make ci` | the checks that run on every landing |
+| `make signoff` | every level from a clean checkout to GDS, then sign-off |
+| `make bank-synth` | synthesis of the partition |
+| `make bank-place` | the partition through global placement, with its timing reports in every mode and its placement checks |
+| `make bank-route` | the partition through clock tree, global and detailed routing |
+| `make bank-final` | the partition's fill, final netlist and GDS, and its chain description |
+| `make bank-abstract` | the partition's LEF and Liberty views for the top |
+| `make bank-equiv` | equivalence of the placed partition netlist with its RTL |
+| `make bank-early`, `make top-early` | the early sign-off of each level |
+| `make top-synth` | synthesis of the top with the partitions as black boxes |
+| `make top-floorplan`, `make top-place` | the top's floorplan, pins, grid and placement, with pictures and timing reports |
+| `make top-check` | the floorplan and scan check of the placed top |
+| `make bench` | the testbench runs listed below |
+| `make checks` | the project's own checks beside sign-off: four-state simulation after reset, scan shift through every chain, the targets that sign-off does not measure, and the unit testbenches |
+| `make model` | the protocol models, outside CI |
+
+The hand-off views and the targets that build them are listed in the
+integration notes.
+
+## Testing
+
+Run the landing checks with
+
+```
+make ci
+```
+
+It runs the sign-off command's lock, design and bench checks on both levels,
+the partition flow through global placement with its equivalence check and
+early sign-off, the top's synthesis and early sign-off, and the floorplan
+and scan check on the placed partition and on a layout broken on purpose,
+which must fail. It prints each check as it starts and ends, and a count of
+passes and failures.
+
+### Testbench
+
+The self-checking testbench (`tb/ibc_tb.sv`) drives the top level against a
+reference model (`tb/ibc_ref.sv`). Each run is named by its plusargs.
+
+| Plusargs | What it checks |
+|---|---|
+| `+test=workload` | sustained decoder traffic, latency, the 16 x 16 block rate and the activity for power |
+| `+test=sizes` | every block size and alignment, wrap-around at 256 and 128 |
+| `+test=hazards` | CLAIMs queued behind long or held fetches, 4-wide blocks, riding CLAIMs, invalid regions, repeated writes and CLAIMs |
+| `+test=stress +seed=N` | random decoder traffic with random back-pressure |
+| `+test=errors` | invalid regions, malformed requests and the hold timeout |
+| `+test=resets` | each reset alone in mid-traffic, and an access in the first cycle after it |
+| `+test=ring` | register ring reads, writes, enables, counters and frames of other nodes |
+| `+test=tap` | TAP instructions, BIST through the TAP under traffic, and the status after BIST |
+| `+test=bist_resets` | TAP and core resets before and during a BIST run |
+| `+test=idle` | no traffic, for idle power |
+
+Unit testbenches of the bank, the front end and tracker, the crossbar and
+the ring, TAP and BIST controller are in `tests/unit/`.
+
+## Where things are
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, with the shared constants in `ibc_pkg.sv` |
+| `models/` | simulation models of the SRAM macro and the clock gate cell |
+| `tb/` | the top-level testbench, its reference model and its make include |
+| `tests/` | unit testbenches, and test inputs in `tests/cases/` |
+| `model/` | Murphi models of the hazard protocol and the pipeline |
+| `constraints/` | one SDC file for each level, covering the four modes |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree and routing scripts for each level |
+| `scripts/` | the CI driver, the floorplan and scan check, the chain description writer |
+| `signoff/` | sign-off configuration and locked limits of each level |
+| `design.json`, `designs/` | the design descriptions that sign-off reads for the top and the partition |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | everything that names a particular tool |
+| `doc/` | the documents above |
