@@ -22,10 +22,11 @@ their plusargs (see the testbench section of the README).
        tile holds the request channel for good. The same with a set and a
        clear on one edge.
      - serious
-     - A write that leaves the distributor while a CLAIM covering its tile is
-       queued marks the tile in that CLAIM's mask, and the CLAIM skips it.
-       Clear wins over set on one edge.
-     - pipeline model; bench run ``test=hazards``
+     - A write accepted after a CLAIM that leaves the distributor while the
+       CLAIM is still queued marks the tile in that CLAIM's mask, and the
+       CLAIM skips it. Writes accepted before the CLAIM must leave the
+       distributor before it takes effect. Clear wins over set on one edge.
+     - pipeline model; bench runs ``test=hazards`` and ``test=stress``
    * - R2
      - Columns 2 and 3 would load window n+1 over window n before the sample
        bus takes them.
@@ -41,7 +42,8 @@ their plusargs (see the testbench section of the README).
      - Every root gate is enabled in its domain's reset and while BIST runs
        or a start is pending. Gate enables, ``wake``, ``rst_n`` port registers
        and the crossing synchronizers run on the ungated clock.
-     - bench run ``test=resets``; four-state simulation
+     - bench run ``test=resets``; every bench run in the four-state
+       simulator
    * - R4
      - A BIST start toggle fires on a reset of either side and overwrites the
        buffer under live traffic.
@@ -49,7 +51,7 @@ their plusargs (see the testbench section of the README).
      - Four-phase request and acknowledge, each reset clearing only its own
        side, start only on a request seen low since the ``clk`` side's reset.
        Status is copied into a ``tck`` register when done rises.
-     - bench run ``test=tap``
+     - bench runs ``test=tap`` and ``test=bist_resets``
    * - R5
      - The kit's SRAM model ORs writes into the array, so March C- fails every
        macro and rewritten tiles read old OR new data.
@@ -118,7 +120,7 @@ their plusargs (see the testbench section of the README).
      - serious
      - The ``clk`` side acknowledges every request and starts only on one
        seen low since its reset. Loading a start clears the status.
-     - bench run ``test=tap``
+     - bench run ``test=bist_resets``
    * - S3
      - SRAMs turned by 90 degrees have their gates across the permitted
        direction of a FinFET process.
