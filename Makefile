@@ -4,10 +4,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/bank.mk
 include flow/top.mk
 -include model/model.mk
--include tb/bench.mk
+include tb/bench.mk
+include tests/checks.mk
 
 .PHONY: help ci check-lock check-design check-early check-floorplan signoff
 

@@ -48,6 +48,10 @@ check bank-early signoff run signoff/ibc_bank.toml --early build/bank/5_place.de
 check top-synth make top-synth
 check top-early signoff run signoff/ibc_top.toml --early build/top-synth/ibc_top.v -j 4 --out build/signoff/ci-top-early
 
+# Four-state simulation after reset, and its failing case
+check xprop make xprop
+check xprop-bad make xprop-bad
+
 # Floorplan and scan targets, on the placed partition and on a bad input
 check floorplan make bank-floorplan-check
 check floorplan-bad make floorplan-check-bad

@@ -5,6 +5,7 @@ BUILD ?= $(ROOT)/build/unit-bank
 SEED ?= 1
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/sim.mk
 
 .PHONY: all verilator sim
 
