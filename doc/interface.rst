@@ -265,7 +265,19 @@ is ordered only with itself.
    * - REGION clear or set and a FETCH
      - In request order. A FETCH before a REGION clear sees the region valid.
    * - REGION clear and a write of a tile in that region
-     - The write is stored. The tile is not pending afterwards.
+     - The write is stored. The tile is not pending afterwards. A write
+       accepted before the clear may reach the SRAM after it, so once the
+       region is set again a FETCH of that tile returns that write or the
+       older samples.
+   * - REGION clear queued behind a window that waits on a claimed tile of
+       that region
+     - The clear takes effect only after the window has been issued, so the
+       tile's write must still be sent, or the request channel holds.
+   * - Write that answers an earlier CLAIM, accepted before a new CLAIM of
+       the same tile or in the same cycle, and held by a full write buffer
+     - The CLAIM takes effect only after that write has left the write
+       distributor, so the tile becomes pending and waits for its next
+       write.
    * - BIST start and traffic
      - BIST waits until every accepted request and write has finished, holding
        ``req_ready`` and ``wr_ready`` low, then overwrites every tile. After
