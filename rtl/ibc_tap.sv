@@ -110,7 +110,6 @@ module ibc_tap
   // Synchronize acknowledge and done
   logic done_sync;
   logic ack_sync;
-  logic done_seen;
   logic [17:0] status;
 
   // Keep these synchronizers out of reset. A TAP reset must not make a done
@@ -173,19 +172,41 @@ module ibc_tap
   end
 
   // Copy result when done rises
-  // Reset done_seen high, so that a done already high when the TAP leaves
-  // reset is not taken for a new result
+  // The copy is armed once done is seen low, or two cycles after the start
+  // is acknowledged, because tck may stop for a whole run and never see done
+  // low. The acknowledge and the fall of done leave clk on the same edge, so
+  // two cycles cover the skew of their synchronizers. A TAP reset leaves the
+  // copy unarmed, so a done already high is not taken for a new result.
+  logic armed;
+  logic ack_wait;
+  logic [1:0] ack_cycles;
+
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
-      done_seen <= 1'b1;
+      armed <= 1'b0;
+      ack_wait <= 1'b0;
+      ack_cycles <= '0;
+      status <= '0;
+    end else if (load_start) begin
+      armed <= 1'b0;
+      ack_wait <= 1'b1;
+      ack_cycles <= '0;
       status <= '0;
     end else begin
-      done_seen <= done_sync;
+      if (ack_wait & ack_sync & (ack_cycles != 2'd2)) begin
+        ack_cycles <= ack_cycles + 2'd1;
+      end
 
-      if (load_start) begin
-        status <= '0;
-      end else if (done_sync & !done_seen) begin
+      if (armed & done_sync) begin
+        armed <= 1'b0;
+        ack_wait <= 1'b0;
         status <= {bist_fail_map, bist_pass, 1'b1};
+      end else if (!done_sync) begin
+        armed <= 1'b1;
+        ack_wait <= 1'b0;
+      end else if (ack_wait & (ack_cycles == 2'd2)) begin
+        armed <= 1'b1;
+        ack_wait <= 1'b0;
       end
     end
   end

@@ -40,10 +40,12 @@ module tb_tap;
     end
   endtask
 
-  // Acknowledge the start request like the clk side does
+  // Acknowledge the start request like the clk side does, which lowers
+  // done on the same edge
   always @(start_req) begin
     #30ns;
     start_ack = start_req;
+    if (start_req) bist_done = 1'b0;
   end
 
   // Reference state machine
