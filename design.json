@@ -60,7 +60,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 12,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=sizes",

@@ -40,7 +40,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 12,
+    "seconds": 14,
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",

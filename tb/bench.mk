@@ -3,6 +3,7 @@
 ifndef TOOLS_MK
 -include tools/tools.mk
 endif
+-include tools/sim.mk
 
 BENCH_DIR ?= build/bench
 BENCH_TOP := ibc_tb

@@ -30,6 +30,11 @@ package ibc_ref;
     return tile_column(tile) / 16 + 4 * (tile_row(tile) / 16);
   endfunction
 
+  // bank partition that stores a tile, for stimulus that targets one bank
+  function automatic int bank_of(int tile);
+    return tile_column(tile) % 4 + 4 * (tile_row(tile) % 2);
+  endfunction
+
   // reproducible random numbers, the same in every simulator
   class ibc_random;
     bit [63:0] state;

@@ -117,10 +117,16 @@ module ibc_tb;
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
+  // tck can be stopped, and then rests low
+  bit tck_stopped = 0;
+
   initial begin
     tck = 0;
     #3.71;
-    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD_NS / 2.0);
+      if (!tck_stopped || tck) tck = ~tck;
+    end
   end
 
   always @(posedge clk) edge_count <= edge_count + 1;
@@ -966,6 +972,87 @@ module ibc_tb;
     wait_idle(40000, "sizes");
   endtask
 
+  // Write one tile in each of four banks again and again while a long FETCH
+  // reads those banks in every window, so that every copy stays in the bank
+  // write buffer, then read the four tiles before the buffers can drain. A
+  // 64x64 block at X = 5, Y = 1 reads banks 1, 3, 5 and 7 in every window, and
+  // at X = 1 banks 0, 2, 4 and 6. The second pass of each set writes one copy
+  // less, so that the newest copy lands in another slot.
+  task automatic rewrite_in_buffers();
+    int x;
+    int tx0;
+    int copies;
+    int checked;
+    int tiles [4];
+    for (int pass = 0; pass < 4; pass++) begin
+      x = pass % 2 == 0 ? 5 : 1;
+      tx0 = pass % 2 == 0 ? 33 : 32;
+      copies = pass < 2 ? WB_DEPTH : WB_DEPTH - 1;
+      for (int k = 0; k < 4; k++) tiles[k] = tile_index(tx0 + 2 * (k % 2), k / 2);
+      $display("hazards: %0d writes of one tile in each of banks %0d, %0d, %0d and %0d held in the write buffers",
+               copies, bank_of(tiles[0]), bank_of(tiles[1]), bank_of(tiles[2]), bank_of(tiles[3]));
+      wait_cycles(40);
+
+      // start the reads that keep the banks busy
+      checked = model.windows_checked;
+      push_request(ibc_words::fetch_to(rng, 0, 0, x, 1, 6, 6, 60 + pass));
+      push_request(ibc_words::fetch_to(rng, 0, 0, x, 1, 6, 6, 60 + pass));
+      while (model.windows_checked == checked) @(posedge clk);
+
+      // write every tile again and again
+      for (int n = 0; n < copies; n++) begin
+        foreach (tiles[k]) push_write(tiles[k], 1);
+      end
+      while (write_queue.size() != 0 || wr_valid) @(posedge clk);
+
+      // read the four tiles in one window, well after the last write
+      wait_cycles(20);
+      if (model.expected.size() < 8) fail("the reads ended before the tiles were read back");
+      push_request(ibc_words::fetch_to(rng, 0, 0, 4 * tx0 + 1, 1, 3, 2, 64 + pass));
+      wait_idle(2000, "rewritten tiles");
+      if (fetch_first_edge[model.request_seq] != fetch_last_edge[model.request_seq - 1] + 1) begin
+        fail("a gap between the long FETCH and the read of the rewritten tiles");
+      end
+    end
+  endtask
+
+  // Fill the write buffers of four banks with distinct tiles and read every
+  // entry before it can drain. A 13x9 CLAIM holds 20 tiles of bank 7 (or of
+  // bank 6), its writes arrive while two 64x64 FETCHes beside it keep the
+  // banks busy, and a third 64x64 FETCH reads the area with no idle cycle.
+  task automatic read_full_buffers();
+    int x;
+    int tx0;
+    int checked;
+    int reader;
+    for (int pass = 0; pass < 2; pass++) begin
+      x = pass == 0 ? 5 : 1;
+      tx0 = pass == 0 ? 3 : 2;
+      $display("hazards: full write buffers of banks %0d, %0d, %0d and %0d read back", 1 - pass, 3 - pass,
+               5 - pass, 7 - pass);
+      wait_cycles(40);
+
+      // claim the area, then start the reads
+      checked = model.windows_checked;
+      push_request(ibc_words::claim(rng, tx0, 7, 13, 9));
+      push_request(ibc_words::fetch_to(rng, 0, 0, x + 64, 1, 6, 6, 70 + pass));
+      push_request(ibc_words::fetch_to(rng, 0, 0, x + 64, 1, 6, 6, 70 + pass));
+      push_request(ibc_words::fetch_to(rng, 0, 0, x, 1, 6, 6, 72 + pass));
+      while (model.windows_checked == checked) @(posedge clk);
+      reader = model.request_seq;
+
+      // write the area in raster order
+      for (int row = 7; row < 16; row++) begin
+        for (int column = tx0; column < tx0 + 13; column++) push_write(tile_index(column, row), 0);
+      end
+      wait_idle(2000, "full write buffers");
+      if (fetch_first_edge[reader] != fetch_last_edge[reader - 1] + 1
+          || fetch_last_edge[reader] != fetch_first_edge[reader] + 127) begin
+        fail("a gap in the windows that read the full write buffers");
+      end
+    end
+  endtask
+
   task automatic test_hazards();
     int t;
     int p;
@@ -1197,7 +1284,31 @@ module ibc_tb;
     push_write(tile_index(13, 30), 0);
     push_request(ibc_words::fetch_to(rng, 0, 0, 53, 121, 2, 2, 26));
     wait_idle(300, "two CLAIMs");
+
+    // write buffers that cannot drain
+    rewrite_in_buffers();
+    read_full_buffers();
+
+    // REGION clear riding with the held last window of a FETCH: the window still sees the region valid
+    $display("hazards: REGION clear riding with a held window");
+    push_request(ibc_words::claim(rng, 24, 4, 1, 2));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 24, 4 * 4, 3, 3, 35));
+    push_request(ibc_words::region(rng, 1, 0));
+    wait_cycles(50);
+    if (model.idle()) fail("FETCH of a pending tile was not held");
+    push_write(tile_index(24, 4), 0);
+    wait_cycles(50);
+    if (model.idle()) fail("last window of a FETCH with a pending tile was not held");
+    push_write(tile_index(24, 5), 0);
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 24 + 1, 4 * 4 + 1, 2, 2, 36));
+    push_request(ibc_words::region(rng, 1, 1));
+    wait_idle(500, "REGION clear riding with a held window");
   endtask
+
+  // tiles of bank 0 for a write burst
+  function automatic int burst_tile(int n);
+    return tile_index(4 + 4 * (n % 15), 2 * (n / 15) + 20);
+  endfunction
 
   task automatic test_stress();
     int accepted_before_stall;
@@ -1231,7 +1342,7 @@ module ibc_tb;
     record_windows = 1;
     window_edges.delete();
     accepted_before_stall = writes_accepted;
-    for (int n = 0; n < 40; n++) push_write(tile_index(4 + 4 * (n % 15), 2 * (n / 15) + 20), 1);
+    for (int n = 0; n < 40; n++) push_write(burst_tile(n), 1);
     stalled = 0;
     while (!stalled && model.expected.size() > 8) begin
       @(negedge clk);
@@ -1248,6 +1359,49 @@ module ibc_tb;
       if (window_edges[n] != window_edges[n - 1] + 1) gaps++;
     end
     if (gaps != 0) fail($sformatf("%0d gaps in the window stream while a write buffer was full", gaps));
+
+    // read back every tile of the burst, since some of them waited in the distributor
+    $display("stress: reading back the burst");
+    wait_cycles(20);
+    for (int n = 0; n < 40; n++) begin
+      push_request(ibc_words::fetch_to(rng, 0, 0, 4 * tile_column(burst_tile(n)), 4 * tile_row(burst_tile(n)), 2, 2, n));
+    end
+    wait_idle(1000, "burst read back");
+  endtask
+
+  // Hold every window of 17 CLAIMed 16x16 areas with TIMEOUT = 1, so that
+  // CNT_TIMEOUT passes 4096. Each window reads one tile, and the writes come a
+  // few cycles apart, so every window waits at least two cycles.
+  task automatic count_many_timeouts();
+    localparam int ROUNDS = 17;
+    $display("errors: %0d hold timeouts", ROUNDS * 256);
+    ring_write(8'h02, 1);
+    ring_write(8'h05, 0);
+    ring_settle();
+    for (int round = 0; round < ROUNDS; round++) begin
+      wait_idle(500, "many timeouts");
+
+      // claim the area, then read it column by column
+      push_request(ibc_words::claim(rng, 16, 16, 16, 16));
+      for (int column = 0; column < 16; column++) begin
+        push_request(ibc_words::fetch_to(rng, 0, 0, 4 * (16 + column), 64, 2, 6, column));
+      end
+      while (!model.claimed[tile_index(16, 16)]) @(posedge clk);
+      wait_cycles(10);
+
+      // write the tiles in window order
+      for (int column = 0; column < 16; column++) begin
+        for (int row = 0; row < 16; row++) begin
+          push_write(tile_index(16 + column, 16 + row), 0);
+          while (write_queue.size() != 0 || wr_valid) @(posedge clk);
+          wait_cycles(2);
+        end
+      end
+      if (round % 4 == 3) $display("errors: %0d windows held", (round + 1) * 256);
+    end
+    wait_idle(500, "many timeouts");
+    ring_settle();
+    ring_expect(8'h05, ROUNDS * 256, $sformatf("CNT_TIMEOUT after %0d held windows", ROUNDS * 256));
   endtask
 
   task automatic test_errors();
@@ -1325,6 +1479,27 @@ module ibc_tb;
     ring_settle();
     ring_expect(8'h05, 0, "CNT_TIMEOUT after a clear");
     ring_expect(8'h03, 0, "CNT_INVALID with no error window");
+
+    // a long TIMEOUT, with idle cycles ahead of each held window
+    $display("errors: hold timeout of 1500 cycles");
+    ring_write(8'h02, 1500);
+    ring_settle();
+    for (int hold = 0; hold < 2; hold++) begin
+      p = tile_index(20 + hold, 5);
+      push_request(ibc_words::claim(rng, 20 + hold, 5, 1, 1));
+      wait_cycles(20);
+      push_request(ibc_words::fetch_to(rng, 0, 0, 4 * (20 + hold) + 1, 21, 2, 2, 50 + hold));
+      wait_cycles(hold == 0 ? 600 : 1600);
+      push_write(p, 0);
+      wait_idle(500, "hold timeout of 1500 cycles");
+      ring_settle();
+      ring_expect(8'h05, hold, $sformatf("CNT_TIMEOUT after a hold of %0d cycles", hold == 0 ? 600 : 1600));
+    end
+
+    count_many_timeouts();
+    ring_write(8'h02, TIMEOUT_DEFAULT);
+    ring_write(8'h05, 0);
+    ring_settle();
   endtask
 
   task automatic test_ring();
@@ -1540,6 +1715,69 @@ module ibc_tb;
     else if (status !== 18'b0) fail($sformatf("%s: MBIST_STATUS 0x%05h, expected clear", what, status));
   endtask
 
+  // Stop tck one edge after Update-DR, with the start request raised and its
+  // acknowledge unable to return. BIST must still run exactly once. Only
+  // stretches of req_ready low longer than 64 cycles count as runs, because
+  // the request queue may drop it briefly under traffic.
+  task automatic bist_with_tck_stopped();
+    localparam int WATCH_CYCLES = 6000;
+    localparam int RUN_CYCLES_MAX = 4000;
+    bit ignored;
+    int runs;
+    int stretch;
+    int longest;
+    int cycles;
+    bit [63:0] status_word;
+    $display("tap: BIST start with tck stopped");
+
+    bist_start();
+    tap_clock(0, 0, ignored);
+    tck_stopped = 1;
+    runs = 0;
+    stretch = 0;
+    longest = 0;
+    fork
+
+      // measure the stretches of req_ready low
+      begin
+        for (int n = 0; n < WATCH_CYCLES; n++) begin
+          @(posedge clk);
+          if (req_ready !== 1'b1) begin
+            stretch++;
+            if (stretch == 64) runs++;
+            if (stretch > longest) longest = stretch;
+          end
+          else stretch = 0;
+        end
+      end
+
+      // send traffic once the run has ended
+      begin
+        for (int n = 0; n < 500 && runs == 0; n++) @(posedge clk);
+        if (runs == 0) fail("BIST did not start with tck stopped");
+        for (int n = 0; n < RUN_CYCLES_MAX && stretch != 0; n++) @(posedge clk);
+        model.bist_done();
+        set_all_regions(1);
+        for (int t = 0; t < 64; t++) push_write(t, 1);
+        wait_idle(1000, "writes after BIST with tck stopped");
+        wait_cycles(20);
+        push_request(ibc_words::fetch_to(rng, 0, 0, 0, 0, 6, 2, 7));
+        wait_idle(1000, "FETCH after BIST with tck stopped");
+      end
+    join
+    tck_stopped = 0;
+
+    // show the result of the run that tck never saw
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_shift_dr(64'd0, 18, status_word);
+    if (status_word[17:0] !== 18'b11) fail($sformatf("MBIST_STATUS 0x%05h after BIST with tck stopped, expected done and pass", status_word[17:0]));
+    $display("tap: %0d BIST runs while tck was stopped, req_ready low for up to %0d cycles", runs, longest);
+    if (runs != 1) fail($sformatf("%0d BIST runs from one start while tck was stopped", runs));
+    if (longest > RUN_CYCLES_MAX) fail($sformatf("req_ready low for %0d cycles after one start", longest));
+    if (stretch != 0) fail("req_ready low at the end of the tck stop");
+    run_bist("BIST with tck stopped", 1, cycles);
+  endtask
+
   task automatic test_tap();
     bit [63:0] out;
     bit [3:0] captured;
@@ -1615,6 +1853,8 @@ module ibc_tb;
     run_bist("second BIST", 1, cycles);
     model.bist_done();
     settle_buffer();
+
+    bist_with_tck_stopped();
   endtask
 
   task automatic test_bist_resets();
