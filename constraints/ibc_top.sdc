@@ -5,10 +5,10 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func mbist shift capture}} {
+if {$mode ni {func mbist shift capture layout}} {
   error "ibc_top.sdc: unknown mode $mode"
 }
-set at_speed [expr {$mode in {func mbist}}]
+set at_speed [expr {$mode in {func mbist layout}}]
 
 # Core clock, in ps like the libraries
 set clk_period [expr {$at_speed ? 1000 : 10000}]
@@ -57,16 +57,11 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
   }
-}
-
-# Clock domain crossings
-# Every crossing goes through a two-flop synchronizer or carries data qualified by a synchronized request,
-# so only its wire delay matters. Bound it to one core period without latency, and drop hold across it.
-foreach from {clk ring_clk tck} {
-  foreach to {clk ring_clk tck} {
-    if {$from eq $to} continue
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
-    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  layout {
+    # The layout flow repairs every mode in one pass at the functional clocks,
+    # so the test controls stay free and shift paths get hold repair too.
+    # Both are static within each test mode and are not timed here.
+    set_false_path -from [get_ports {scan_en test_mode}]
   }
 }
 
@@ -104,22 +99,75 @@ set_output_delay {*}$at_clk -max $sample_delay [get_ports {smp_valid smp_data* s
 set_output_delay {*}$at_clk -min 0 [get_ports {smp_valid smp_data* smp_tag* smp_last smp_err}]
 
 # Core reset and scan, 40% of the core period
-set core_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
+# In shift and capture the tester drives rst_n and ring_rst_n in step with
+# the clocks, and test_mode takes them past the synchronizers. The layout flow
+# times them the same way, so that their hold is repaired for those modes.
+set tester_resets [expr {$mode in {shift capture layout}}]
+set core_inputs [get_ports {scan_en test_mode scan_in*}]
+if {$tester_resets} {
+  set core_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
+}
 set_input_delay {*}$at_clk -max [expr {0.4 * $clk_period}] $core_inputs
 set_input_delay {*}$at_clk -min 0 $core_inputs
 set_output_delay {*}$at_clk -max [expr {0.4 * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
 
 # Register ring, 40% of its period
-set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+if {$tester_resets} {
+  set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
+}
 set_input_delay {*}$at_ring -max [expr {0.4 * $ring_period}] $ring_inputs
 set_input_delay {*}$at_ring -min 0 $ring_inputs
 set_output_delay {*}$at_ring -max [expr {0.4 * $ring_period}] [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$at_ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # TAP, 40% of the test clock period
-set tap_inputs [get_ports {trst_n tms tdi}]
+set tap_inputs [get_ports {tms tdi}]
 set_input_delay {*}$at_tck -max [expr {0.4 * $tck_period}] $tap_inputs
 set_input_delay {*}$at_tck -min 0 $tap_inputs
 set_output_delay {*}$at_tck -max [expr {0.4 * $tck_period}] [get_ports {tdo tdo_en}]
 set_output_delay {*}$at_tck -min 0 [get_ports {tdo tdo_en}]
+
+# Clock domain crossings
+# Every crossing goes through a two-flop synchronizer or carries data qualified
+# by a synchronized request, so only its wire delay matters. Bound it to one
+# core period without latency and drop hold. The bound names registers at both
+# ends so that it never takes in a port timed against one of the clocks.
+# In shift the scan inputs are left out, so that a chain passing from one
+# clock to another keeps its setup and hold checks behind its lockup latch.
+set clock_names {clk ring_clk tck}
+foreach to $clock_names {
+  set capture {}
+  foreach pin [all_registers -clock $to -data_pins] {
+    if {$mode ne "shift" || ![string match */SI [get_full_name $pin]]} {
+      lappend capture $pin
+    }
+  }
+  foreach from $clock_names {
+    if {$from eq $to} continue
+    set launch [all_registers -clock $from -clock_pins]
+    set_max_delay 1000 -ignore_clock_latency -from $launch -to $capture
+    set_false_path -hold -from $launch -to $capture
+  }
+}
+
+# Asynchronous resets
+# Outside the test modes rst_n and ring_rst_n enter only the first stage of
+# their synchronizers. Each is timed from the pin, with no outside delay, and
+# its wire is bounded to one core period so that every first stage sees a
+# release within a cycle. Hold is not timed, because the release is
+# asynchronous.
+if {!$tester_resets} {
+  set_input_delay {*}$at_clk 0 [get_ports rst_n]
+  set_input_delay {*}$at_ring 0 [get_ports ring_rst_n]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
+
+# The TAP resets asynchronously on trst_n, as IEEE 1149.1 requires, and TMS
+# stays high while it is released. Its recovery is bounded to one core period
+# from the pin and its removal is not timed.
+set_input_delay {*}$at_tck 0 [get_ports trst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]

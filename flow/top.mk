@@ -13,14 +13,28 @@ TOP_TCL := flow/top/settings.tcl flow/top/libraries.tcl flow/common/platform.tcl
 TOP_MODES := func mbist shift capture
 OPENROAD ?= openroad
 
-.PHONY: top-floorplan top-place top-early top-check top-check-bad bank-abstract bank-floorplan-check floorplan-check-bad
+# Stages after placement repair every mode at once at the slow and fast corners.
+TOP_REPAIR := SIGNOFF_MODE=layout CORNERS="slow fast"
+BANK_FAST_LIB := $(wildcard $(BANK_LIB:_ss.lib=_ff.lib))
+
+.PHONY: top-floorplan top-place top-stitch top-cts top-route top-detail-route top-early top-check top-check-bad \
+  top-check-bad-chains \
+  bank-abstract bank-floorplan-check floorplan-check-bad FORCE
 
 top-floorplan: $(TOP)/4_scan.odb $(TOP)/floorplan.png
-top-place: $(TOP)/5_place.odb $(TOP_MODES:%=$(TOP)/reports/timing_%.rpt) $(TOP)/place.png
+top-place: $(TOP)/5_place.odb $(TOP_MODES:%=$(TOP)/reports/5_place_%.rpt) $(TOP)/place.png
+top-stitch: $(TOP)/6_stitch.odb
+top-cts: $(TOP)/7_cts.odb $(TOP_MODES:%=$(TOP)/reports/7_cts_%.rpt)
+top-route: $(TOP)/8_global_route.odb $(TOP_MODES:%=$(TOP)/reports/8_global_route_%.rpt)
+top-detail-route: $(TOP)/9_detail_route.odb
 
-# Run one top stage
-# Words: stage script, input database or netlist, output name, extra environment.
+# Run one top stage when the content of its inputs changed
+# Words: stage script, input database or netlist, output name, extra environment, further inputs.
 define top_stage
+$(TOP)/stamp/$(notdir $(3)): $(1) $(2) $(TOP_TCL) $(5) FORCE
+	@scripts/stamp $$@ $(1) $(2) $(TOP_TCL) $(5)
+
+$(3).odb: $(TOP)/stamp/$(notdir $(3))
 	@echo "top: $(notdir $(3))"
 	@mkdir -p $(TOP)/logs
 	@env STAGE_IN=$(2) STAGE_OUT=$(3) NETLIST=$(2) SDC=$(TOP_SDC) BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) $(4) \
@@ -29,18 +43,29 @@ define top_stage
 	@grep -h '^[a-z_]*: ' $(TOP)/logs/$(notdir $(3)).log || true
 endef
 
-# Floorplan, pins, grid and scan flops
-$(TOP)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_LEF) flow/top/floorplan.tcl $(TOP_TCL)
-	$(call top_stage,flow/top/floorplan.tcl,$(TOP_NETLIST),$(TOP)/1_floorplan)
+$(eval $(call top_stage,flow/top/floorplan.tcl,$(TOP_NETLIST),$(TOP)/1_floorplan,,$(BANK_LEF)))
+$(eval $(call top_stage,flow/top/pins.tcl,$(TOP)/1_floorplan.odb,$(TOP)/2_pins))
+$(eval $(call top_stage,flow/top/grid.tcl,$(TOP)/2_pins.odb,$(TOP)/3_grid))
+$(eval $(call top_stage,flow/top/scan.tcl,$(TOP)/3_grid.odb,$(TOP)/4_scan))
+$(eval $(call top_stage,flow/top/place.tcl,$(TOP)/4_scan.odb,$(TOP)/5_place,SIGNOFF_MODE=func,$(TOP_SDC) $(BANK_LIB)))
+$(eval $(call top_stage,flow/top/stitch.tcl,$(TOP)/5_place.odb,$(TOP)/6_stitch,SIGNOFF_MODE=func,$(TOP_SDC) $(BANK_LIB)))
+$(eval $(call top_stage,flow/top/cts.tcl,$(TOP)/6_stitch.odb,$(TOP)/7_cts,$(TOP_REPAIR),$(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
+$(eval $(call top_stage,flow/top/global_route.tcl,$(TOP)/7_cts.odb,$(TOP)/8_global_route,$(TOP_REPAIR),$(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
+$(eval $(call top_stage,flow/top/detail_route.tcl,$(TOP)/8_global_route.odb,$(TOP)/9_detail_route,$(TOP_REPAIR)))
 
-$(TOP)/2_pins.odb: $(TOP)/1_floorplan.odb flow/top/pins.tcl $(TOP_TCL)
-	$(call top_stage,flow/top/pins.tcl,$<,$(TOP)/2_pins)
+# Time a stage in one mode at SS
+# Reports after the clock tree count from the propagated clocks.
+define top_timing
+$(TOP)/reports/$(1)_%.rpt: $(TOP)/$(1).odb flow/top/timing.tcl $(TOP_SDC) $(TOP_TCL)
+	@mkdir -p $(TOP)/reports
+	@echo "top: $(1) timing in $$*"
+	@env STAGE_IN=$$< STAGE_OUT=$(TOP)/reports/$(1)_$$* SDC=$(TOP_SDC) BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) SIGNOFF_MODE=$$* \
+	  $(LAYOUT) flow/top/timing.tcl > $(TOP)/logs/$(1)_$$*.log 2>&1 \
+	  || { grep -h '^timing: \|^Error' $(TOP)/logs/$(1)_$$*.log; exit 1; }
+	@grep -h '^timing: ' $(TOP)/logs/$(1)_$$*.log
+endef
 
-$(TOP)/3_grid.odb: $(TOP)/2_pins.odb flow/top/grid.tcl $(TOP_TCL)
-	$(call top_stage,flow/top/grid.tcl,$<,$(TOP)/3_grid)
-
-$(TOP)/4_scan.odb: $(TOP)/3_grid.odb flow/top/scan.tcl $(TOP_TCL)
-	$(call top_stage,flow/top/scan.tcl,$<,$(TOP)/4_scan)
+$(foreach stage,5_place 7_cts 8_global_route,$(eval $(call top_timing,$(stage))))
 
 # Pictures of the floorplan and the placement
 define top_picture
@@ -58,21 +83,14 @@ $(TOP)/floorplan.png: $(TOP)/3_grid.odb flow/top/picture.tcl
 $(TOP)/place.png: $(TOP)/5_place.odb flow/top/picture.tcl
 	$(call top_picture,$(TOP)/5_place.def,$@,$(lower_layers) M7 M8 M9,0.25)
 
-# Global placement and timing at SS
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_SDC) $(BANK_LIB) flow/top/place.tcl $(TOP_TCL)
-	$(call top_stage,flow/top/place.tcl,$<,$(TOP)/5_place,SIGNOFF_MODE=func)
-
-$(TOP)/reports/timing_%.rpt: $(TOP)/5_place.odb flow/top/timing.tcl $(TOP_TCL)
-	@mkdir -p $(TOP)/reports
-	$(call top_stage,flow/top/timing.tcl,$<,$(TOP)/reports/timing_$*,SIGNOFF_MODE=$*)
-
 # Early sign-off on the placed layout
 top-early: $(TOP)/5_place.odb
-	signoff run signoff/ibc_top.toml --early $(TOP)/5_place.def -j 4
+	signoff run signoff/ibc_top.toml --early $(TOP)/5_place.def -j 4 --out build/signoff/top-early
 
-# Floorplan and scan targets
-top-check: $(TOP)/5_place.odb scripts/check_floorplan.tcl
-	@env CHECK_LEVEL=ibc_top CHECK_DEF=$(TOP)/5_place.def CHECK_SETTINGS=flow/top/settings.tcl BANK_LEF=$(BANK_LEF) \
+# Floorplan and scan targets, at placement or at a later stage (CHECK_STAGE=6_stitch)
+CHECK_STAGE ?= 5_place
+top-check: $(TOP)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
+	@env CHECK_LEVEL=ibc_top CHECK_DEF=$(TOP)/$(CHECK_STAGE).def CHECK_SETTINGS=flow/top/settings.tcl BANK_LEF=$(BANK_LEF) \
 	  $(LAYOUT) scripts/check_floorplan.tcl > $(TOP)/logs/check.log 2>&1; status=$$?; \
 	  grep -E '^check' $(TOP)/logs/check.log; exit $$status
 
@@ -89,10 +107,21 @@ define expect_faults
 endef
 
 $(TOP)/bad.def: $(TOP)/5_place.odb tests/cases/floorplan_bad_top.tcl
-	$(call top_stage,tests/cases/floorplan_bad_top.tcl,$<,$(TOP)/bad)
+	@env STAGE_IN=$< STAGE_OUT=$(TOP)/bad $(LAYOUT) tests/cases/floorplan_bad_top.tcl > $(TOP)/logs/bad.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/bad.log; exit 1; }
 
 top-check-bad: $(TOP)/bad.def scripts/check_floorplan.tcl tests/cases/floorplan_bad_top_settings.tcl
 	$(call expect_faults,ibc_top,$<,tests/cases/floorplan_bad_top_settings.tcl,partitions channels keepouts pins layers scan)
+
+# Break the stitched chains: a lockup latch taken out, a chain ending on a synchronizer
+$(TOP)/bad_chains.def: $(TOP)/6_stitch.odb tests/cases/floorplan_bad_top_chains.tcl
+	@env STAGE_IN=$< STAGE_OUT=$(TOP)/bad_chains $(LAYOUT) tests/cases/floorplan_bad_top_chains.tcl > $(TOP)/logs/bad_chains.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/bad_chains.log; exit 1; }
+
+top-check-bad-chains: $(TOP)/bad_chains.def scripts/check_floorplan.tcl
+	$(call expect_faults,ibc_top,$<,flow/top/settings.tcl,scan)
+	@grep -q "without a lockup latch" $(<:.def=.check) || { echo "check_floorplan: missed the lockup latch"; exit 1; }
+	@grep -q "ends on the synchronizer stage" $(<:.def=.check) || { echo "check_floorplan: missed the chain end"; exit 1; }
 
 build/bank/bad.def: build/bank/5_place.odb tests/cases/floorplan_bad_bank.tcl
 	@env STAGE_IN=$< STAGE_OUT=build/bank/bad $(LAYOUT) tests/cases/floorplan_bad_bank.tcl > build/bank/logs/bad.log 2>&1 \
@@ -106,20 +135,21 @@ bank-floorplan-check: build/bank/5_place.odb scripts/check_floorplan.tcl
 	@env CHECK_LEVEL=ibc_bank CHECK_DEF=build/bank/5_place.def $(LAYOUT) scripts/check_floorplan.tcl \
 	  > build/bank/logs/check_floorplan.log 2>&1; status=$$?; grep -E '^check' build/bank/logs/check_floorplan.log; exit $$status
 
-# Partition views for the top
+# Partition views for the top, from the routed partition
 # The SS, TT and FF views are written in separate sessions, because a
 # session with several corners gives every view the slow clock-to-output.
 BANK_ABSTRACT := build/bank/abstract
+BANK_ROUTED := build/bank/10_final.odb
 bank-abstract: $(BANK_ABSTRACT)/ibc_bank.lef $(BANK_ABSTRACT)/ibc_bank_tt.lib $(BANK_ABSTRACT)/ibc_bank_ff.lib
 
-$(BANK_ABSTRACT)/ibc_bank.lef $(BANK_ABSTRACT)/ibc_bank_ss.lib &: build/bank/5_place.odb flow/bank/abstract.tcl constraints/ibc_bank.sdc
+$(BANK_ABSTRACT)/ibc_bank.lef $(BANK_ABSTRACT)/ibc_bank_ss.lib &: $(BANK_ROUTED) flow/bank/abstract.tcl constraints/ibc_bank.sdc
 	@mkdir -p $(BANK_ABSTRACT)
 	@echo "bank: abstract at SS"
 	@env STAGE_IN=$< STAGE_OUT=$(BANK_ABSTRACT)/ibc_bank CORNER=SS SDC=constraints/ibc_bank.sdc SIGNOFF_MODE=func \
 	  $(LAYOUT) flow/bank/abstract.tcl > $(BANK_ABSTRACT)/ss.log 2>&1 || { tail -n 20 $(BANK_ABSTRACT)/ss.log; exit 1; }
 	@grep -h '^abstract: ' $(BANK_ABSTRACT)/ss.log
 
-$(BANK_ABSTRACT)/ibc_bank_%.lib: build/bank/5_place.odb flow/bank/abstract.tcl constraints/ibc_bank.sdc
+$(BANK_ABSTRACT)/ibc_bank_%.lib: $(BANK_ROUTED) flow/bank/abstract.tcl constraints/ibc_bank.sdc
 	@mkdir -p $(BANK_ABSTRACT)
 	@echo "bank: abstract at $*"
 	@env STAGE_IN=$< STAGE_OUT=$(BANK_ABSTRACT)/ibc_bank CORNER=$(shell echo $* | tr a-z A-Z) SDC=constraints/ibc_bank.sdc SIGNOFF_MODE=func \

@@ -350,6 +350,7 @@ check layers {
     }
   }
   set limit [layer_number $signal_top]
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -358,9 +359,11 @@ check layers {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
-        lappend faults "[$net getName] on [[$shape getTechLayer] getName]"
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {[$layer getRoutingLevel] > $limit} {
+        lappend faults "[$net getName] on [$layer getName]"
         break
       }
     }
@@ -420,39 +423,83 @@ check scan {
   }
 
   # Trace stitched chains from each scan input
+  # From each net the search goes through buffers and lockup latches to the
+  # next scan input, because a flop output also feeds functional logic and
+  # repair buffers.
+  proc next_scan_flop {net} {
+    set queue [list [list $net 0]]
+    set seen {}
+    while {[llength $queue]} {
+      set queue [lassign $queue item]
+      lassign $item net latched
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          return [list $inst $latched]
+        }
+        if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+          lappend queue [list [[$inst findITerm Y] getNet] $latched]
+        } elseif {[regexp {^D[HL]L} $master] && $pin eq "D"} {
+          lappend queue [list [[$inst findITerm Q] getNet] 1]
+        }
+      }
+      if {[llength $queue] > 64} break
+    }
+    return {NULL 0}
+  }
+
+  # Find the root of a clock net through buffers and inverters
+  proc clock_root {net} {
+    while {$net ne "NULL"} {
+      if {[llength [$net getBTerms]]} {
+        return [[lindex [$net getBTerms] 0] getName]
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        return [expr {$driver eq "NULL" ? [$net getName] : [$driver getName]}]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+  }
+
   set lengths {}
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName]]} {
       continue
     }
-    set net [$bterm getNet]
     set length 0
     set seen {}
-    while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $seen [$inst getName]] || ![$iterm isInputSignal]} {
-          continue
-        }
-        dict set seen [$inst getName] 1
-        if {$pin eq "SI"} {
-          incr length
-          set next [[$inst findITerm QN] getNet]
-          break
-        }
-        # Pass lockup latches and buffers
-        if {[regexp {^(DLL|DHL|BUF|HB)} $master]} {
-          set next [[$inst findITerm [expr {[regexp {^D[HL]L} $master] ? "Q" : "Y"}]] getNet]
-          break
+    set last NULL
+    lassign [next_scan_flop [$bterm getNet]] flop latched
+    while {$flop ne "NULL" && ![dict exists $seen [$flop getName]]} {
+      dict set seen [$flop getName] 1
+      incr length
+      if {$last ne "NULL" && !$latched} {
+        set from [clock_root [[$last findITerm CLK] getNet]]
+        set to [clock_root [[$flop findITerm CLK] getNet]]
+        if {$from ne $to} {
+          lappend faults "[$bterm getName] passes from $from to $to without a lockup latch"
         }
       }
-      set net $next
+      set last $flop
+      lassign [next_scan_flop [[$flop findITerm QN] getNet]] flop latched
     }
     if {$length > 0} {
       lappend lengths $length
+    }
+    if {$last ne "NULL" && [regexp {(metastable|stages)\[0\]} [$last getName]]} {
+      lappend faults "[$bterm getName] ends on the synchronizer stage [$last getName]"
     }
   }
   if {[llength $lengths] > 0} {

@@ -7,8 +7,7 @@ read_db $::env(STAGE_IN)
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
 
-# Keep flops and clock cells LVT
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*_SL DFF*_SL DHL*_SL DLL*_SL SDF*_SL}
+set_dont_use $dont_use
 set_wire_rc -clock -layer M5
 
 # Route no signal on the mesh layers
@@ -18,7 +17,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 buffer_ports
 
 # Place
-global_placement -timing_driven -random_seed $place_seed -density $place_density -pad_left 1 -pad_right 1
+# The spine rows are only a quarter full, so a low target density spreads the
+# cells along the whole spine instead of leaving dense clumps that the east and
+# west buses cannot pass.
+global_placement -timing_driven -routability_driven -random_seed $place_seed -density $place_density \
+  -pad_left 1 -pad_right 1
 
 # Repair slew and load, then legalize
 estimate_parasitics -placement

@@ -15,14 +15,12 @@ set x_grid 0.432
 set row_height 0.27
 
 # top logic regions: name, register pattern, centre as a share of the die width, length
-# Only the mid-spine registers get a region. Held at the die ends, the front
-# end, tracker and output queue overflowed global routing or missed setup by
-# up to 0.7 ns, while the placer alone keeps them nearer the middle. The
-# region is twice as long as the registers need, because at 20 um their
-# pins crowded global routing.
-set logic_groups {
-  mid_spine {^u_xbar[./](partial|east_)} 0.5 40.0
-}
+# None is set. Held at the die ends, the front end, tracker and output queue
+# overflowed global routing or missed setup by up to 0.7 ns. A region for the
+# mid-spine registers at the die centre (40 or 80 um long) left a dense strip
+# of other cells along its east edge, where the spine overflowed after the
+# clock tree, while the timing-driven placer alone keeps them near the middle.
+set logic_groups {}
 
 # pins
 set pin_groups {
@@ -36,7 +34,9 @@ set side_pin_layers {M4 M6}
 
 # routing layers
 set min_signal_layer M2
+set min_clock_layer M4
 set max_signal_layer M7
+set route_adjustments {M2 0.3 M3-M7 0.15}
 set bank_top_layer M6
 set power_layers {M8 M9}
 
@@ -49,10 +49,44 @@ set m8_strap {2.0 12.5}
 set m9_strap {4.0 50.0}
 set bump_pitch 50.0
 
+# cells
+# Flops, latches and clock gates stay LVT, and DFFHQx4 and DFFLQx4 have no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*_SL DFF*_SL DHL*_SL DLL*_SL SDF*_SL}
+
 # placement
-set place_density 0.60
+set place_density 0.35
 set place_seed 3
 
 # scan
 set max_chain_length 900
 set chain_spread_pct 5
+set root_order {clk ring_clk tck}
+
+# scan enable tree: one leaf buffer for each bin of 8.64 um by half the spine,
+# one branch buffer for each eight columns of bins
+set enable_bin_width 8.64
+set enable_bin_height 24.03
+set enable_branch_columns 8
+set enable_leaf_buffer BUFx4f_ASAP7_75t_L
+set enable_branch_buffer BUFx8_ASAP7_75t_L
+
+# clock tree
+# The trunk uses one cell at every level, so that its branches match.
+set root_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set root_gate_cell ICGx5_ASAP7_75t_L
+set leaf_cluster_size 32
+set delay_buffer BUFx2_ASAP7_75t_L
+set leaf_skew 20
+set balance_step 15
+set balance_rounds 40
+
+# timing repair, in ps
+set setup_margin 10
+set route_setup_margin 5
+set hold_margin 8
+set route_hold_margin 2
+
+# detailed route, in seconds
+set route_time_limit 3600
