@@ -75,14 +75,17 @@ module ibc_top
 
   assign any_busy = tracker_busy | xbar_busy;
 
-  // Top clock gate. The enable takes req_valid and wr_valid straight from the ports, so the edge that
-  // accepts a transfer is never gated off. The latch in the gate closes at the rising edge, which
-  // leaves the enable the rest of the cycle after the 500 ps input delay.
+  // Top clock gate
+  // The enable comes from registers only, because the gate's clock pin sits near the root and leaves no
+  // time for a path from the request and write ports. The front end and the write distributor run on the
+  // free clock instead, so a transfer offered while the gate is closed is still taken on its first edge,
+  // and the wake register opens the gate for the tracker from the next cycle on.
   logic clock_enable;
   logic gated_clk;
   logic [3:0] ready_inputs;
   logic [3:0] ready_inputs_seen;
   logic ready_inputs_changed;
+  logic wake;
 
   // Open the gate for a cycle whenever the configuration or the BIST hold changes, so that req_ready
   // and wr_ready follow them while no traffic runs the clock.
@@ -105,8 +108,7 @@ module ibc_top
                       | ev_invalid
                       | ev_malformed
                       | ev_timeout
-                      | req_valid
-                      | wr_valid
+                      | wake
                       | any_busy;
 
   ibc_icg u_icg (
@@ -117,8 +119,6 @@ module ibc_top
   );
 
   // Partition wake, one cycle ahead of any command or write
-  logic wake;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       wake <= 1'b0;
@@ -203,7 +203,7 @@ module ibc_top
 
   // request front end
   ibc_front u_front (
-    .clk            (gated_clk),
+    .clk            (clk),
     .rst            (rst),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
@@ -289,7 +289,7 @@ module ibc_top
 
   // write distributor
   ibc_wdist u_wdist (
-    .clk           (gated_clk),
+    .clk           (clk),
     .rst           (rst),
     .wr_valid      (wr_valid),
     .wr_ready      (wr_ready),
