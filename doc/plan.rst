@@ -282,13 +282,18 @@ The top and each partition have one root clock gate (``ibc_icg``, an
 ``ICGx2_ASAP7_75t_L``) whose test enable is ``scan_en``, so shift and capture
 use the same gates as functional traffic.
 
-The top gate opens on ``req_valid`` or ``wr_valid`` straight from the ports,
-on any unit being busy, during the core reset, while BIST holds, runs or
-clears, while an error-event pulse is high, and for one cycle whenever
-``cfg_valid``, ``cfg_req_en``, ``cfg_wr_en`` or ``bist_hold`` changes. The
-last term lets ``req_ready`` follow the configuration while no traffic runs
-the clock. The gate's latch closes at the rising edge, so the enable keeps the
-rest of the cycle after the 500 ps input delay of the write channel.
+The top gate covers the tracker, the crossbar and the output queue. Its
+enable comes from registers only: the ``wake`` flop, any unit being busy, the
+core reset, BIST holding, running or clearing, an error-event pulse, and one
+cycle whenever ``cfg_valid``, ``cfg_req_en``, ``cfg_wr_en`` or ``bist_hold``
+changes, so that ``req_ready`` follows the configuration while no traffic runs
+the clock. An enable taken from the request and write ports missed by 108 ps
+at SS in the first routed top (run top-p2), because the gate is clocked near
+the root, about 330 ps before the registers' mean arrival from which the port
+budgets count. The front end and the write distributor, whose input queues
+take the first beat of a transfer, therefore run on the ungated clock (about
+1,000 flops), so a transfer offered while the gate is closed is taken on its
+first edge and the latency stays 8.
 
 ``wake`` to the partitions is a flop on the ungated clock of ``req_valid |
 wr_valid`` or any busy unit, one cycle ahead of any command or write. A
