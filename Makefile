@@ -9,6 +9,7 @@ include flow/bank.mk
 include flow/top.mk
 -include model/model.mk
 include tb/bench.mk
+include tb/bank_bench.mk
 include tests/checks.mk
 
 .PHONY: help ci check-lock check-design check-early check-floorplan signoff

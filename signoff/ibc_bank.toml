@@ -43,3 +43,9 @@ reason = "scan flops replace the flops after the floorplan and are stitched afte
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer to bypass; the port keeps every partition alike for chip-level test"
+
+# Partition bench, which drives wake as sparingly as the partition's port rules allow
+[[extra_bench]]
+top = "ibc_bank_tb"
+files = ["tb/ibc_bank_tb.sv"]
+plusargs = ["+test=bank_reads", "+test=bank_hazards", "+test=bank_resets", "+test=bank_bist", "+test=bank_random +seed=1"]
