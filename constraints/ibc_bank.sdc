@@ -5,12 +5,12 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func mbist shift capture}} {
+if {$mode ni {func mbist shift capture layout}} {
   error "ibc_bank.sdc: unknown mode $mode"
 }
 
 # Core clock, in ps like the libraries
-if {$mode in {func mbist}} {
+if {$mode in {func mbist layout}} {
   set period 1000
 } else {
   set period 10000
@@ -52,6 +52,12 @@ switch $mode {
   capture {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+  }
+  layout {
+    # The layout flow repairs every mode in one pass at the functional clock,
+    # so the test controls stay free and shift paths get hold repair too.
+    # Scan enable is static within each test mode and is not timed here.
+    set_false_path -from [get_ports scan_en]
   }
 }
 

@@ -5,19 +5,23 @@ include tools/tools.mk
 endif
 
 BANK := build/bank
+KLAYOUT ?= klayout
 BANK_RTL := rtl/ibc_pkg.sv rtl/ibc_bank.sv rtl/ibc_sram.sv rtl/ibc_icg.sv
 BANK_SDC := constraints/ibc_bank.sdc
 BANK_MODES := func mbist shift capture
 COMMON_TCL := flow/common/platform.tcl
 LOAD_TCL := $(COMMON_TCL) flow/common/load.tcl flow/common/read_constraints.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-early bank-equiv FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-early bank-equiv bank-route bank-final bank-chains bank-chains-bad bank-signoff FORCE
 .SECONDARY:
 FORCE:
 
 bank-synth: $(BANK)/synth/ibc_bank.v
 bank-floorplan: $(BANK)/4_scan.odb
 bank-place: $(BANK)/5_place.odb $(BANK)/reports/check.rpt $(BANK_MODES:%=$(BANK)/reports/timing_%.rpt)
+bank-route: $(BANK)/9_detail_route.odb
+bank-final: $(BANK)/10_final.gds $(BANK)/scan_chains.txt
+bank-chains: $(BANK)/scan_chains.txt
 
 # Run one layout stage
 # Words: stage script, input database or netlist, output name, extra environment.
@@ -27,7 +31,7 @@ define layout_stage
 	@env STAGE_IN=$(2) STAGE_OUT=$(3) NETLIST=$(2) SDC=$(BANK_SDC) $(4) \
 	  $(LAYOUT) $(1) > $(BANK)/logs/$(notdir $(3)).log 2>&1 \
 	  || { tail -n 20 $(BANK)/logs/$(notdir $(3)).log; exit 1; }
-	@grep -h '^[a-z]*: ' $(BANK)/logs/$(notdir $(3)).log || true
+	@grep -h '^[a-z_]*: ' $(BANK)/logs/$(notdir $(3)).log || true
 endef
 
 # Synthesis
@@ -90,6 +94,72 @@ $(BANK)/reports/check.rpt: $(BANK)/stamp/check
 	@mkdir -p $(BANK)/reports
 	$(call layout_stage,flow/bank/check.tcl,$(BANK)/5_place.odb,$(BANK)/check)
 	@grep '^check: ' $(BANK)/logs/check.log > $@
+
+# Scan chains, stitched by placement
+$(BANK)/stamp/stitch: $(BANK)/5_place.odb flow/bank/stitch.tcl $(LOAD_TCL) $(BANK_SDC) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(BANK)/6_stitch.odb: $(BANK)/stamp/stitch
+	$(call layout_stage,flow/bank/stitch.tcl,$(BANK)/5_place.odb,$(BANK)/6_stitch,SIGNOFF_MODE=func)
+
+# Clock tree and timing repair at the slow and fast corners
+# Every later stage times all modes at once (mode layout of the SDC).
+REPAIR_ENV := SIGNOFF_MODE=layout CORNERS="slow fast"
+
+$(BANK)/stamp/cts: $(BANK)/6_stitch.odb flow/bank/cts.tcl $(LOAD_TCL) $(BANK_SDC) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(BANK)/7_cts.odb: $(BANK)/stamp/cts
+	$(call layout_stage,flow/bank/cts.tcl,$(BANK)/6_stitch.odb,$(BANK)/7_cts,$(REPAIR_ENV))
+
+# Global route
+$(BANK)/stamp/global_route: $(BANK)/7_cts.odb flow/bank/global_route.tcl $(LOAD_TCL) $(BANK_SDC) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(BANK)/8_global_route.odb: $(BANK)/stamp/global_route
+	$(call layout_stage,flow/bank/global_route.tcl,$(BANK)/7_cts.odb,$(BANK)/8_global_route,$(REPAIR_ENV))
+
+# Detailed route
+$(BANK)/stamp/detail_route: $(BANK)/8_global_route.odb flow/bank/detail_route.tcl $(LOAD_TCL) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(BANK)/9_detail_route.odb: $(BANK)/stamp/detail_route
+	$(call layout_stage,flow/bank/detail_route.tcl,$(BANK)/8_global_route.odb,$(BANK)/9_detail_route,$(REPAIR_ENV))
+
+# Fill, final database, DEF and netlist
+$(BANK)/stamp/final: $(BANK)/9_detail_route.odb flow/bank/final.tcl $(LOAD_TCL) $(BANK_SDC) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(BANK)/10_final.odb: $(BANK)/stamp/final
+	$(call layout_stage,flow/bank/final.tcl,$(BANK)/9_detail_route.odb,$(BANK)/10_final,$(REPAIR_ENV))
+
+# GDS, with the kit's cells as instances
+$(BANK)/stamp/gds: $(BANK)/10_final.odb flow/bank/gds.py FORCE
+	@scripts/stamp $@ $(BANK)/10_final.def flow/bank/gds.py
+
+$(BANK)/10_final.gds: $(BANK)/stamp/gds
+	@echo "bank: 10_final.gds"
+	@$(KLAYOUT) -zz -rd def_file=$(BANK)/10_final.def -rd gds_file=$@ -r flow/bank/gds.py \
+	  > $(BANK)/logs/gds.log 2>&1 || { tail -n 20 $(BANK)/logs/gds.log; exit 1; }
+	@grep -h '^gds: ' $(BANK)/logs/gds.log
+
+# Scan chain description, traced through the final netlist
+$(BANK)/scan_chains.txt: $(BANK)/10_final.odb scripts/scan_chains.tcl
+	@echo "bank: scan_chains.txt"
+	@scripts/scan_chains.tcl $(BANK)/10_final.v ibc_bank $@
+
+# Refuse the unstitched netlist, whose chains all break at their inputs
+bank-chains-bad: $(BANK)/5_place.odb scripts/scan_chains.tcl
+	@echo "scan_chains: the unstitched netlist, which must fail"
+	@mkdir -p $(BANK)/logs
+	@if scripts/scan_chains.tcl $(BANK)/5_place.v ibc_bank $(BANK)/bad_chains.txt > $(BANK)/logs/bad_chains.log 2>&1; then \
+	  echo "scan_chains: passed an unstitched netlist"; exit 1; fi
+	@grep -q 'chain 0 breaks at scan_in' $(BANK)/logs/bad_chains.log || { cat $(BANK)/logs/bad_chains.log; exit 1; }
+	@echo "scan_chains: refused, $$(grep -c 'breaks at scan_in' $(BANK)/logs/bad_chains.log) broken chains named"
+
+# Whole sign-off of the partition
+bank-signoff: $(BANK)/10_final.gds
+	signoff run signoff/ibc_bank.toml -j 4
 
 # Early sign-off on the placed layout
 bank-early: $(BANK)/5_place.odb

@@ -3,7 +3,8 @@ design = "designs/ibc_bank.json"
 
 [files]
 synth = "build/bank/synth/ibc_bank.v"
-def = "build/bank/5_place.def"
+def = "build/bank/10_final.def"
+gds = "build/bank/10_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -38,6 +39,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the root clock gate's subtree and the ungated clock"
 
 [[allow]]
 what = "unread_input"
