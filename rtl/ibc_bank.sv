@@ -281,8 +281,22 @@ module ibc_bank (
   logic [127:0]         sram_rdata_low;
   logic [127:0]         sram_rdata_high;
   logic [TILE_BITS-1:0] head_data;
+  logic [7:0]           head_addr;
 
-  assign head_data = entry_data[head];
+  // Select the head entry by comparing every slot, so that a head value past
+  // the last slot reads zero and not an undefined value. With 20 slots the
+  // pointer has unused codes, and an undefined read there keeps the netlist
+  // from being proved equal to the RTL.
+  always_comb begin
+    head_data = '0;
+    head_addr = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (head == SLOT_BITS'(slot)) begin
+        head_data = entry_data[slot];
+        head_addr = entry_addr[slot];
+      end
+    end
+  end
 
   always_comb begin
     if (bist_en_q) begin
@@ -292,7 +306,7 @@ module ibc_bank (
     end else begin
       sram_ce = !rst & (cmd_valid_q | head_valid);
       sram_we = drain;
-      sram_addr = cmd_valid_q ? cmd_addr_q : entry_addr[head];
+      sram_addr = cmd_valid_q ? cmd_addr_q : head_addr;
     end
   end
 
