@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/top-synth/ibc_top.v"
-def = "build/top/9_detail_route.def"
+def = "build/top/10_final.def"
+gds = "build/top/10_final.gds"
 
 [[macro]]
 name = "ibc_bank"
