@@ -3,3 +3,4 @@ bank-p1,ibc_bank,c150c86,global placement,0,0,7.7,,,3397,43.2,WB_DEPTH 16; ideal
 top-p1,ibc_top,a43c7fb,global placement,-143.3,-170.2,40.5,40,,7700,82,rst_n folded into the reset tree through the test bypass
 top-p2,ibc_top,684df98,detailed route,-108.2,-108.2,8.9,2,0,7810,82,top gate enable from the request and write ports misses; routed 20-entry partition views
 bank-p2,ibc_bank,0359c65,final,12.8,0,5.0,0,0,4250.7,48.2,seven chains of 797-798; SRAM clock buffers; hold buffers 3.1%
+bank-s1,ibc_bank,0359c65,sign-off,13.8,0,5.4,0,0,4250.7,48.2,SIGNOFF PASS; power 18.94 mW (estimate)

@@ -1,0 +1,20 @@
+name,figure,value
+ibc_bank,bench_cycles_per_block16,8
+ibc_bank,bench_idle_end_ns,5270
+ibc_bank,bench_idle_start_ns,2270
+ibc_bank,bench_latency_cycles,8
+ibc_bank,bench_mbist_cycles,3060
+ibc_bank,bench_workload_end_ns,6319
+ibc_bank,bench_workload_start_ns,2220
+ibc_bank,cell_area_um2,4250.71
+ibc_bank,core_area_um2,11190.4
+ibc_bank,die_area_um2,14929.9
+ibc_bank,excepted_endpoints,0
+ibc_bank,exceptions,12
+ibc_bank,hold_slack_ns,0.005416
+ibc_bank,period_ns,1
+ibc_bank,power_mw,18.9402
+ibc_bank,setup_slack_ns,0.013754
+ibc_bank,synth_cells,23866
+ibc_bank,timed_endpoints,46759
+ibc_bank,wire_length_um,221859
