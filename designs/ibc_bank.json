@@ -53,7 +53,8 @@
       "+test=ring",
       "+test=tap",
       "+test=bist_resets",
-      "+test=idle"
+      "+test=idle",
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },

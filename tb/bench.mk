@@ -15,7 +15,7 @@ BENCH_MODELS := $(sort $(wildcard models/*.sv))
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) tb/ibc_ref.sv tb/ibc_tb.sv
 
 # run names and their plusargs, in the order of design.json
-BENCH_RUNS := workload sizes hazards stress1 stress2 errors resets ring tap bist_resets idle
+BENCH_RUNS := workload sizes hazards stress1 stress2 errors resets ring tap bist_resets idle cases
 PLUSARGS_workload := +test=workload
 PLUSARGS_sizes := +test=sizes
 PLUSARGS_hazards := +test=hazards
@@ -27,6 +27,7 @@ PLUSARGS_ring := +test=ring
 PLUSARGS_tap := +test=tap
 PLUSARGS_bist_resets := +test=bist_resets
 PLUSARGS_idle := +test=idle
+PLUSARGS_cases := +test=cases
 
 bench_empty :=
 bench_space := $(bench_empty) $(bench_empty)

@@ -4,7 +4,9 @@ package ibc_ref;
   import ibc_pkg::*;
 
   localparam int TILES = TILES_X * TILES_Y;
-  localparam int KEPT_VERSIONS = 8;
+  // Keep enough versions of a tile for a full write buffer and distributor
+  // of writes to that one tile, all in flight past one FETCH.
+  localparam int KEPT_VERSIONS = 32;
   localparam int WINDOW_TILES = 6;
 
   // A write of a tile that nobody claimed may land on either side of a FETCH
@@ -396,7 +398,7 @@ package ibc_ref;
     endfunction
 
     // a write transferred at an edge; returns a broken decoder rule, if any
-    function string write(bit [255:0] word, longint at_edge);
+    function string write(bit [255:0] word, longint at_edge, bit rule_waived = 0);
       string broken;
       int t;
       bit was_claimed;
@@ -410,10 +412,35 @@ package ibc_ref;
         free_write_edge[t] = at_edge;
       end
 
+      // A write sent against the decoder rule may reach the FETCHes sent
+      // before its CLAIM, so their windows accept it as well.
+      else if (broken != "" && rule_waived) begin
+        foreach (expected[n]) begin
+          if (expected[n].fetch < claim_seq[t]) expected[n].widen(t, version[t]);
+        end
+      end
+
       version[t]++;
       data[t][version[t] % KEPT_VERSIONS] = word[239:0];
       claimed[t] = 0;
       return broken;
+    endfunction
+
+    // Accept every version of tile from oldest on in the windows of one
+    // FETCH. Writes that wait in the write distributor behind a full bank
+    // buffer can land long after the FETCH, so the order stays free.
+    function void widen_back(int fetch_seq, int tile, int oldest);
+      ibc_window window;
+      foreach (expected[n]) begin
+        window = expected[n];
+        if (window.fetch != fetch_seq) continue;
+        for (int k = 0; k < window.tiles; k++) begin
+          if (window.tile[k] == tile && window.lo[k] > oldest) begin
+            window.lo[k] = oldest;
+            window.skip[k] = oldest < first_known[tile] || oldest <= version[tile] - KEPT_VERSIONS;
+          end
+        end
+      end
     endfunction
 
     // compare one transferred window; returns the mismatch, if any

@@ -151,6 +151,8 @@ module ibc_tb;
     tile_word_t data;
     bit free;
     longint earliest;
+    bit breaks_rule;
+    int label;
   } write_entry_t;
 
   typedef enum {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM} generator_t;
@@ -171,6 +173,8 @@ module ibc_tb;
   bit request_auto_write;
   bit write_taken;
   int write_tile;
+  bit write_breaks_rule;
+  int write_label;
   bit sample_held;
   logic [SMP_BITS-1:0] held_data;
   logic [7:0] held_tag;
@@ -212,6 +216,8 @@ module ibc_tb;
     entry.data = rng.tile();
     entry.free = free;
     entry.earliest = earliest;
+    entry.breaks_rule = 0;
+    entry.label = -1;
     writes_queued[tile]++;
     write_queue.push_back(entry);
   endfunction
@@ -349,6 +355,207 @@ module ibc_tb;
     return 0;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Directed cases from the protocol models: expected windows and their check
+
+  localparam int TILE_A = 0;
+  localparam int TILE_B = 1;
+  localparam int CASE_VERSIONS = 64;
+
+  // one window that a case expects, in order of return
+  class case_window;
+    int tag;
+    bit last;
+    bit err;
+    bit masked;
+    int x;
+    int y;
+    int cycle;
+    int lo [2];
+    int hi [2];
+    int after [2];
+
+    function new();
+      cycle = -1;
+      foreach (lo[letter]) begin
+        lo[letter] = -1;
+        hi[letter] = -1;
+        after[letter] = -1;
+      end
+    endfunction
+
+    // tile A or B holds one of its named writes first to final
+    function void sees(int letter, int first, int final_number = -1);
+      lo[letter] = first;
+      hi[letter] = final_number < 0 ? first : final_number;
+    endfunction
+
+    // the window must leave after the named write was transferred
+    function void after_write(int letter, int number);
+      after[letter] = number;
+    endfunction
+  endclass
+
+  string case_name = "";
+  longint case_base;
+  int case_tile [2];
+  tile_word_t case_data [2][CASE_VERSIONS];
+  longint case_write_edge [2][CASE_VERSIONS];
+  int case_first_version [2];
+  case_window case_windows [$];
+  longint case_last_edge [256];
+  bit case_free_order [256];
+  int case_windows_seen;
+  int case_requests_seen;
+
+  function automatic string case_letter(int letter);
+    return letter == TILE_A ? "A" : "B";
+  endfunction
+
+  // queue a named write of tile A or B
+  function automatic void case_write(int letter, int number, bit breaks_rule = 0);
+    write_entry_t entry;
+    entry.tile = case_tile[letter];
+    entry.data = rng.tile();
+    entry.free = 1;
+    entry.earliest = 0;
+    entry.breaks_rule = breaks_rule;
+    entry.label = letter * CASE_VERSIONS + number;
+    case_data[letter][number] = entry.data;
+    writes_queued[entry.tile]++;
+    write_queue.push_back(entry);
+  endfunction
+
+  // expect one window of a FETCH, counted left to right and then top to bottom
+  function automatic case_window case_expect(bit [63:0] word, int index, bit err, int cycle = -1);
+    case_window window;
+    int width;
+    int columns;
+    int rows;
+    width = 1 << word[50:48];
+    columns = width == 4 ? 1 : width / 8;
+    rows = (1 << word[47:45]) / 4;
+    window = new();
+    window.tag = int'(word[7:0]);
+    window.last = index == columns * rows - 1;
+    window.err = err;
+    window.masked = width == 4;
+    window.x = (4 * int'(word[61:56]) + int'($signed(word[44:36])) + 8 * (index % columns) + 512) % 256;
+    window.y = (4 * int'(word[55:51]) + int'($signed(word[35:28])) + 4 * (index / columns) + 256) % 128;
+    window.cycle = cycle;
+    case_windows.push_back(window);
+    return window;
+  endfunction
+
+  function automatic void case_request_taken(bit [63:0] word, longint at_edge);
+    case_requests_seen++;
+    if (word[63:62] == OP_FETCH && case_free_order[word[7:0]]) begin
+      model.widen_back(model.request_seq, case_tile[TILE_A], case_first_version[TILE_A]);
+    end
+    if (verbose) $display("cases: request %h at cycle %0d", word, at_edge - case_base);
+  endfunction
+
+  function automatic void case_write_taken(int label, longint at_edge);
+    case_write_edge[label / CASE_VERSIONS][label % CASE_VERSIONS] = at_edge;
+    if (case_name != "") begin
+      $display("cases: write %s%0d at cycle %0d", case_letter(label / CASE_VERSIONS), label % CASE_VERSIONS,
+               at_edge - case_base);
+    end
+  endfunction
+
+  // find where a lane of a case window lies in its tile and in the sample word
+  function automatic void case_lane(case_window window, int lane, output int tile, output int tile_bit,
+                                    output int word_bit, output bit masked_lane);
+    if (lane < 32) begin
+      luma_lane(window.x, window.y, lane / 8, lane % 8, tile, tile_bit);
+      word_bit = 10 * lane;
+      masked_lane = window.masked && lane % 8 >= 4;
+    end
+    else begin
+      chroma_lane(window.x, window.y, (lane % 8) / 4, lane % 4, tile, tile_bit);
+      tile_bit += lane < 40 ? 160 : 200;
+      word_bit = 320 + 10 * (lane - 32);
+      masked_lane = window.masked && lane % 4 >= 2;
+    end
+  endfunction
+
+  // compare a transferred window with the case's own expectation
+  function automatic string case_check_window(logic [SMP_BITS-1:0] word, int tag, bit last, bit err,
+                                              longint at_edge);
+    case_window window;
+    string where;
+    string contents;
+    int tile;
+    int tile_bit;
+    int word_bit;
+    bit masked_lane;
+    int lanes;
+    int found;
+    bit matched;
+    logic [9:0] seen;
+
+    if (last) case_last_edge[tag] = at_edge;
+    if (case_windows.size() == 0) begin
+      return $sformatf("case %s: unexpected window of tag %0d at cycle %0d", case_name, tag, at_edge - case_base);
+    end
+    window = case_windows.pop_front();
+    case_windows_seen++;
+    where = $sformatf("case %s: window of tag %0d at (%0d,%0d), cycle %0d", case_name, window.tag, window.x,
+                      window.y, at_edge - case_base);
+
+    // check tag, flags and cycle
+    if (tag != window.tag || last != window.last || err != window.err) begin
+      return $sformatf("%s: tag/last/err expected %0d/%0d/%0d, seen %0d/%0d/%0d", where, window.tag, window.last,
+                       window.err, tag, last, err);
+    end
+    if (window.cycle >= 0 && at_edge != case_base + window.cycle) begin
+      return $sformatf("%s: expected at cycle %0d", where, window.cycle);
+    end
+    for (int letter = 0; letter < 2; letter++) begin
+      if (window.after[letter] < 0) continue;
+      if (case_write_edge[letter][window.after[letter]] < 0 || case_write_edge[letter][window.after[letter]] >= at_edge) begin
+        return $sformatf("%s: returned before the write of %s%0d", where, case_letter(letter), window.after[letter]);
+      end
+    end
+
+    // check masked lanes for 0 and the other lanes of an error window for 512
+    for (int lane = 0; lane < 48; lane++) begin
+      case_lane(window, lane, tile, tile_bit, word_bit, masked_lane);
+      seen = word[word_bit +: 10];
+      if (masked_lane && seen !== 10'd0) return $sformatf("%s: masked lane %0d holds %0d", where, lane, seen);
+      if (!masked_lane && window.err && seen !== 10'd512) begin
+        return $sformatf("%s: error window lane %0d holds %0d, expected 512", where, lane, seen);
+      end
+    end
+
+    // match tiles A and B against their named writes
+    contents = "";
+    for (int letter = 0; letter < 2; letter++) begin
+      if (window.lo[letter] < 0) continue;
+      found = -1;
+      for (int number = window.hi[letter]; number >= window.lo[letter] && found < 0; number--) begin
+        matched = 1;
+        lanes = 0;
+        for (int lane = 0; lane < 48; lane++) begin
+          case_lane(window, lane, tile, tile_bit, word_bit, masked_lane);
+          if (masked_lane || tile != case_tile[letter]) continue;
+          lanes++;
+          if (word[word_bit +: 10] !== case_data[letter][number][tile_bit +: 10]) matched = 0;
+        end
+        if (lanes == 0) return $sformatf("%s: tile %s is not read by this window", where, case_letter(letter));
+        if (matched) found = number;
+      end
+      if (found < 0) begin
+        return $sformatf("%s: tile %s holds none of %s%0d to %s%0d", where, case_letter(letter), case_letter(letter),
+                         window.lo[letter], case_letter(letter), window.hi[letter]);
+      end
+      contents = {contents, $sformatf(" %s%0d", case_letter(letter), found)};
+    end
+    if (err) contents = {" error", contents};
+    $display("cases: tag %0d at cycle %0d%s", tag, at_edge - case_base, contents);
+    return "";
+  endfunction
+
   // the window the bench waits for, for hang reports
   function automatic string next_window();
     ibc_window window;
@@ -458,6 +665,7 @@ module ibc_tb;
           request_taken = 1;
           requests_accepted++;
           model.request(req_data, next_edge);
+          if (case_name != "") case_request_taken(req_data, next_edge);
           if (verbose) $display("edge %0d: request %0d word %h", next_edge, model.request_seq, req_data);
           if (req_data[63:62] == OP_FETCH && generator == GEN_WORKLOAD && workload_claim_next) begin
             workload_fetches.push_back(model.request_seq);
@@ -488,6 +696,8 @@ module ibc_tb;
               void'(write_queue.pop_front());
               wr_data = ibc_words::write(rng, head.tile, head.data);
               write_tile = head.tile;
+              write_breaks_rule = head.breaks_rule;
+              write_label = head.label;
               wr_valid = 1;
             end
           end
@@ -496,9 +706,10 @@ module ibc_tb;
           write_taken = 1;
           writes_accepted++;
           writes_queued[write_tile]--;
-          message = model.write(wr_data, next_edge);
+          message = model.write(wr_data, next_edge, write_breaks_rule);
+          if (write_label >= 0) case_write_taken(write_label, next_edge);
           if (verbose) $display("edge %0d: write of tile (%0d,%0d)", next_edge, wr_data[245:240], wr_data[250:246]);
-          if (message != "") fail({"stimulus breaks the decoder rule: ", message});
+          if (message != "" && !write_breaks_rule) fail({"stimulus breaks the decoder rule: ", message});
         end
 
         // sample transfer, checked after the writes of the same edge
@@ -506,6 +717,10 @@ module ibc_tb;
           if ($isunknown({smp_tag, smp_last, smp_err})) fail("smp_tag, smp_last or smp_err unknown in a transfer");
           message = model.check_window(smp_data, int'(smp_tag), smp_last, smp_err, next_edge, window);
           if (message != "") fail(message);
+          if (case_name != "") begin
+            message = case_check_window(smp_data, int'(smp_tag), smp_last, smp_err, next_edge);
+            if (message != "") fail(message);
+          end
           if (window != null) begin
             if (window.first) begin
               fetch_first_edge[window.fetch] = next_edge;
@@ -1931,6 +2146,452 @@ module ibc_tb;
     wait_idle(500, "traffic after BIST resets");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Directed cases from the protocol models. Tile A is (16, 0) in bank 0 and
+  // region 1, tile B is (15, 0) in bank 3 and region 0. Cycle numbers count
+  // from the transfer of the first step.
+
+  // store A0 and B0 with every region valid and nothing pending
+  task automatic case_begin(string name);
+    wait_idle(3000, name);
+    set_all_regions(1);
+    foreach (case_write_edge[letter, number]) case_write_edge[letter][number] = -1;
+    foreach (case_last_edge[tag]) case_last_edge[tag] = -1;
+    foreach (case_free_order[tag]) case_free_order[tag] = 0;
+    case_windows.delete();
+    case_write(TILE_A, 0);
+    case_write(TILE_B, 0);
+    settle_buffer();
+    foreach (case_tile[letter]) case_first_version[letter] = model.version[case_tile[letter]];
+    case_windows_seen = 0;
+    case_requests_seen = 0;
+    @(posedge clk);
+    #(period_ns * 0.25);
+    case_base = edge_count + 1;
+    case_name = name;
+    $display("cases: %s from edge %0d", name, case_base);
+  endtask
+
+  // return between the edges so that the driver offers the next step for this cycle
+  task automatic case_at(int cycle);
+    while (edge_count < case_base + cycle - 1) begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+    end
+  endtask
+
+  task automatic case_after_last(int tag);
+    while (case_last_edge[tag] < 0) begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+    end
+  endtask
+
+  task automatic case_end();
+    wait_idle(3000, case_name);
+    if (case_windows.size() != 0) fail($sformatf("case %s: %0d windows never returned", case_name, case_windows.size()));
+    $display("cases: %s done, %0d windows, %0d requests", case_name, case_windows_seen, case_requests_seen);
+    case_name = "";
+  endtask
+
+  task automatic case_clear_invalid_count();
+    ring_write(8'h03, 0);
+    ring_settle();
+  endtask
+
+  // murphi_claim_after_fetch.txt, and the same with the write sent in cycle 2
+  // against the decoder rule, when window 1 may return A0 or A1
+  task automatic case_claim_after_fetch(bit against_rule);
+    bit [63:0] first;
+    bit [63:0] second;
+    case_window window;
+    first = ibc_words::fetch(32, 16, 4, 2, -72, -64, 1);
+    second = ibc_words::fetch(32, 16, 2, 2, -64, -64, 2);
+    case_begin(against_rule ? "claim_after_fetch, write before smp_last" : "claim_after_fetch");
+    window = case_expect(first, 0, 0, 8);
+    window.sees(TILE_B, 0);
+    window = case_expect(first, 1, 0, 9);
+    window.sees(TILE_A, 0, against_rule ? 1 : 0);
+    window = case_expect(second, 0, 0);
+    window.sees(TILE_A, 1);
+    window.after_write(TILE_A, 1);
+
+    case_at(0);
+    push_request(first);
+    case_at(1);
+    push_request(ibc_words::claim(rng, 16, 0, 1, 1));
+    case_at(2);
+    push_request(second);
+    if (against_rule) case_write(TILE_A, 1, 1);
+    else begin
+      case_after_last(1);
+      case_write(TILE_A, 1);
+    end
+    case_end();
+  endtask
+
+  // murphi_two_claims_one_write.txt
+  task automatic case_two_claims_one_write();
+    bit [63:0] held;
+    bit [63:0] later;
+    case_window window;
+    held = ibc_words::fetch(32, 16, 2, 2, -64, -64, 1);
+    later = ibc_words::fetch(32, 16, 2, 2, -64, -64, 2);
+    case_begin("two_claims_one_write");
+    window = case_expect(held, 0, 0);
+    window.sees(TILE_A, 1);
+    window.after_write(TILE_A, 1);
+    window = case_expect(later, 0, 0, 28);
+    window.sees(TILE_A, 1);
+
+    case_at(0);
+    push_request(ibc_words::claim(rng, 16, 0, 1, 1));
+    case_at(1);
+    push_request(held);
+    case_at(2);
+    push_request(ibc_words::claim(rng, 16, 0, 1, 1));
+    case_at(3);
+    case_write(TILE_A, 1);
+    case_at(20);
+    push_request(later);
+    case_end();
+  endtask
+
+  // murphi_set_clear_one_edge.txt
+  task automatic case_set_clear_one_edge();
+    bit [63:0] first;
+    bit [63:0] second;
+    case_window window;
+    first = ibc_words::fetch(32, 16, 2, 2, -64, -64, 1);
+    second = ibc_words::fetch(32, 16, 2, 2, -64, -64, 2);
+    case_begin("set_clear_one_edge");
+    window = case_expect(first, 0, 0, 10);
+    window.sees(TILE_A, 1);
+    window = case_expect(second, 0, 0, 20);
+    window.sees(TILE_A, 1);
+
+    case_at(0);
+    push_request(ibc_words::claim(rng, 16, 0, 1, 1));
+    case_at(1);
+    case_write(TILE_A, 1);
+    case_at(2);
+    push_request(first);
+    case_at(12);
+    push_request(second);
+    case_end();
+  endtask
+
+  // murphi_columns_in_turn.txt
+  task automatic case_columns_in_turn();
+    bit [63:0] first;
+    bit [63:0] second;
+    case_window window;
+    first = ibc_words::fetch(32, 16, 4, 2, -72, -64, 1);
+    second = ibc_words::fetch(32, 16, 3, 2, -68, -64, 2);
+    case_begin("columns_in_turn");
+    window = case_expect(first, 0, 0, 8);
+    window.sees(TILE_B, 0);
+    window = case_expect(first, 1, 0, 9);
+    window.sees(TILE_A, 0);
+    window = case_expect(second, 0, 0, 10);
+    window.sees(TILE_A, 0);
+    window.sees(TILE_B, 0);
+
+    case_at(0);
+    push_request(first);
+    case_at(1);
+    push_request(second);
+    case_end();
+  endtask
+
+  // murphi_write_buffer_full.txt, sized for the real buffer: WB_DEPTH + 4
+  // writes of A against WB_DEPTH + 24 one-window FETCHes of A (20 against 40
+  // at depth 16), so that the bank buffer and the two distributor slots fill
+  // while bank 0 reads in every cycle. The last FETCH waits 20 cycles after
+  // the last write, so that its order is not free.
+  task automatic case_write_buffer_full();
+    int fetches;
+    int writes;
+    bit low_seen;
+    bit [63:0] word;
+    case_window window;
+    fetches = WB_DEPTH + 24;
+    writes = WB_DEPTH + 4;
+    case_begin("write_buffer_full");
+    for (int tag = 1; tag <= fetches; tag++) begin
+      case_free_order[tag] = 1;
+      window = case_expect(ibc_words::fetch(32, 16, 2, 2, -64, -64, tag), 0, 0, 7 + tag);
+      window.sees(TILE_A, 0, writes);
+    end
+    word = ibc_words::fetch(32, 16, 2, 2, -64, -64, fetches + 1);
+    window = case_expect(word, 0, 0);
+    window.sees(TILE_A, writes);
+
+    // send a FETCH every cycle and the writes from cycle 4
+    low_seen = 0;
+    for (int cycle = 0; cycle <= fetches + 4; cycle++) begin
+      case_at(cycle);
+      if (cycle < fetches) push_request(ibc_words::fetch(32, 16, 2, 2, -64, -64, cycle + 1));
+      if (cycle == 4) begin
+        for (int number = 1; number <= writes; number++) case_write(TILE_A, number);
+      end
+      if (cycle >= writes && wr_ready === 1'b0) low_seen = 1;
+    end
+    if (!low_seen) fail($sformatf("case write_buffer_full: wr_ready never low in cycles %0d to %0d", writes, fetches + 4));
+
+    case_at(fetches + 40);
+    while (case_write_edge[TILE_A][writes] < 0 || edge_count < case_write_edge[TILE_A][writes] + 20) begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+    end
+    push_request(word);
+    case_end();
+  endtask
+
+  // murphi_forward_from_buffer.txt
+  task automatic case_forward_from_buffer();
+    bit [63:0] word;
+    case_window window;
+    word = ibc_words::fetch(32, 16, 2, 2, -68, -64, 1);
+    case_begin("forward_from_buffer");
+    window = case_expect(word, 0, 0);
+    window.sees(TILE_B, 1);
+    window.after_write(TILE_B, 1);
+
+    case_at(0);
+    push_request(ibc_words::claim(rng, 15, 0, 1, 1));
+    case_at(1);
+    push_request(word);
+    case_at(2);
+    case_write(TILE_B, 1);
+    case_end();
+  endtask
+
+  // murphi_invalid_window_order.txt
+  task automatic case_invalid_window_order();
+    bit [63:0] first;
+    bit [63:0] second;
+    case_window window;
+    first = ibc_words::fetch(32, 16, 4, 2, -72, -64, 1);
+    second = ibc_words::fetch(32, 16, 2, 2, -64, -64, 2);
+    case_clear_invalid_count();
+    case_begin("invalid_window_order");
+    window = case_expect(first, 0, 0, 8);
+    window.sees(TILE_B, 0);
+    window = case_expect(first, 1, 0, 9);
+    window.sees(TILE_A, 0);
+    window = case_expect(second, 0, 1, 10);
+
+    case_at(0);
+    push_request(first);
+    case_at(1);
+    push_request(ibc_words::region(rng, 1, 0));
+    case_at(2);
+    push_request(second);
+    case_end();
+    ring_settle();
+    ring_expect(8'h03, 1, "CNT_INVALID after invalid_window_order");
+  endtask
+
+  // murphi_older_write_claim.txt, sized for the real buffer: WB_DEPTH + 2
+  // writes of A against WB_DEPTH + 16 one-window FETCHes (18 against 32 at
+  // depth 16), so that the last two writes still wait in the distributor when
+  // the CLAIM is accepted.
+  task automatic case_older_write_claim();
+    int fetches;
+    int writes;
+    bit [63:0] word;
+    case_window window;
+    fetches = WB_DEPTH + 16;
+    writes = WB_DEPTH + 2;
+    case_begin("older_write_claim");
+    for (int tag = 1; tag <= fetches; tag++) begin
+      case_free_order[tag] = 1;
+      window = case_expect(ibc_words::fetch(32, 16, 2, 2, -64, -64, tag), 0, 0, 7 + tag);
+      window.sees(TILE_A, 0, writes);
+    end
+    word = ibc_words::fetch(32, 16, 2, 2, -64, -64, fetches + 8);
+    window = case_expect(word, 0, 0);
+    window.sees(TILE_A, writes + 1);
+    window.after_write(TILE_A, writes + 1);
+
+    // send a FETCH every cycle and the writes from cycle 4
+    for (int cycle = 0; cycle < fetches; cycle++) begin
+      case_at(cycle);
+      push_request(ibc_words::fetch(32, 16, 2, 2, -64, -64, cycle + 1));
+      if (cycle == 4) begin
+        for (int number = 1; number <= writes; number++) case_write(TILE_A, number);
+      end
+    end
+
+    // check that the last two writes wait in the distributor at the CLAIM
+    case_at(fetches);
+    if (case_write_edge[TILE_A][writes] < 0 || wr_ready !== 1'b0) begin
+      fail($sformatf("case older_write_claim: write A%0d not waiting in the distributor at the CLAIM", writes));
+    end
+    push_request(ibc_words::claim(rng, 16, 0, 1, 1));
+    case_at(fetches + 1);
+    push_request(word);
+    case_at(100);
+    case_write(TILE_A, writes + 1);
+    case_end();
+  endtask
+
+  // murphi_region_clear_claim.txt
+  task automatic case_region_clear_claim();
+    bit [63:0] word;
+    case_window window;
+    word = ibc_words::fetch(32, 16, 2, 2, -64, -64, 1);
+    case_begin("region_clear_claim");
+    window = case_expect(word, 0, 0, 11);
+    window.sees(TILE_A, 0);
+
+    case_at(0);
+    push_request(ibc_words::claim(rng, 16, 0, 1, 1));
+    case_at(1);
+    push_request(ibc_words::region(rng, 1, 0));
+    case_at(2);
+    push_request(ibc_words::region(rng, 1, 1));
+    case_at(3);
+    push_request(word);
+    case_end();
+  endtask
+
+  // murphi_invalid_skips_pending.txt, then region 0 set again and B read in
+  // cycle 60 to show that the late write was stored and left B not pending
+  task automatic case_invalid_skips_pending();
+    bit [63:0] word;
+    bit [63:0] again;
+    case_window window;
+    word = ibc_words::fetch(32, 16, 2, 2, -68, -64, 1);
+    again = ibc_words::fetch(32, 16, 2, 2, -68, -64, 2);
+    case_clear_invalid_count();
+    case_begin("invalid_skips_pending");
+    window = case_expect(word, 0, 1, 10);
+    window = case_expect(again, 0, 0, 68);
+    window.sees(TILE_B, 1);
+
+    case_at(0);
+    push_request(ibc_words::claim(rng, 15, 0, 1, 1));
+    case_at(1);
+    push_request(ibc_words::region(rng, 0, 0));
+    case_at(2);
+    push_request(word);
+    case_at(30);
+    case_write(TILE_B, 1);
+    case_at(40);
+    push_request(ibc_words::region(rng, 0, 1));
+    case_at(60);
+    push_request(again);
+    case_end();
+    ring_settle();
+    ring_expect(8'h03, 1, "CNT_INVALID after invalid_skips_pending");
+  endtask
+
+  // murphi_claim_behind_held_fetch.txt
+  task automatic case_claim_behind_held_fetch();
+    bit [63:0] held;
+    bit [63:0] behind;
+    case_window window;
+    held = ibc_words::fetch(32, 16, 3, 2, -68, -64, 1);
+    behind = ibc_words::fetch(32, 16, 2, 2, -64, -64, 2);
+    case_begin("claim_behind_held_fetch");
+    window = case_expect(held, 0, 0);
+    window.sees(TILE_A, 0);
+    window.sees(TILE_B, 1);
+    window.after_write(TILE_B, 1);
+    window = case_expect(behind, 0, 0);
+    window.sees(TILE_A, 1);
+    window.after_write(TILE_A, 1);
+
+    case_at(0);
+    push_request(ibc_words::claim(rng, 15, 0, 1, 1));
+    case_at(1);
+    push_request(held);
+    case_at(2);
+    push_request(ibc_words::claim(rng, 16, 0, 1, 1));
+    case_at(3);
+    push_request(behind);
+    case_at(20);
+    case_write(TILE_B, 1);
+    case_after_last(1);
+    case_write(TILE_A, 1);
+    case_end();
+  endtask
+
+  // murphi_region_clear_behind_wait.txt. The request queue holds three
+  // requests where the model holds two, so six one-window FETCHes of B
+  // (tags 11 to 16) follow the REGION clear in cycles 3 to 8 to fill it, and
+  // req_ready must then stay low from cycle 12 until the write.
+  task automatic case_region_clear_behind_wait();
+    bit [63:0] held;
+    bit [63:0] later;
+    bit [63:0] filler [6];
+    int accepted;
+    case_window window;
+    held = ibc_words::fetch(32, 16, 2, 2, -64, -64, 1);
+    later = ibc_words::fetch(32, 16, 2, 2, -64, -64, 2);
+    foreach (filler[n]) filler[n] = ibc_words::fetch(32, 16, 2, 2, -68, -64, 11 + n);
+    case_begin("region_clear_behind_wait");
+    window = case_expect(held, 0, 0);
+    window.sees(TILE_A, 1);
+    window.after_write(TILE_A, 1);
+    foreach (filler[n]) begin
+      window = case_expect(filler[n], 0, 0);
+      window.sees(TILE_B, 0);
+    end
+    window = case_expect(later, 0, 1);
+
+    case_at(0);
+    push_request(ibc_words::claim(rng, 16, 0, 1, 1));
+    case_at(1);
+    push_request(held);
+    case_at(2);
+    push_request(ibc_words::region(rng, 1, 0));
+    for (int cycle = 3; cycle <= 8; cycle++) begin
+      case_at(cycle);
+      push_request(filler[cycle - 3]);
+    end
+
+    // check that the request channel holds until the write
+    for (int cycle = 12; cycle <= 20; cycle++) begin
+      case_at(cycle);
+      if (req_ready !== 1'b0) fail($sformatf("case region_clear_behind_wait: req_ready high in cycle %0d", cycle));
+    end
+    accepted = case_requests_seen;
+    case_write(TILE_A, 1);
+    $display("cases: %0d of the six FETCHes of B accepted before the write", accepted - 3);
+    case_at(40);
+    push_request(later);
+    case_end();
+  endtask
+
+  task automatic test_cases();
+    $display("cases: writing the tiles around A and B");
+    set_all_regions(1);
+    for (int ty = 0; ty < 2; ty++) begin
+      for (int tx = 12; tx < 20; tx++) push_write(tile_index(tx, ty), 1);
+    end
+    settle_buffer();
+    case_tile[TILE_A] = tile_index(16, 0);
+    case_tile[TILE_B] = tile_index(15, 0);
+    $display("cases: write buffer depth %0d", WB_DEPTH);
+
+    case_claim_after_fetch(0);
+    case_claim_after_fetch(1);
+    case_two_claims_one_write();
+    case_set_clear_one_edge();
+    case_columns_in_turn();
+    case_write_buffer_full();
+    case_forward_from_buffer();
+    case_invalid_window_order();
+    case_older_write_claim();
+    case_region_clear_claim();
+    case_invalid_skips_pending();
+    case_claim_behind_held_fetch();
+    case_region_clear_behind_wait();
+  endtask
+
   task automatic test_idle();
     int value;
     bit busy;
@@ -1994,6 +2655,8 @@ module ibc_tb;
     driver_on = 0;
     request_taken = 0;
     write_taken = 0;
+    write_breaks_rule = 0;
+    write_label = -1;
     sample_held = 0;
     record_windows = 0;
     writes_accepted = 0;
@@ -2030,6 +2693,7 @@ module ibc_tb;
       "tap": test_tap();
       "bist_resets": test_bist_resets();
       "idle": test_idle();
+      "cases": test_cases();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle(20000, "end of run");

@@ -115,6 +115,7 @@ reference model (`tb/ibc_ref.sv`). Each run is named by its plusargs.
 | `+test=tap` | TAP instructions, BIST through the TAP under traffic, and the status after BIST |
 | `+test=bist_resets` | TAP and core resets before and during a BIST run |
 | `+test=idle` | no traffic, for idle power |
+| `+test=cases` | the protocol models' twelve counterexamples as directed cases, with exact cycles and the write each tile must hold |
 
 Unit testbenches of the bank, the front end and tracker, the crossbar and
 the ring, TAP and BIST controller are in `tests/unit/`.
