@@ -26,14 +26,15 @@ their plusargs (see the testbench section of the README).
        CLAIM is still queued marks the tile in that CLAIM's mask, and the
        CLAIM skips it. Writes accepted before the CLAIM must leave the
        distributor before it takes effect. Clear wins over set on one edge.
-     - pipeline model; bench runs ``test=hazards`` and ``test=stress``
+     - pipeline model; bench runs ``test=hazards``, ``test=stress`` and
+       ``test=cases``
    * - R2
      - Columns 2 and 3 would load window n+1 over window n before the sample
        bus takes them.
      - serious
      - Commands and writes of columns 2 and 3 pass a mid-spine register, so
        the east half runs one cycle behind and the latency stays 8.
-     - bench run ``test=workload`` (latency and data)
+     - bench runs ``test=workload`` (latency and data) and ``test=cases``
    * - R3
      - Root clock gates closed in reset and BIST: synchronous resets never
        reach the write buffers, control outputs stay unknown, BIST never
