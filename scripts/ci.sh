@@ -33,10 +33,10 @@ expect_failure() {
   grep -q -- "$message" build/ci/expect.log || { echo "no '$message' in the output of: $*"; cat build/ci/expect.log; return 1; }
 }
 
-# Sign-off of the sources, the bench and its mutants on both levels, side by side
-check top-function signoff run signoff/ibc_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-top &
+# Sign-off of the sources, the bench, its coverage and its mutants on both levels, side by side
+check top-function signoff run signoff/ibc_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-top &
 top_job=$!
-check bank-function signoff run signoff/ibc_bank.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-bank &
+check bank-function signoff run signoff/ibc_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bank &
 bank_job=$!
 
 # Partition flow through global placement, with its own checks
