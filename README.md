@@ -11,31 +11,49 @@ memory BIST and an IEEE 1149.1 TAP.
 
 ![Placed top level: eight bank partitions in two rows around the spine](doc/images/top_place.png)
 
-The design is not signed off. The table compares the requirements with the
-latest measured figures. Each figure names its run, and the runs are
-described in the design specification, section Runs quoted. Figures that
-rest on the SRAM's typical-only view are estimates.
+The partition, with its two SRAMs standing at the short ends, is pictured in
+`doc/images/bank_place.png`. Both pictures come from `make pictures` on the
+placed layouts of runs bank-p2 and top-p3.
+
+The partition passed its whole sign-off (run bank-s1). The top level is
+routed, merged to GDS and meets setup and hold at SS and FF in every mode
+(run top-p3), and its whole sign-off is recorded in runs/ when it has run.
+The design is not signed off at both levels yet, and two targets are not met
+(marked below). Figures come from the runs named in the table, recorded in
+`runs/`, on the RTL of commit 0359c65 (RTL freeze below). Figures that rest on
+the SRAM's typical-only timing and power views are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup and hold met | partition +16.2 ps setup, +7.3 ps hold (estimate); top open | routed partition, depth 16 |
-| Latency, request to samples | 8 cycles at most | 8 cycles on 1,024 windows | crossbar unit testbench |
-| 16 x 16 FETCH and CLAIM stream | 8 cycles a block | 8 cycles | front-end unit testbench |
-| BIST over all 16 macros | under 10,000 cycles | 2,580 cycles | BIST unit testbench |
-| Core skew across the hierarchy | 100 ps at most | 5.0 ps in a partition, hierarchy open | routed partition, depth 16 |
-| Hold buffers | under 8% of cell area | 4.9% in a partition, top open | routed partition, depth 16 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +13.8 ps, hold +5.4 ps over four modes and three corners (estimate, SRAM typical view); top: setup +92.9 ps, hold +5.8 ps (flow extraction) | bank-s1, top-p3 |
+| Latency, request to samples | 8 cycles at most | 8 cycles | bench `test=workload` |
+| 16 x 16 FETCH and CLAIM stream | 8 cycles a block | 8.0 cycles | bench `test=workload` |
+| BIST over all 16 macros | under 10,000 cycles | 2,580 cycles from the synchronized start; 3,060 from Update-DR to the first status poll that shows done | BIST unit bench, bench `test=tap` |
+| Core skew across the hierarchy | 100 ps at most | 25.1 ps (451.5 to 476.5 ps) | top-p3 |
+| Hold buffers | under 8% of cell area | partition 3.1%, top 1.5% | bank-p2, top-p3 |
 | Idle standard-cell power | 15% of full load at most | open | |
-| SLVT instances | 32% at most | 2.0% in a partition, top open | trial placement, depth 20 |
-| Partition utilization | 54% | 48.2%, **not met** | trial placement, depth 20 |
-| Top channels | 12 um at most | 4.32 um | top placement |
-| Scan chains | 900 flops at most, within 5% | partition 797 to 798, top not stitched | trial placement, depth 20 |
-| Static IR drop | 3% per rail at 1.25 x workload power | open | |
-| Cells per partition | 25,000 estimate, 50,000 ceiling | 23,828 | trial synthesis, depth 20 |
-| Cells in the top-level logic | 15,000 estimate, 30,000 ceiling | 38,193, **over the ceiling** | top synthesis, current RTL |
-| DRC | no class beyond a stock block's | partition 0 markers after detailed route, top open | routed partition, depth 16 |
+| SLVT instances | 32% at most | partition 2.1%, top 13.8% | bank-p2, top-p2 |
+| Partition utilization | 54% | 48.2%, **not met** | bank-p2 |
+| Top channels | 12 um at most | 4.32 um | top-p2 |
+| Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798, top 12 x 779 to 780 | bank-p2, top-p2 |
+| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.32% at the workload's power (estimate) | bank-s1 |
+| Cells per partition | 25,000 estimate, 50,000 ceiling | 23,866 | bank-s1 |
+| Cells in the top-level logic | 15,000 estimate, 30,000 planned | 38,120, **over the planned count** | top-p3 |
+| DRC | no class beyond a stock block's | partition 0, top 0 router markers | bank-s1, top-p3 |
+| Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; partition 30 of 30, 18 of 20 | sign-off mutants |
 
 The partition's utilization and the top's cell count are not met and must be
-settled with the customer. The design specification derives both.
+settled with the customer. The design specification derives both, and both
+stand in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 0359c65, with `WB_DEPTH` 20, seven scan chains a
+partition and twelve in the top. A partition synthesizes to 23,866 cells
+against the 25,000 estimate, and the top's own logic to 38,120 against
+15,000. The partition outline is 172.8 x 86.4 um (core 84.24 um tall) at
+48.2% utilization, and the top die is 712.8 x 228.96 um. From here an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Documents
 
