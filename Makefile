@@ -11,6 +11,7 @@ include flow/top.mk
 include tb/bench.mk
 include tb/bank_bench.mk
 include tests/checks.mk
+include flow/signoff.mk
 
 .PHONY: help ci check-lock check-design check-early check-floorplan signoff
 

@@ -35,10 +35,9 @@ Ports
 
 All ports are on ``clk`` unless the table says otherwise. Every output comes
 from a register. Every input is registered before it reaches logic, with these
-exceptions: ``smp_ready`` loads the output register directly, ``req_valid``
-and ``wr_valid`` also open the top's clock gate, and ``ring_in_valid``,
-``ring_in_data``, ``tms`` and ``tdi`` pass a few gates before their first
-register.
+exceptions: ``smp_ready`` loads the output register directly, and
+``ring_in_valid``, ``ring_in_data``, ``tms`` and ``tdi`` pass a few gates
+before their first register.
 
 ==================  =====  =====  =============================================
 Port                Dir    Width  Function

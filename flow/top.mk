@@ -17,8 +17,8 @@ OPENROAD ?= openroad
 TOP_REPAIR := SIGNOFF_MODE=layout CORNERS="slow fast"
 BANK_FAST_LIB := $(wildcard $(BANK_LIB:_ss.lib=_ff.lib))
 
-.PHONY: top-floorplan top-place top-stitch top-cts top-route top-detail-route top-early top-check top-check-bad \
-  top-check-bad-chains \
+.PHONY: top-floorplan top-place top-stitch top-cts top-route top-detail-route top-final top-chains top-chains-bad \
+  top-early top-check top-check-bad top-check-bad-chains \
   bank-abstract bank-floorplan-check floorplan-check-bad FORCE
 
 top-floorplan: $(TOP)/4_scan.odb $(TOP)/floorplan.png
@@ -27,6 +27,8 @@ top-stitch: $(TOP)/6_stitch.odb
 top-cts: $(TOP)/7_cts.odb $(TOP_MODES:%=$(TOP)/reports/7_cts_%.rpt)
 top-route: $(TOP)/8_global_route.odb $(TOP_MODES:%=$(TOP)/reports/8_global_route_%.rpt)
 top-detail-route: $(TOP)/9_detail_route.odb
+top-final: $(TOP)/10_final.gds $(TOP)/scan_chains.txt
+top-chains: $(TOP)/scan_chains.txt
 
 # Run one top stage when the content of its inputs changed
 # Words: stage script, input database or netlist, output name, extra environment, further inputs.
@@ -52,6 +54,39 @@ $(eval $(call top_stage,flow/top/stitch.tcl,$(TOP)/5_place.odb,$(TOP)/6_stitch,S
 $(eval $(call top_stage,flow/top/cts.tcl,$(TOP)/6_stitch.odb,$(TOP)/7_cts,$(TOP_REPAIR),$(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
 $(eval $(call top_stage,flow/top/global_route.tcl,$(TOP)/7_cts.odb,$(TOP)/8_global_route,$(TOP_REPAIR),$(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
 $(eval $(call top_stage,flow/top/detail_route.tcl,$(TOP)/8_global_route.odb,$(TOP)/9_detail_route,$(TOP_REPAIR)))
+$(eval $(call top_stage,flow/top/final.tcl,$(TOP)/9_detail_route.odb,$(TOP)/10_final,$(TOP_REPAIR),$(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB)))
+
+# GDS, with the partition's own GDS placed in each of its instances
+BANK_GDS ?= build/bank/10_final.gds
+KLAYOUT ?= klayout
+
+$(TOP)/stamp/gds: $(TOP)/10_final.odb flow/top/gds.py $(BANK_GDS) $(BANK_LEF) FORCE
+	@scripts/stamp $@ $(TOP)/10_final.def flow/top/gds.py $(BANK_GDS) $(BANK_LEF)
+
+$(TOP)/10_final.gds: $(TOP)/stamp/gds
+	@echo "top: 10_final.gds"
+	@$(KLAYOUT) -zz -rd def_file=$(TOP)/10_final.def -rd bank_lef=$(BANK_LEF) -rd bank_gds=$(BANK_GDS) -rd gds_file=$@ \
+	  -r flow/top/gds.py > $(TOP)/logs/gds.log 2>&1 || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
+	@grep -h '^gds: ' $(TOP)/logs/gds.log
+
+# Scan chain description, traced through the final netlist and the partition's chains
+BANK_CHAINS ?= build/bank/scan_chains.txt
+
+$(TOP)/scan_chains.txt: $(TOP)/10_final.odb $(BANK_CHAINS) scripts/top_chains.tcl
+	@echo "top: scan_chains.txt"
+	@scripts/top_chains.tcl $(TOP)/10_final.v ibc_top ibc_bank $(BANK_CHAINS) $@ > $(TOP)/logs/scan_chains.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/scan_chains.log; exit 1; }
+	@tail -n 1 $(TOP)/logs/scan_chains.log
+
+# Refuse a partition description that lacks one of the chains, which must fail
+top-chains-bad: $(TOP)/10_final.odb $(BANK_CHAINS) scripts/top_chains.tcl
+	@echo "top_chains: a partition description without its last chain, which must fail"
+	@last=$$(($$(grep -c '^chain ' $(BANK_CHAINS)) - 1)); \
+	  awk -v last=$$last '/^chain / { skip = ($$2 == last) } /^chains / { $$2 = last } !skip' $(BANK_CHAINS) > $(TOP)/bad_bank_chains.txt
+	@if scripts/top_chains.tcl $(TOP)/10_final.v ibc_top ibc_bank $(TOP)/bad_bank_chains.txt $(TOP)/bad_chains.txt \
+	    > $(TOP)/logs/bad_chains_trace.log 2>&1; then echo "top_chains: passed a partition without its last chain"; exit 1; fi
+	@grep -q 'which the description lacks' $(TOP)/logs/bad_chains_trace.log || { tail -n 5 $(TOP)/logs/bad_chains_trace.log; exit 1; }
+	@echo "top_chains: refused, $$(grep -c 'which the description lacks' $(TOP)/logs/bad_chains_trace.log) chains named"
 
 # Time a stage in one mode at SS
 # Reports after the clock tree count from the propagated clocks.

@@ -47,8 +47,8 @@ if {[dict size $bank_pins] != 2 * $bank_columns || [llength $gate_pins] != 1} {
 set root_gate [[lindex $gate_pins 0] getInst]
 
 # Size up the root gate
-# Its enable takes req_valid and wr_valid from the ports, so the gate's own
-# clock must be as close as possible to its registers' clock. A stronger gate
+# The gate is clocked a whole subtree ahead of the registers that drive its
+# enable, so its enable path loses that much of the cycle. A stronger gate
 # makes the tree below it shallower.
 $root_gate swapMaster [[ord::get_db] findMaster $root_gate_cell]
 puts "cts: $clock_port drives [dict size $bank_pins] partitions, [$root_gate getName] and [llength $ungated] ungated pins"
@@ -117,9 +117,8 @@ foreach {side first} [list west 0 east $half] {
 }
 
 # Put the root, the root gate and the ungated branch at the middle
-# The root gate stays at the middle although its enable takes req_valid and
-# wr_valid from the west pins, because at the west end the tree below it was
-# 130 ps deeper, which is more than the shorter enable path gained.
+# At the west end, beside the registers of its enable, the tree below the
+# gate was 130 ps deeper, which is more than the shorter enable path gained.
 set root_x [expr {([lindex [[lindex $branches 0] getLocation] 0] + [lindex [[lindex $branches 1] getLocation] 0]) / 2}]
 set ungated_buffer [trunk_cell clock_ungated $trunk_buffer $root_x [expr {$spine_y + 2 * $dbu}] $ungated]
 $root_gate setLocation [expr {round($root_x)}] [expr {round($spine_y - 2 * $dbu)}]

@@ -13,8 +13,17 @@ set_wire_rc -clock -layer M5
 # Route no signal on the mesh layers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# Buffer the ports
+# Buffer the ports and keep each buffered port to its buffer
+# The later rounds of timing-driven placement repair for real, and they hung
+# logic straight on wr_valid beside its buffer. Clocks and the test controls
+# have no port buffer and stay free for the tree and the scan stitch.
 buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+  }
+}
 
 # Place
 # The spine rows are only a quarter full, so a low target density spreads the

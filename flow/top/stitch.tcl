@@ -9,6 +9,17 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# Free the nets of the ports
+# The chains and the enable tree are joined to them, and the scan inputs
+# reach their first flops across the spine, so they need buffers here. The
+# clock tree stage keeps them again once slew and load are repaired.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
+}
+
 # Find the top's own chain ports
 # The partitions' chains pass straight through the top, so a scan input that
 # drives nothing yet belongs to a chain of the top.

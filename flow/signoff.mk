@@ -1,0 +1,56 @@
+# Sign-off of every level
+
+SIGNOFF_LEVELS := ibc_bank ibc_top
+SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: signoff signoff-build signoff-run signoff-summary signoff-summary-bad
+
+signoff: signoff-build
+	@$(SIGNOFF_MAKE) signoff-run
+	@$(SIGNOFF_MAKE) signoff-summary
+
+# Build the partition to GDS and views, then the top on them
+# The top is made by a second call, because its stage rules look for the
+# partition's fast view when make reads them.
+signoff-build:
+	@echo "signoff: building ibc_bank to GDS and views"
+	@$(SIGNOFF_MAKE) bank-final bank-abstract
+	@echo "signoff: building ibc_top to GDS"
+	@$(SIGNOFF_MAKE) top-final
+
+# Run each level's sign-off in turn, then the project's own checks
+# Every step runs even after a failure, so that one run lists all that is open.
+signoff-run:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: running the sign-off of $$level"; \
+	  signoff run signoff/$$level.toml -j 4 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
+	done
+	@echo "signoff: running the project's checks"
+	@$(SIGNOFF_MAKE) checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log
+
+# Print one line a level and fail unless every level passed
+# A log without a verdict counts as failed.
+signoff-summary:
+	@passed=1; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/$$level.log 2>/dev/null | tail -n 1 | sed 's/; not run:.*//'); \
+	    echo "signoff: $$level $${verdict:-has no verdict}"; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) passed=0 ;; esac; \
+	  done; \
+	  if grep -q '^checks: PASS' $(SIGNOFF_LOGS)/checks.log 2>/dev/null; then echo "signoff: checks PASS"; \
+	  else echo "signoff: checks FAIL"; passed=0; fi; \
+	  [ $$passed -eq 1 ]
+
+# Summarize logs where one level passed and the other has no verdict, which must fail
+signoff-summary-bad:
+	@echo "signoff-summary: a level without a verdict, which must fail"
+	@rm -rf build/signoff/bad-logs
+	@mkdir -p build/signoff/bad-logs
+	@echo "SIGNOFF PASS ibc_bank" > build/signoff/bad-logs/ibc_bank.log
+	@echo "signoff 1 of 2 checks done" > build/signoff/bad-logs/ibc_top.log
+	@echo "checks: PASS" > build/signoff/bad-logs/checks.log
+	@if $(SIGNOFF_MAKE) signoff-summary SIGNOFF_LOGS=build/signoff/bad-logs; then \
+	  echo "signoff-summary: passed a level without a verdict"; exit 1; fi
+	@echo "signoff-summary: refused"

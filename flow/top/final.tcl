@@ -1,0 +1,44 @@
+# Top-level fill and final views
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Fill the spine rows
+# Plain fillers of both flavors only: decap cells placed after routing can break
+# spacing to the wires, and a filler must match the implant of its neighbors.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# Save the layout before extraction, which drops the router's patches
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
+write_verilog $::env(STAGE_OUT).v
+
+# Time the extracted layout
+# Paths inside the partitions are timed by their views only.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_slack_by_corner final
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+# Report area, hold buffers and the clock tree
+set hold_buffers 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set master [$inst getMaster]
+  incr hold_buffers
+  set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set area [cell_area]
+puts [format "final: cell area %.1f um2, %d hold buffers of %.1f um2 (%.1f%%)" \
+  $area $hold_buffers $hold_area [expr {100 * $hold_area / $area}]]
+report_clock_skew -digits 1
