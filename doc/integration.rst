@@ -28,9 +28,8 @@ south    ``ring_*`` (36), TAP (6), ``scan_en``,        181     M7
 south    ``clk``, at the middle of the edge            1       M7
 =======  ============================================  ======  =========
 
-The west and east counts were measured in the top placement. The south count
-holds 68 scan chains, while the last top placement still had 58, so its south
-edge had 161 pins.
+The counts are those of the pin placement in run top-p3, with 68 scan
+chains.
 
 Port timing
 -----------
@@ -44,10 +43,10 @@ fF.
 ====================================  ===========  ====================================
 Ports                                 Budget       Notes
 ====================================  ===========  ====================================
-``req_valid``, ``req_data``,          400 ps       ``req_valid`` also opens the top
-``req_ready``                                      clock gate
-``wr_valid``, ``wr_data``,            500 ps       ``wr_valid`` also opens the top
-``wr_ready``                                       clock gate
+``req_valid``, ``req_data``,          400 ps       ``req_valid`` also sets the
+``req_ready``                                      ``wake`` register
+``wr_valid``, ``wr_data``,            500 ps       ``wr_valid`` also sets the
+``wr_ready``                                       ``wake`` register
 ``smp_*``                             450 ps       ``smp_ready`` loads the output
                                                    register directly
 ``ring_in_*``, ``ring_out_*``         4 ns         40% of the ``ring_clk`` period
@@ -78,12 +77,11 @@ Clock         Functional                Shift and capture
 ``tck``       25 MHz, asynchronous      100 MHz
 ============  ========================  =============================================
 
-The block contains the clock tree from its ``clk`` pin. Inside a partition the
-registers are reached 194.6 to 199.6 ps after the partition's clock pin
-(routed partition at depth 16). Because the port budgets count from the mean
-arrival at the block's registers, balance the registers on your side of the
-ports to that arrival. The insertion delay from the block's ``clk`` pin is
-open until the top's clock tree is built.
+The block contains the clock tree from its ``clk`` pin, and the clock
+reaches every core register 451.5 to 476.5 ps after that pin, a skew of 25.1
+ps across the hierarchy (run top-p3). Because the port budgets count from the
+mean arrival at the block's registers, balance the registers on your side of
+the ports to that arrival.
 
 Each clock has a separate reset, and no reset needs to follow another. The
 block synchronizes ``rst_n`` and ``ring_rst_n`` itself, so you can drive them
@@ -112,22 +110,26 @@ running through the bump columns). Keep chip-level signal routing off M8 and
 M9 over the block. The static IR drop limit, 3% per rail at 1.25 times the
 sustained-workload power, is taken wholly inside the block, from the bumps
 down to the cells, so the package and the chip's bump feed come on top of it.
-The 16 SRAM macros count 4 mW each (estimate from their typical view). The
-block's standard-cell power and its idle power are open. ``req_valid`` and
-``wr_valid`` open the block's clock gate, so hold them low whenever no request
-or write is offered, or the idle draw rises.
+The 16 SRAM macros count 4 mW each (estimate from their typical view). One
+partition draws 18.94 mW on the sustained workload, its SRAMs included (run
+bank-s1, estimate). The power of the whole block and its idle power are open.
+``req_valid`` and ``wr_valid`` set the ``wake`` register, which opens the
+clock gates of the block, so hold them low whenever no request or write is
+offered, or the idle draw rises.
 
 Test access
 -----------
 
-Scan uses ``scan_en``, ``test_mode`` and 68 chains (56 in the partitions, 12
-in the top-level logic) of about 800 flops each, so a load takes about 800
-shift cycles, 8 us at 100 MHz. Lockup latches join every change of clock gate
-subtree or clock within a chain, so the tester needs no extra cycle for them.
+Scan uses ``scan_en``, ``test_mode`` and 68 chains. The 56 partition chains
+hold 797 or 798 flops and the 12 top-level chains 779 or 780, so a load takes
+798 shift cycles, about 8 us at 100 MHz. Lockup latches join every change of
+clock gate subtree or clock within a chain, so the tester needs no extra cycle
+for them. Every chain passed the shift simulation on the final netlist (run
+top-p3).
 
 The chains are listed, flop by flop and with the inversion of each flop, in
-the chain description that make writes for each level. The description counts
-position 1 from ``scan_in``.
+the chain description of each level. The top's description covers all 68
+chains, through the partitions. It counts position 1 from ``scan_in``.
 
 Connect the TAP into the chip's JTAG chain and use ``tdo_en`` to select its
 ``tdo``. Keep ``tms`` high while ``trst_n`` is released, because the release
@@ -135,7 +137,8 @@ is asynchronous. The block has no boundary-scan register, which the chip's pad
 ring provides. Its instructions, IDCODE and the BIST start and status
 registers are given in Greybull-IBC interface, section Test access port. A
 BIST run on an idle core takes 2,580 ``clk`` cycles from the synchronized
-start.
+start. Started through the TAP, the run showed done at the first status poll
+3,060 ``clk`` cycles after Update-DR in the top-level testbench (run bank-s1).
 
 Hand-off views
 --------------
@@ -146,18 +149,23 @@ is kept in the repository.
 ====================  ==========  ================================  ==============================
 View                  Level       make target                       Status
 ====================  ==========  ================================  ==============================
-GDS                   partition   ``bank-final``                    built at depth 16
-Netlist               partition   ``bank-final``                    built at depth 16
-LEF and Liberty (SS,  partition   ``bank-abstract``                 LEF and SS built from the
-TT, FF)                                                                 placed partition
-Chain description     partition   ``bank-chains``                   built at depth 16
+GDS                   partition   ``bank-final``                    built (run bank-p2)
+Netlist and DEF       partition   ``bank-final``                    built (run bank-p2)
+LEF and Liberty (SS,  partition   ``bank-abstract``                 built from the routed
+TT, FF)                                                             partition (run bank-p2)
+Chain description     partition   ``bank-chains``                   built (run bank-p2)
+GDS, partitions       top         ``top-final``                     built (run top-p3)
+merged in
+Netlist and DEF       top         ``top-final``                     built (run top-p3)
+Chain description     top         ``top-chains``                    built (run top-p3)
 SDC                   both        none, kept in ``constraints/``    in the repository
-Netlist               top         ``top-place``                     placed netlist only
-GDS, SPEF, LEF,       top         none yet                          open
-Liberty
-SPEF                  partition   none yet                          open
-Chain description     top         none yet                          open
+SPEF                  both        none yet                          open
+LEF and Liberty       top         none yet                          open
 ====================  ==========  ================================  ==============================
+
+The SRAMs are an empty cell in both GDS files, because the kit ships no
+layout for them. The merged top GDS has not been through DRC or LVS, and the
+top's whole sign-off is open.
 
 Each SDC file times one mode, chosen by the environment variable
 ``SIGNOFF_MODE`` (``func``, ``mbist``, ``shift`` or ``capture``). Both files

@@ -127,7 +127,9 @@ Cycle  Where       Work
 The east half runs one cycle behind the west half, so each column's tile meets
 the sample bus in the cycle the bus passes it. Without contention the latency
 is 8 cycles and a 16 x 16 block takes eight consecutive cycles. The crossbar's
-unit testbench checked 1,024 windows, all at 8 cycles.
+unit testbench checked 1,024 windows, all at 8 cycles, and the workload run of
+the top-level testbench measured 8 cycles of latency and 8 cycles a 16 x 16
+block (run bank-s1).
 
 Each bank rotates its tile by ``cmd_rot = {Y[1:0], X[1:0]}`` so that luma lane
 ``k`` holds tile column ``(X[1:0] + k) mod 4`` and lane row ``r`` holds tile
@@ -180,10 +182,11 @@ the cycle after the drain. The shortest credit loop is a write on the port at
 ``t``, drained at ``t + 2`` and credited at ``t + 3``. Writes to one address
 are not merged, so each write returns one credit.
 
-Depth 20 is the deepest the requirements accept. Partition synthesis at depth
-16 gave 19,810 cells a partition against the estimate of 25,000, and depth 20
-brings it nearer the estimate while absorbing longer reconstruction bursts.
-The peak read rate does not depend on the depth.
+Depth 20 is the deepest the requirements accept. A partition synthesized to
+19,810 cells at depth 16 (run bank-p1), well under the estimate of 25,000, so
+the depth was raised to 20 to absorb longer reconstruction bursts. At depth 20
+a partition synthesizes to 23,866 cells (run bank-s1). The peak read rate does
+not depend on the depth.
 
 The request queue, the CLAIM riding rule and the order of CLAIMs against
 writes are specified in Greybull-IBC interface, section Timing and throughput.
@@ -242,7 +245,7 @@ Greybull-IBC interface, section Resets.
 ``ibc_rst_sync`` samples the raw reset through three flops and registers the
 selected output, with ``test_mode`` selecting the raw pin. The last register
 was added because synthesis folded the test bypass into the reset's consumers,
-which left a 143 ps miss from ``rst_n`` (top placement). In the top-level
+which left a 143 ps miss from ``rst_n`` (run top-p1). In the top-level
 smoke testbench ``req_ready``, ``wr_ready`` and ``smp_valid`` fell 5 cycles
 after ``rst_n``. After a core reset the ring node sends its configuration
 again, and ``req_ready`` and ``wr_ready`` stay low until it has arrived
@@ -291,9 +294,10 @@ the clock. An enable taken from the request and write ports missed by 108 ps
 at SS in the first routed top (run top-p2), because the gate is clocked near
 the root, about 330 ps before the registers' mean arrival from which the port
 budgets count. The front end and the write distributor, whose input queues
-take the first beat of a transfer, therefore run on the ungated clock (about
-1,000 flops), so a transfer offered while the gate is closed is taken on its
-first edge and the latency stays 8.
+take the first beat of a transfer, therefore run on the ungated clock, so a
+transfer offered while the gate is closed is taken on its first edge and the
+latency stays 8. With the registered enable the gate no longer limits any
+stage of the layout (run top-p3).
 
 ``wake`` to the partitions is a flop on the ungated clock of ``req_valid |
 wr_valid`` or any busy unit, one cycle ahead of any command or write. A
@@ -339,25 +343,27 @@ The rows stop 2.16 um short of each SRAM's pin edge for pin access. The
 partition's logic fills far less than 4,953 um2, so it falls short of the
 required 54%.
 
-==============================  ==========  ===========  ================================
-Run                             Cells and   Utilization  Source
-                                taps (um2)
-==============================  ==========  ===========  ================================
-Depth 16                        3,396.5     43.2%        partition placement, depth 16
-Depth 20                        4,126.6     48.2%        trial placement, depth 20
-==============================  ==========  ===========  ================================
+=======  ========  ===============================  ===========
+Run      Depth     Cell area (um2)                  Utilization
+=======  ========  ===============================  ===========
+bank-p1  16        3,397 at placement               43.2%
+bank-p2  20        4,250.7 routed, with hold and    48.2%
+                   clock buffers
+=======  ========  ===============================  ===========
 
+Utilization counts cells, taps and SRAMs against the core area at placement.
 This requirement is not met and must be settled with the customer. The core
 can't be shorter than the SRAM, and adding cells to reach a figure is out of
-scope. Keeping 54% with the SRAMs upright would take a core of 6,935.6 / 0.54
-= 12,844 um2, which is 152.5 um wide, so an outline of about 154.6 x 86.4 um
-(1.79:1) at depth 20.
+scope. At 48.2%, cells, taps and SRAMs take about 0.482 x 14,374.7 = 6,930
+um2. Keeping 54% with the SRAMs upright would take a core of 6,930 / 0.54 =
+12,830 um2, which is 152.3 um wide, so an outline of about 154.5 x 86.4 um
+(1.79:1).
 
-All 538 signal pins (depth 20, seven chains) are on M5 on the south edge every
-0.192 um, with ``clk`` at x = 86.4 um. The groups run west to east: BIST,
-write, command, reset and wake, then ``clk``, tile data, scan and test. They
-span 28.6 to 138.4 um (trial placement, depth 20). The partition is mirrored
-(MX) in the south row, so its pins face the spine in both rows.
+All 538 signal pins (seven chains) are on M5 on the south edge every 0.192 um,
+with ``clk`` at x = 86.4 um. The groups run west to east: BIST, write,
+command, reset and wake, then ``clk``, tile data, scan and test. They span
+28.6 to 138.4 um (run bank-p2). The partition is mirrored (MX) in the south
+row, so its pins face the spine in both rows.
 
 Top
 ~~~
@@ -389,19 +395,21 @@ bus 256, commands 104, sample bus and sideband about 500, BIST 30, others
 about 10). East-west routing on M4 and M6 gives 20.83 + 15.63 = 36.5 tracks
 per um. With half the tracks kept for through buses the spine needs 900 / (0.5
 x 36.5) = 49 um, and 48 um gives 1,000 M4 and 750 M6 tracks, of which the 900
-wires take 51%. The top placement measured 935, 1,038 and 1,129 nets across
-the three column boundaries, and its trial global route used 49% of M4 and 45%
-of M6.
+wires take 51%. The first top placement measured 935, 1,038 and 1,129 nets
+across the three column boundaries (run top-p1). The routed top ends global
+routing with eight tracks of overflow, all over the adjusted capacity, and
+detailed routing with no marker (run top-p3).
 
-The top-level logic is placed by the placer near the spine centre. Only the
-mid-spine crossbar registers (``u_xbar.partial`` and ``u_xbar.east_*``) get a
-region, 40 um long at the die centre (772 cells, 225 um2). The plan had the
-front end, tracker, ring, TAP and BIST controller at the west end and the
-output queue at the east end, but regions at the die ends missed setup by 258
-to 708 ps and overflowed global routing, while the placer alone keeps these
-units nearer the middle. The region is twice as long as its registers need,
-because at 20 um their pins crowded global routing. Cells, taps and partitions
-fill 81.8% of the core and the spine rows are 24.0% full (top placement).
+The top-level logic has no placement region, and the timing-driven placer
+keeps it near the spine centre. The plan had the front end, tracker, ring, TAP
+and BIST controller at the west end and the output queue at the east end, but
+regions at the die ends missed setup by 258 to 708 ps and overflowed global
+routing (run top-p1). A 40 um region for the mid-spine crossbar registers at
+the die centre packed the other cells into a dense strip along its east edge,
+where global routing overflowed by 16,766 tracks. Without the region the
+overflow fell to a few tracks and the mid-spine registers still landed near
+the middle (run top-p2). Cells, taps and partitions fill 81.9% of the core
+(run top-p3).
 
 Pins of the top are on the west edge (requests and writes) and the east edge
 (samples) within the spine on M4 and M6, because only M7 may pass over a
@@ -418,22 +426,24 @@ Clock tree and power
 
 The ``clk`` pin feeds a trunk along the spine from its middle to the eight
 partition clock pins and the top's root gate. In a partition the root gate
-sits next to the clock pin and the SRAM clock pins hang on the register tree.
-The routed partition (depth 16) has an insertion delay of 194.6 to 199.6 ps to
-its registers with 5.0 ps of skew, and up to 263 ps to the SRAM clock pins.
-The top's leaf latency is to be matched to that insertion delay for a core
-skew within 100 ps across the hierarchy, which is open until the top's clock
-tree is built.
+sits next to the clock pin. Each SRAM hangs on a clock buffer of its own
+beside its pin, fed from the net above the nearest register leaf, because the
+SRAM's 25 fF clock pin on a leaf net slowed that leaf's edge to 64.4 ps at TT
+against the 60 ps limit (run bank-p2). The partition's view gives 195.5 ps
+of insertion delay behind its clock pin (run top-p3). The top's tree measures
+the mean arrival of each group of registers and puts delay buffers in front
+of the early branches, so the core clock reaches every register within 25.1
+ps across the hierarchy (451.5 to 476.5 ps from the ``clk`` pin, run top-p3)
+against the 100 ps limit.
 
 Clock trunks cross dense SRAM bays and logic on the same layers, and their
 interconnect capacitance differs because interlevel dielectric thickness
 follows local pattern density (statistical metrology paper on CMP interlevel
 dielectric variation, sections I, Variation identification, and IV, Circuit
 impact modeling). The 5% OCV derate stands for that difference. Flops and
-clock cells are LVT, and SLVT is used only where a path needs it. SLVT cells
-are 2.4% of the partition's cells at depth 16 and 2.0% at depth 20 (partition
-placement at depth 16, trial placement at depth 20), against the 32% limit.
-The top's share is open.
+clock cells are LVT, and SLVT is used only where a path needs it. SLVT
+instances are 2.1% of the partition (run bank-p2) and 13.8% of the top-level
+logic (run top-p2), against the 32% limit.
 
 ============  ===========================================================
 Level         Grid
@@ -457,8 +467,12 @@ times the sustained-workload power is shared out at the workload power as 1.8%
 for the top and 0.6% for a partition. (1.8 + 0.6) x 1.25 = 3.0%. Each SRAM
 counts 4 mW. Its Liberty gives 2.8 mW at one access a cycle (2 x 1.345 pJ at 1
 GHz and 0.13 mW of leakage), and sign-off adds 1.2 mW to each instance. The 16
-macros thus count 64 mW (estimate, typical-only view). Standard-cell power and
-the IR drop of both levels are open.
+macros thus count 64 mW (estimate, typical-only view).
+
+A partition draws 18.94 mW on the workload run, its SRAMs included, and its
+static IR drop at that power is 0.32% against its 0.6% share (run bank-s1).
+Both are estimates, because the SRAM's power is its Liberty figure plus 1.2
+mW. The top's power and IR drop, and the idle power of both levels, are open.
 
 Test
 ----
@@ -470,20 +484,20 @@ passes from one root gate's subtree or clock to another. One chain length
 serves the whole block, because all chains must be within 5% of one another
 and at most 900 flops long.
 
-================  ========  ======  =============  ===================================
-Level             Flops     Chains  Length         Source
-================  ========  ======  =============  ===================================
-``ibc_bank``      5,581     7       797 to 798     trial placement, depth 20
-``ibc_top``       9,359     12      about 780      top synthesis, current RTL
-================  ========  ======  =============  ===================================
+================  ========  ======  =============  ========
+Level             Flops     Chains  Length         Run
+================  ========  ======  =============  ========
+``ibc_bank``      5,581     7       797 to 798     bank-p2
+``ibc_top``       9,359     12      779 to 780     top-p3
+================  ========  ======  =============  ========
 
 Six partition chains would be 931 flops long, over 900, so the partition takes
 seven. The top's 9,359 flops exclude the TAP's 31. Eleven top chains of 851
 would leave the partition's chains 6.2% shorter, and thirteen of 720 would be
 9.8% shorter than the partition's, so twelve is the only count within 5%. That
-gives 8 x 7 + 12 = 68 chain ports. The top's twelve chains are not stitched
-yet. The partition needed four lockup latches at depth 20. ``test_mode``
-bypasses the reset synchronizers.
+gives 8 x 7 + 12 = 68 chain ports. Every one of the 68 chains passes the shift
+simulation on the final netlist (run top-p3). ``test_mode`` bypasses the reset
+synchronizers.
 
 The BIST controller broadcasts March C- (elements w0 up, r0 w1 up, r1 w0 up,
 r0 w1 down, r1 w0 down and r0 up, ten operations a word) to all 16 macros over
@@ -493,7 +507,9 @@ fail bit per macro, which shows on ``bist_fail`` four cycles after the
 operation is on the port. On an idle core a run takes 2,580 ``clk`` cycles
 from the synchronized start to done: 4 settle, 1 idle check, 4 setup, 2,560
 March, 9 drain and 2 to finish (BIST unit testbench). That is within the
-10,000-cycle limit. The TAP starts BIST and reads done, pass and the fail map.
+10,000-cycle limit. Started through the TAP in the top-level testbench, a run
+shows done at the first status poll 3,060 cycles after Update-DR (run
+bank-s1). The TAP starts BIST and reads done, pass and the fail map.
 The block has no boundary-scan register, which the chip's pad ring provides.
 
 Modes and budgets
@@ -520,53 +536,67 @@ to another keeps its checks behind its lockup latch. Outside shift and
 capture, ``rst_n``, ``ring_rst_n`` and ``trst_n`` are asynchronous. Each is
 bounded to 1.0 ns from its pin, so that every first synchronizer stage (or TAP
 flop) sees the release within a cycle, and its hold is not timed. The layout
-flow repairs the partition in a fifth, combined mode at the functional clock
-with the test controls free, so that shift paths get hold repair too. Sign-off
-times the four modes above.
+flow repairs each level in a fifth, combined mode at the functional clocks
+with the test controls free, so that shift paths get hold repair too. That
+mode times ``rst_n`` and ``ring_rst_n`` as the test modes do, because a flow
+that timed them as asynchronous left a 15.7 ps hold miss into the first
+synchronizer stage in shift (run top-p2). Sign-off times the four modes
+above.
 
 The partition's ports are registered next to the spine edge, so the spine
 keeps 80% of the period (800 ps) on either side. Inside, an input takes about
 115 ps for the port buffer, wire and setup, and an output about 117 ps for
-clock-to-output, an inverter and a buffer (partition placement, depth 16).
+clock-to-output, an inverter and a buffer (run bank-p1).
 With the 30 ps uncertainty that leaves 1,000 - 800 - 117 - 30 = 53 ps, about
 50 ps, for the spread of the partition's clock around its mean arrival.
 
-The routed partition (depth 16) meets setup with +16.2 ps at the slow corner
-and +81.8 ps at the fast corner, and hold with +13.8 ps and +7.3 ps, after
-2,055 hold buffers (175.6 um2, 4.9% of the cell area). The top has been timed
-only at placement and before the reset synchronizer change. Its worst
-functional path missed by 143 ps from ``rst_n``, which that change removes,
-then by 17.6 ps into ``out_credit`` and 9.4 ps out to ``wr_ready``. In shift
-and capture it missed by 3.2 ns, because the 1.0 ns bound between ``clk`` and
-``ring_clk`` took in the 4 ns input delay of ``rst_n``. The bound now names
-registers at both ends, and the asynchronous resets have their own bound.
+The routed partition has +12.8 ps of setup slack at the slow corner and
++82.3 ps at the fast corner, and +19.9 ps and +5.0 ps of hold, in the flow's
+own extraction. Its 1,577 hold buffers take 130.1 um2, 3.1% of the cell area
+(run bank-p2). Sign-off gives +13.8 ps of setup and +5.4 ps of hold slack over
+every mode and corner (run bank-s1, estimates).
+
+The top meets setup and hold in every mode at both corners on its extracted
+layout, timed with the partition's views (run top-p3). Sign-off timing gives
++97.4 ps of setup (``wr_valid`` into ``u_wdist.entry[1][12]``, func at SS) and
++5.6 ps of hold (``ring_rst_n`` into the first stage of its synchronizer,
+shift at FF). Hold buffers take 2.5% of the final cell area (1.5% after the
+clock tree stage). The run before missed by 108.2 ps on the top gate
+enable, which the registered enable of `Clock gating`_ removed (run top-p2).
+In shift and capture the first top placement missed by 3.2 ns, because the
+1.0 ns bound between ``clk`` and ``ring_clk`` took in the 4 ns input delay of
+``rst_n`` (run top-p1). The bound now names registers at both ends, and the
+asynchronous resets have their own bound. Flat timing across the hierarchy is
+open.
 
 The SRAM access is 218 ps by its typical view. The partition's slack from the
 SRAM outputs was +360 ps and into the SRAM inputs +256 ps, and the worst
 register-to-register path (write-buffer match to the output register) had +206
-ps (partition placement, depth 16, estimates).
+ps (run bank-p1, estimates).
 
 Sizes
 -----
 
-=================  =========  ==========  =======================================
-Level              Cells      Registers   Source
-=================  =========  ==========  =======================================
-``ibc_bank``       19,810     4,575       partition synthesis, depth 16
-``ibc_bank``       23,828     5,581       trial synthesis, depth 20
-``ibc_top`` logic  38,193     9,390       top synthesis, current RTL
-=================  =========  ==========  =======================================
+=================  =========  ==========  ===================================
+Level              Cells      Registers   Run
+=================  =========  ==========  ===================================
+``ibc_bank``       19,810     4,575       bank-p1, depth 16
+``ibc_bank``       23,866     5,581       bank-s1 (cells), bank-p2 (registers
+                                          as scan flops), depth 20
+``ibc_top`` logic  39,267     9,650       top-p1
+``ibc_top`` logic  38,120     9,393       top-p3
+=================  =========  ==========  ===================================
 
 The requirements estimate 25,000 cells per partition and 15,000 in the top,
-and the locked ceilings are 50,000 and 30,000. At depth 20 a partition has
-6,175.8 um2 of cells and SRAMs in synthesis with +46.9 ps of estimated slack.
+and the locked ceilings are 50,000 and 30,000.
 
 The top-level logic is over its ceiling. The customer's estimate left out the
 output queue (eight windows of about 490 bits) and the 2,048-bit scoreboard.
+The flops below come from a top synthesis of the depth-20 RTL with 9,390
+registers, before the top clock gate change, and the cells from run top-p1.
 
 ==========================  =====================  =====================
-Unit                        Flops (top synthesis,  Cells (first top
-                            current RTL)           synthesis)
+Unit                        Flops                  Cells
 ==========================  =====================  =====================
 Crossbar and output queue   4,791                  17,932, of which the
                                                    queue holds 14,360
@@ -575,26 +605,60 @@ Write distributor           809                    2,775
 Front end                   368                    1,581
 ==========================  =====================  =====================
 
-The first top synthesis gave 39,267 cells in all. The top's cell count must be
-settled with the customer, together with the partition's utilization.
+The top's cell count must be settled with the customer, together with the
+partition's utilization.
+
+Verification and sign-off
+-------------------------
+
+=====================================  ========================================  ===============
+Check                                  Result                                    Run
+=====================================  ========================================  ===============
+Partition sign-off                     SIGNOFF PASS, 27 checks passed            bank-s1
+Partition bench coverage               100% of lines and branches                bank-s1
+Partition mutants caught               30 of 30 over all modules, 18 of 20 in    bank-s1
+                                       control logic
+Top mutants caught                     29 of 30, 18 of 20 in control logic       landing checks
+Top bench coverage                     at least 90% of lines and branches        landing checks
+Top sign-off timing and electrical     81 of 81 slack and 25 of 25 electrical    top-p3
+                                       items
+Scan shift simulation, final netlist   all 68 chains pass                        top-p3
+Top whole sign-off                     open
+Flat timing across the hierarchy       open
+=====================================  ========================================  ===============
+
+The partition's DRC deck ran on 36 of its 162 windows, and the markers of
+the 13 rules that stock blocks also break were not judged. The kit has no LVS
+deck, so the metal was traced to the cells' pins and no device was extracted
+(run bank-s1). The merged top GDS has not been through DRC or LVS, and the
+SRAMs are an empty cell in both GDS files, because the kit ships no layout for
+them (run top-p3). The partition's utilization and the top's cell count stand
+as pending misses of the sign-off.
 
 Runs quoted
 -----------
 
-=============================  ================================================================
-Run                            What it was
-=============================  ================================================================
-partition synthesis, depth 16  synthesis of ``ibc_bank`` at SS with ``WB_DEPTH`` 16
-partition placement, depth 16  run ``bank-p1``, that netlist through global placement, timed at
-                               SS in all four modes with ideal clocks
-routed partition, depth 16     the same database through clock tree, routing and fill
-trial synthesis and            synthesis, placement and chain stitching of ``ibc_bank`` at
-placement, depth 20            ``WB_DEPTH`` 20
-top synthesis, current RTL     ``ibc_top`` with black-box partitions, depth 20, registered
-                               reset synchronizer
-first top synthesis            ``ibc_top`` before the reset synchronizer change
-top placement                  run ``top-p1``, the top through global placement with the
-                               depth-16 partition views, before the reset synchronizer change
-unit testbenches               the front end, crossbar, ring, TAP and BIST controller alone,
-                               and a top-level smoke testbench
-=============================  ================================================================
+The named runs below are kept in the project's run table, each with a run
+record.
+
+=================  ================================================================
+Run                What it was
+=================  ================================================================
+``bank-p1``        ``ibc_bank`` at ``WB_DEPTH`` 16, synthesis and global placement,
+                   timed at SS in all four modes with ideal clocks
+``top-p1``         ``ibc_top`` with black-box partitions, synthesis and global
+                   placement on the depth-16 partition view, before the reset
+                   synchronizer change
+``top-p2``         ``ibc_top`` at depth 20 with twelve chains, through detailed
+                   routing on the routed partition's views, gate enable from the
+                   ports
+``bank-p2``        ``ibc_bank`` at depth 20 with seven chains, through routing, fill,
+                   GDS and views, on the frozen RTL
+``bank-s1``        the whole sign-off of the ``bank-p2`` build, with the top-level
+                   testbench and the partition's own bench
+``top-p3``         ``ibc_top`` with the registered gate enable, to GDS and chain
+                   description, with the timing groups of sign-off
+landing checks     the bench, coverage and mutant checks that run on every landing
+unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
+                   and a top-level smoke testbench
+=================  ================================================================

@@ -30,13 +30,13 @@ the SRAM's typical-only timing and power views are estimates.
 | 16 x 16 FETCH and CLAIM stream | 8 cycles a block | 8.0 cycles | bench `test=workload` |
 | BIST over all 16 macros | under 10,000 cycles | 2,580 cycles from the synchronized start; 3,060 from Update-DR to the first status poll that shows done | BIST unit bench, bench `test=tap` |
 | Core skew across the hierarchy | 100 ps at most | 25.1 ps (451.5 to 476.5 ps) | top-p3 |
-| Hold buffers | under 8% of cell area | partition 3.1%, top 1.5% | bank-p2, top-p3 |
+| Hold buffers | under 8% of cell area | partition 3.1%, top 2.5% of final cell area | bank-p2, top-p3 |
 | Idle standard-cell power | 15% of full load at most | open | |
 | SLVT instances | 32% at most | partition 2.1%, top 13.8% | bank-p2, top-p2 |
 | Partition utilization | 54% | 48.2%, **not met** | bank-p2 |
 | Top channels | 12 um at most | 4.32 um | top-p2 |
 | Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798, top 12 x 779 to 780 | bank-p2, top-p2 |
-| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.32% at the workload's power (estimate) | bank-s1 |
+| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.32% at the workload's power (estimate); top open | bank-s1 (runs/signoff.csv, ir_drop_pct) |
 | Cells per partition | 25,000 estimate, 50,000 ceiling | 23,866 | bank-s1 |
 | Cells in the top-level logic | 15,000 estimate, 30,000 planned | 38,120, **over the planned count** | top-p3 |
 | DRC | no class beyond a stock block's | partition 0, top 0 router markers | bank-s1, top-p3 |
