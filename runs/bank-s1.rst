@@ -45,7 +45,7 @@ Excerpt of the verdict lines::
   SIGNOFF PASS ibc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Main figures: setup slack +13.8 ps and hold slack +5.4 ps over every mode and
-corner, power 18.94 mW on the workload run (estimate, since the SRAM's power
+corner, clock skew 11.6 ps, static IR drop 0.32% (2.24 mV, limit 0.6%), power 18.94 mW on the workload run (estimate, since the SRAM's power
 is only its Liberty figure plus 1.2 mW), 23,866 synthesized cells, cell area
 4,250.7 um2, line and branch coverage 100%, mutants 30 of 30 over all modules
 and 18 of 20 in control logic with the partition's own bench added. The DRC

@@ -36,7 +36,7 @@ the SRAM's typical-only timing and power views are estimates.
 | Partition utilization | 54% | 48.2%, **not met** | bank-p2 |
 | Top channels | 12 um at most | 4.32 um | top-p2 |
 | Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798, top 12 x 779 to 780 | bank-p2, top-p2 |
-| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.32% at the workload's power (estimate); top open | bank-s1 (runs/signoff.csv, ir_drop_pct) |
+| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.32% at the workload's power (estimate); top open | bank-s1 |
 | Cells per partition | 25,000 estimate, 50,000 ceiling | 23,866 | bank-s1 |
 | Cells in the top-level logic | 15,000 estimate, 30,000 planned | 38,120, **over the planned count** | top-p3 |
 | DRC | no class beyond a stock block's | partition 0, top 0 router markers | bank-s1, top-p3 |
