@@ -70,3 +70,26 @@ reason = "lockup latches where a scan chain changes clock root (ungated clk, rin
 what = "unread_input"
 names = ["req_data[8]", "req_data[9]", "req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]", "req_data[24]", "req_data[25]", "req_data[26]", "req_data[27]", "req_data[35]", "wr_data[251]", "wr_data[252]", "wr_data[253]", "wr_data[254]", "wr_data[255]"]
 reason = "req_data[27:8] and wr_data[255:251] are reserved in the interface specification; req_data[35], the top bit of the vertical block vector, does not change Y mod 128"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.start_ack", "u_mbist.bist_hold", "u_rst_sync.rst_n_out", "u_ring.cfg_valid", "u_ring.config_ack", "u_ring.config_req", "u_ring.snapshot_ack", "u_ring.snapshot_req", "u_tap.start_req"]
+reason = "single-bit levels of the BIST start handshake, the BIST status, the core reset status and the ring's configuration and snapshot handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_map", "u_mbist.pass"]
+to = ["u_tap.status"]
+reason = "held from the end of a BIST run until the next start; the TAP copies them only after the synchronized done has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot"]
+to = ["u_ring.count_invalid", "u_ring.count_malformed", "u_ring.count_timeout"]
+reason = "counter snapshot held on the core side until the synchronized acknowledge lets the ring side copy it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold"]
+to = ["u_ring.cfg_req_en", "u_ring.cfg_timeout", "u_ring.cfg_timeout_en", "u_ring.cfg_wr_en", "u_ring.counter_clear"]
+reason = "configuration held on the ring side until the core side, after its synchronized request, loads it"
