@@ -5,3 +5,4 @@ top-p2,ibc_top,684df98,detailed route,-108.2,-108.2,8.9,2,0,7810,82,top gate ena
 bank-p2,ibc_bank,0359c65,final,12.8,0,5.0,0,0,4250.7,48.2,seven chains of 797-798; SRAM clock buffers; hold buffers 3.1%
 bank-s1,ibc_bank,0359c65,sign-off,13.8,0,5.4,0,0,4250.7,48.2,SIGNOFF PASS; power 18.94 mW (estimate)
 top-p3,ibc_top,e53d7b3,final (GDS),97.4,0,5.6,8,0,7812,81.9,sign-off slack and electrical pass on the extracted layout; port nets held from placement repair after wr_valid lost its buffer
+top-s1,ibc_top,15af34f,sign-off (partial),97.4,0,5.6,8,0,7812,81.9,crossings 2 faults; IR VSS 1.895% > 1.8%; VDD source off strap; remaining checks unfinished
