@@ -17,9 +17,11 @@ placed layouts of runs bank-p2 and top-p3.
 
 The partition passed its whole sign-off (run bank-s1). The top level is
 routed, merged to GDS and meets setup and hold at SS and FF in every mode
-(run top-p3), and its whole sign-off is recorded in runs/ when it has run.
-The design is not signed off at both levels yet, and two targets are not met
-(marked below). Figures come from the runs named in the table, recorded in
+(run top-p3). Its first whole sign-off (run top-s1) passed timing, electrical
+rules, equivalence, bench and LVS, and failed the crossing check on two
+structures and the top's share of static drop on VSS. The design is not
+signed off, and the targets marked below are not met. Every miss stands in
+`signoff/pending`. Figures come from the runs named in the table, recorded in
 `runs/`, on the RTL of commit 0359c65 (RTL freeze below). Figures that rest on
 the SRAM's typical-only timing and power views are estimates.
 
@@ -36,7 +38,7 @@ the SRAM's typical-only timing and power views are estimates.
 | Partition utilization | 54% | 48.2%, **not met** | bank-p2 |
 | Top channels | 12 um at most | 4.32 um | top-p2 |
 | Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798, top 12 x 779 to 780 | bank-p2, top-p2 |
-| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.32% at the workload's power (estimate); top open | bank-s1 |
+| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.32% at the workload's power (estimate); top VSS 1.895% against its 1.8% share, **not met** | bank-s1, top-s1 |
 | Cells per partition | 25,000 estimate, 50,000 ceiling | 23,866 | bank-s1 |
 | Cells in the top-level logic | 15,000 estimate, 30,000 planned | 38,120, **over the planned count** | top-p3 |
 | DRC | no class beyond a stock block's | partition 0, top 0 router markers | bank-s1, top-p3 |
