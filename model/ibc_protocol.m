@@ -92,7 +92,7 @@ var
   answered: array[Tile] of Version;
   fetches: array[Sequence] of FetchRecord;
 
--- Queue helpers
+-- Queue procedures
 
 procedure PopRequest();
 begin

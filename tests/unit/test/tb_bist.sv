@@ -243,7 +243,7 @@ module tb_bist;
     end
   end
 
-  // TAP helpers
+  // TAP tasks
   logic [3:0]  captured;
   logic [63:0] data_out;
 
