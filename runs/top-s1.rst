@@ -13,6 +13,7 @@ the ones it had finished. Excerpt::
           error drop/VDD: power.sources: ['M9', 43.9, 220.48] lies on no wire of VDD
           fail drop/VSS: 1.8951 % (at most 1.8), 13.3 mV at u_bank4 (90.72, 48.357)
   PASS  parasitics, electrical (25 of 25), slack (81 of 81), corners, macros
+  PASS  gatesim (24 of 24)
 
 Timing, parasitics and electrical rules pass in every mode at every corner on
 the extracted top. Four items fail.
@@ -31,6 +32,6 @@ south-west partition. VSS has 52 bumps against the 65 of VDD. The VDD drop
 was not computed, because one source point of the bump list lies beyond the
 end of its M9 strap.
 
-Not finished when this was written: drc, gatesim, mutants, clocks, sdc,
+Not finished when this was written: drc, mutants, clocks, sdc,
 constrained, exceptions, levels and record. Each failing item stands in
 signoff/pending.
