@@ -8,6 +8,7 @@ include tools/sim.mk
 include flow/bank.mk
 include flow/top.mk
 include flow/views.mk
+include flow/handoff.mk
 -include model/model.mk
 include tb/bench.mk
 include tb/bank_bench.mk
@@ -20,6 +21,7 @@ include flow/signoff.mk
 help:
 	@echo "make ci        the checks that run on every landing"
 	@echo "make signoff   every level from a clean checkout to sign-off"
+	@echo "make handoff   the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make model     the protocol models (outside CI)"
 
 # Run the landing checks
