@@ -26,3 +26,10 @@ name = "clk"
 modes = ["func", "mbist"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 172.8 x 86.4 um, the smallest 2:1 outline whose core
+# holds the upright 84 um SRAMs. The 54% utilization is not reachable at this
+# height and stays an open target of the specification.
+[[goal]]
+figure = "die_area_um2"
+max = 14930

@@ -103,3 +103,9 @@ max = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 9999
+
+# Outline at RTL freeze: 712.8 x 228.96 um, eight partitions in two rows of
+# four, 4.32 um channels and the spine.
+[[goal]]
+figure = "die_area_um2"
+max = 163300
