@@ -149,13 +149,31 @@ $(BANK)/scan_chains.txt: $(BANK)/10_final.odb scripts/scan_chains.tcl
 	@scripts/scan_chains.tcl $(BANK)/10_final.v ibc_bank $@
 
 # Refuse the unstitched netlist, whose chains all break at their inputs
-bank-chains-bad: $(BANK)/5_place.odb scripts/scan_chains.tcl
+bank-chains-bad: $(BANK)/5_place.odb $(BANK)/10_final.odb $(BANK)/scan_chains.txt scripts/scan_chains.tcl tests/cases/scan_faults.tcl
 	@echo "scan_chains: the unstitched netlist, which must fail"
 	@mkdir -p $(BANK)/logs
 	@if scripts/scan_chains.tcl $(BANK)/5_place.v ibc_bank $(BANK)/bad_chains.txt > $(BANK)/logs/bad_chains.log 2>&1; then \
 	  echo "scan_chains: passed an unstitched netlist"; exit 1; fi
 	@grep -q 'chain 0 breaks at scan_in' $(BANK)/logs/bad_chains.log || { cat $(BANK)/logs/bad_chains.log; exit 1; }
 	@echo "scan_chains: refused, $$(grep -c 'breaks at scan_in' $(BANK)/logs/bad_chains.log) broken chains named"
+
+# Refuse a flop whose clock comes from a logic cell
+	@echo "scan_chains: a flop clocked from its own output, which must fail"
+	@rm -rf $(BANK)/bad_clock
+	@tclsh tests/cases/scan_faults.tcl clock $(BANK)/10_final.v $(BANK)/scan_chains.txt $(BANK)/bad_clock
+	@if scripts/scan_chains.tcl $(BANK)/bad_clock/netlist.v ibc_bank $(BANK)/bad_clock/out.txt > $(BANK)/logs/bad_clock.log 2>&1; then \
+	  echo "scan_chains: passed a flop whose clock cannot be traced"; exit 1; fi
+	@grep 'cannot be traced' $(BANK)/logs/bad_clock.log || { tail -n 5 $(BANK)/logs/bad_clock.log; exit 1; }
+
+# Fail the shift simulation on a flop described on the wrong edge
+	@echo "scan-shift: a flop described on the other edge of its clock, which must fail"
+	@rm -rf $(BANK)/bad_edge
+	@tclsh tests/cases/scan_faults.tcl edge $(BANK)/10_final.v $(BANK)/scan_chains.txt $(BANK)/bad_edge/in
+	@if $(CHECKS_MAKE) scan-shift-bank SCAN=$(BANK)/bad_edge SCAN_BANK_NETLIST=$(BANK)/bad_edge/in/netlist.v \
+	    SCAN_BANK_CHAINS=$(BANK)/bad_edge/in/scan_chains.txt > $(BANK)/logs/bad_edge.log 2>&1; then \
+	  echo "scan-shift: passed a flop on the wrong edge"; exit 1; fi
+	@grep 'scan: clock clk FAIL' $(BANK)/logs/bad_edge.log || { tail -n 5 $(BANK)/logs/bad_edge.log; exit 1; }
+	@rm -rf $(BANK)/bad_clock $(BANK)/bad_edge/in
 
 # Whole sign-off of the partition
 bank-signoff: $(BANK)/10_final.gds

@@ -17,7 +17,7 @@ OPENROAD ?= openroad
 TOP_REPAIR := SIGNOFF_MODE=layout CORNERS="slow fast"
 BANK_FAST_LIB := $(wildcard $(BANK_LIB:_ss.lib=_ff.lib))
 
-.PHONY: top-floorplan top-place top-stitch top-cts top-route top-detail-route top-final top-chains top-chains-bad \
+.PHONY: top-floorplan top-place top-stitch top-cts top-route top-detail-route top-final top-chains top-chains-table top-chains-bad \
   top-early top-check top-check-bad top-check-bad-chains top-sources top-sources-bad \
   bank-abstract bank-floorplan-check floorplan-check-bad FORCE
 
@@ -94,6 +94,13 @@ $(TOP)/scan_chains.txt: $(TOP)/10_final.odb $(BANK_CHAINS) scripts/top_chains.tc
 	@scripts/top_chains.tcl $(TOP)/10_final.v ibc_top ibc_bank $(BANK_CHAINS) $@ > $(TOP)/logs/scan_chains.log 2>&1 \
 	  || { tail -n 20 $(TOP)/logs/scan_chains.log; exit 1; }
 	@tail -n 1 $(TOP)/logs/scan_chains.log
+
+# Chain tables for the integration notes
+top-chains-table: $(TOP)/chains_table.rst
+
+$(TOP)/chains_table.rst: $(TOP)/scan_chains.txt scripts/chains_table.tcl
+	@scripts/chains_table.tcl $< $@
+	@echo "top: chains_table.rst"
 
 # Refuse a partition description that lacks one of the chains, which must fail
 top-chains-bad: $(TOP)/10_final.odb $(BANK_CHAINS) scripts/top_chains.tcl

@@ -23,10 +23,12 @@ proc plain {name} {
   return $name
 }
 
-# Index every instance by its pins, and every net by its loads
+# Index every instance by its pins, every net by its loads and its driver
 # An assign counts as a buffer from its right side to its left side.
 set cells {}
 set loads {}
+set drivers {}
+set inputs {}
 set in_top 0
 set assigns 0
 foreach statement [split $text ";"] {
@@ -40,11 +42,16 @@ foreach statement [split $text ";"] {
     set in_top 0
     continue
   }
+  if {[regexp {^input\s+(\[\d+:\d+\])?\s*(\S+)$} $statement -> range name]} {
+    dict set inputs $name $range
+    continue
+  }
   if {[regexp {^(input|output|inout|wire|reg|supply0|supply1)\s} $statement]} continue
   if {[regexp {^assign\s+(.+?)\s*=\s*(.+)$} $statement -> left right]} {
     set name "assign_[incr assigns]"
     dict set cells $name [dict create master ASSIGN pins [dict create A [plain $right] Y [plain $left]]]
     dict lappend loads [plain $right] [list $name A]
+    dict set drivers [plain $left] [list $name Y]
     continue
   }
   if {![regexp {^(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)$} $statement -> master name body]} continue
@@ -54,7 +61,9 @@ foreach statement [split $text ";"] {
     set net [plain $net]
     if {$net eq ""} continue
     dict set pins $pin $net
-    if {$pin ni {Y Q QN GCLK L H}} {
+    if {$pin in {Y Q QN GCLK}} {
+      dict set drivers $net [list $name $pin]
+    } elseif {$pin ni {L H}} {
       dict lappend loads $net [list $name $pin]
     }
   }
@@ -103,6 +112,70 @@ proc next_hop {net out_port} {
     }
   }
   return $found
+}
+
+# Find the input port that drives a net
+# Walk back through buffers, inverters and clock gates. Returns the port,
+# whether it arrives inverted, the gates passed and, where the walk stops short
+# of a port, the cell that stopped it.
+proc source_of {net} {
+  if {[dict exists $::sources $net]} {
+    return [dict get $::sources $net]
+  }
+  set start $net
+  set inverted 0
+  set gates {}
+  set result {}
+  for {set step 0} {$step < 64} {incr step} {
+    if {[dict exists $::inputs $net]} {
+      set result [list $net $inverted $gates {}]
+      break
+    }
+    if {![dict exists $::drivers $net]} {
+      set result [list {} $inverted $gates "net $net, which has no driver"]
+      break
+    }
+    lassign [dict get $::drivers $net] name pin
+    set master [dict get $::cells $name master]
+    switch -regexp -- $master {
+      {^ASSIGN$} -
+      {^(BUF|HB)} { set input A }
+      {^(INV|CKINV)} {
+        set input A
+        set inverted [expr {!$inverted}]
+      }
+      {^ICG} {
+        set input CLK
+        lappend gates $name
+      }
+      default {
+        set result [list {} $inverted $gates "$name ($master)"]
+        break
+      }
+    }
+    set net [dict get $::cells $name pins $input]
+  }
+  if {![llength $result]} {
+    set result [list {} $inverted $gates "a loop of 64 cells from $start"]
+  }
+  dict set ::sources $start $result
+  return $result
+}
+set sources {}
+
+# Find the clock of a flop or latch
+# A cell whose clock stops short of a port is a fault: its domain is never guessed.
+proc clock_of {name} {
+  set pins [dict get $::cells $name pins]
+  if {![dict exists $pins CLK]} {
+    lappend ::faults "$name has no clock pin"
+    return {{} 0 {}}
+  }
+  lassign [source_of [dict get $pins CLK]] port inverted gates stop
+  if {$port eq ""} {
+    lappend ::faults "the clock of $name cannot be traced past $stop"
+  }
+  list $port $inverted $gates
 }
 
 # Take the chain count from the scan input port
@@ -161,6 +234,58 @@ dict for {name cell} $cells {
 if {![llength $chains]} {
   lappend faults "no scan_in ports"
 }
+
+# Check the test controls
+foreach port {scan_en test_mode} {
+  if {![dict exists $inputs $port]} {
+    lappend faults "$top has no $port port"
+  }
+}
+
+# Check that scan_en selects the scan input of every flop
+dict for {name cell} $cells {
+  if {![string match SDF* [dict get $cell master]]} continue
+  lassign [source_of [dict get $cell pins SE]] port inverted gates
+  if {$port ne "scan_en" || $inverted || [llength $gates]} {
+    lappend faults "the scan enable of $name does not come from scan_en"
+  }
+}
+
+# Find the clock of every flop and latch on a chain
+set lockups {}
+set clocks {}
+foreach chain $chains {
+  foreach flop [dict get $chain flops] {
+    lassign [clock_of [lindex $flop 1]] port inverted gates
+    dict set clocks [lindex $flop 1] [list $port [expr {$inverted ? "fall" : "rise"}] $gates]
+  }
+  foreach latch [dict get $chain latches] {
+    set name [lindex $latch 1]
+    dict set lockups $name 1
+    lassign [clock_of $name] port inverted gates
+    set open_low [string match DLL* [dict get $cells $name master]]
+    dict set clocks $name [list $port [expr {$open_low ^ $inverted ? "low" : "high"}] $gates]
+  }
+}
+
+# Find the clock of every flop and latch off the chains
+# A clock gate must be held open by scan_en, or its flops do not shift.
+set unscanned {}
+dict for {name cell} $cells {
+  set master [dict get $cell master]
+  if {[string match ICG* $master]} {
+    lassign [source_of [dict get $cell pins SE]] port inverted through
+    if {$port ne "scan_en" || $inverted || [llength $through]} {
+      lappend faults "the test enable of clock gate $name does not come from scan_en"
+    }
+    clock_of $name
+    continue
+  }
+  if {![regexp {^(DFF|ASYNC|D[HL]L)} $master] || [dict exists $lockups $name]} continue
+  lassign [clock_of $name] port
+  dict lappend unscanned $port $name
+}
+
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] {
     puts stderr "scan_chains: $fault"
@@ -169,17 +294,111 @@ if {[llength $faults]} {
   exit 1
 }
 
+# Count each clock's share of the chains
+set domains {}
+dict for {name clock} $clocks {
+  lassign $clock port edge through
+  if {![dict exists $domains $port]} {
+    dict set domains $port [dict create rise 0 fall 0 latches 0 gates {}]
+  }
+  dict update domains $port domain {
+    dict incr domain [expr {$edge in {rise fall} ? $edge : "latches"}]
+    foreach gate $through {
+      if {$gate ni [dict get $domain gates]} {
+        dict lappend domain gates $gate
+      }
+    }
+  }
+}
+foreach port [dict keys $domains] {
+  dict set domains $port gates [llength [dict get $domains $port gates]]
+}
+
+# Say in words what a clock does in shift
+proc count {number word {plural ""}} {
+  if {$plural eq ""} {
+    set plural ${word}s
+  }
+  expr {$number == 1 ? "1 $word" : "$number $plural"}
+}
+proc clock_note {port domain unscanned_count} {
+  set edges {}
+  foreach edge {rise fall} {
+    if {[dict get $domain $edge]} {
+      set name [dict get {rise rising fall falling} $edge]
+      lappend edges "[count [dict get $domain $edge] flop] on its $name edge"
+    }
+  }
+  set note "# In shift, $port shifts [join $edges { and }]"
+  if {[dict get $domain latches]} {
+    append note ", with [count [dict get $domain latches] {lockup latch} {lockup latches}]"
+  }
+  if {[dict get $domain gates]} {
+    append note ", behind [count [dict get $domain gates] {clock gate}] that scan_en holds open"
+  }
+  append note "."
+  if {$unscanned_count} {
+    append note " It also clocks [count $unscanned_count flop] on no chain."
+  }
+  return $note
+}
+
 # Write the description
+set period 10.0
+set settings {}
+foreach mode {shift capture} enable {1 0} {
+  lappend settings [list $mode scan_en $enable] [list $mode test_mode 1]
+  foreach reset {rst_n ring_rst_n trst_n} {
+    if {[dict exists $inputs $reset]} {
+      lappend settings [list $mode $reset 1]
+    }
+  }
+}
 set file [open $output w]
 puts $file "# Scan chains of $top"
 puts $file "# Generated by scripts/scan_chains.tcl from [file tail $netlist]. Do not edit."
 puts $file "#"
-puts $file "# Position 1 is the flop next to scan_in. A flop's inverted column is 1 where it"
-puts $file "# stores the complement of the bit that was driven on scan_in, because every scan"
-puts $file "# flop passes its data on from QN. Lockup latches add no shift cycle."
-puts $file "# Chain lines give: chain, scan input, scan output, length, and whether scan_out"
-puts $file "# shows the complement of the bit that was driven on scan_in."
+puts $file "# Each line is one record of words separated by spaces:"
+puts $file "#   design NAME"
+puts $file "#   period NS                            shift and capture period of every clock"
+puts $file "#   setting MODE PORT VALUE              PORT held at VALUE in MODE (shift or capture)"
+puts $file "#   clock PORT rise N fall N latches N gates N unscanned N"
+puts $file "#   chains COUNT"
+puts $file "#   chain INDEX SCAN_IN SCAN_OUT LENGTH PARITY"
+puts $file "#   lockup NAME after POSITION PORT PHASE"
+puts $file "#   POSITION INVERTED PORT EDGE NAME      one line a flop, in shift order"
+puts $file "#"
+puts $file "# Position 1 is the flop next to scan_in. A flop's INVERTED is 1 where it stores"
+puts $file "# the complement of the bit that was driven on scan_in, because every scan flop"
+puts $file "# passes its data on from QN. A chain's PARITY is 1 where scan_out shows the"
+puts $file "# complement of the bit driven on scan_in. PORT is the clock port that clocks"
+puts $file "# the flop or latch, traced through clock buffers, inverters and clock gates."
+puts $file "# EDGE is the edge of that port on which the flop captures (rise or fall)."
+puts $file "# A lockup latch sits between the flops at POSITION and POSITION + 1, adds no"
+puts $file "# shift cycle and is transparent while PORT is at PHASE (low or high)."
+puts $file "#"
+puts $file "# In shift every clock port runs at the period, all in phase. The tester applies"
+puts $file "# scan_in and strobes scan_out at the falling edge, half a period after the"
+puts $file "# rising edge that shifts. Every input without a clock or setting line is held at"
+puts $file "# 0. A clock line counts the flops on each edge, the lockup latches, the clock"
+puts $file "# gates that scan_en holds open in shift, and the flops and latches of that"
+puts $file "# clock on no chain."
+puts $file "#"
+dict for {port domain} $domains {
+  set unscanned_count [expr {[dict exists $unscanned $port] ? [llength [dict get $unscanned $port]] : 0}]
+  puts $file [clock_note $port $domain $unscanned_count]
+}
 puts $file ""
+puts $file "design $top"
+puts $file "period $period"
+foreach setting $settings {
+  puts $file "setting [join $setting { }]"
+}
+dict for {port domain} $domains {
+  set unscanned_count [expr {[dict exists $unscanned $port] ? [llength [dict get $unscanned $port]] : 0}]
+  puts $file "clock $port rise [dict get $domain rise] fall [dict get $domain fall]\
+    latches [dict get $domain latches] gates [dict get $domain gates] unscanned $unscanned_count"
+}
 puts $file "chains [llength $chains]"
 set index 0
 foreach chain $chains {
@@ -188,14 +407,19 @@ foreach chain $chains {
   puts $file "chain $index scan_in\[$index\] scan_out\[$index\] [llength $flops] [dict get $chain parity]"
   foreach latch [dict get $chain latches] {
     lassign $latch after name
-    puts $file "lockup $name after $after"
+    lassign [dict get $clocks $name] port phase
+    puts $file "lockup $name after $after $port $phase"
   }
   set position 0
   foreach flop $flops {
     lassign $flop inverted name
-    puts $file "[incr position] $inverted $name"
+    lassign [dict get $clocks $name] port edge
+    puts $file "[incr position] $inverted $port $edge $name"
   }
   incr index
 }
 close $file
+dict for {port domain} $domains {
+  puts "scan_chains: $port clocks [expr {[dict get $domain rise] + [dict get $domain fall]}] flops and [dict get $domain latches] lockup latches"
+}
 puts "scan_chains: $scan_flops scan flops in [llength $chains] chains, written to $output"

@@ -8,29 +8,40 @@ if {[llength $argv] != 5} {
 lassign $argv netlist top partition partition_chains output
 
 # Read the partition's description
-# Each chain keeps its length, its parity, its lockup latches and its flops.
+# Each chain keeps its length, its parity, its lockup latches and its flops,
+# each with the partition's clock port and edge.
 set file [open $partition_chains]
 set partition_lines [split [read $file] \n]
 close $file
 set inner {}
+set inner_clocks {}
 set current -1
 foreach line $partition_lines {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} continue
   if {[regexp {^chain\s+(\d+)\s+scan_in\[\d+\]\s+scan_out\[\d+\]\s+(\d+)\s+([01])$} $line -> current length parity]} {
     dict set inner $current [dict create length $length parity $parity flops {} latches {}]
-  } elseif {[regexp {^lockup\s+(\S+)\s+after\s+(\d+)$} $line -> name after]} {
+  } elseif {[regexp {^lockup\s+(\S+)\s+after\s+(\d+)\s+(\S+)\s+(low|high)$} $line -> name after port phase]} {
     dict with inner $current {
-      lappend latches [list $after $name]
+      lappend latches [list $after $name $port $phase]
     }
-  } elseif {[regexp {^\d+\s+([01])\s+(\S+)$} $line -> inverted name]} {
+  } elseif {[regexp {^\d+\s+([01])\s+(\S+)\s+(rise|fall)\s+(\S+)$} $line -> inverted port edge name]} {
     dict with inner $current {
-      lappend flops [list $inverted $name]
+      lappend flops [list $inverted $name $port $edge]
     }
+  } elseif {[regexp {^clock\s+(\S+)\s+rise\s+(\d+)\s+fall\s+(\d+)\s+latches\s+(\d+)\s+gates\s+(\d+)\s+unscanned\s+(\d+)$} $line -> port rise fall latches gates unscanned]} {
+    dict set inner_clocks $port [dict create rise $rise fall $fall latches $latches gates $gates unscanned $unscanned]
+  } elseif {![regexp {^(design|period|setting|chains)\s} $line]} {
+    puts stderr "top_chains: $partition_chains has an unknown line: $line"
+    exit 1
   }
 }
 if {![dict size $inner]} {
   puts stderr "top_chains: $partition_chains describes no chain"
+  exit 1
+}
+if {![dict size $inner_clocks]} {
+  puts stderr "top_chains: $partition_chains describes no clock"
   exit 1
 }
 dict for {index chain} $inner {
@@ -39,7 +50,7 @@ dict for {index chain} $inner {
     exit 1
   }
 }
-puts "top_chains: $partition has [dict size $inner] chains in [file tail $partition_chains]"
+puts "top_chains: $partition has [dict size $inner] chains on [join [dict keys $inner_clocks] {, }] in [file tail $partition_chains]"
 
 # Read the netlist as statements
 set file [open $netlist]
@@ -57,10 +68,12 @@ proc plain {name} {
   return $name
 }
 
-# Index every instance by its pins, and every net by its loads
+# Index every instance by its pins, every net by its loads and its driver
 # A bus on a partition pin is split into bits, the first net being the highest bit.
 set cells {}
 set loads {}
+set drivers {}
+set inputs {}
 set in_top 0
 set assigns 0
 foreach statement [split $text ";"] {
@@ -74,11 +87,16 @@ foreach statement [split $text ";"] {
     set in_top 0
     continue
   }
+  if {[regexp {^input\s+(\[\d+:\d+\])?\s*(\S+)$} $statement -> range name]} {
+    dict set inputs $name $range
+    continue
+  }
   if {[regexp {^(input|output|inout|wire|reg|supply0|supply1)\s} $statement]} continue
   if {[regexp {^assign\s+(.+?)\s*=\s*(.+)$} $statement -> left right]} {
     set name "assign_[incr assigns]"
     dict set cells $name [dict create master ASSIGN pins [dict create A [plain $right] Y [plain $left]]]
     dict lappend loads [plain $right] [list $name A]
+    dict set drivers [plain $left] [list $name Y]
     continue
   }
   if {![regexp {^(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)$} $statement -> master name body]} continue
@@ -98,7 +116,9 @@ foreach statement [split $text ";"] {
     }
   }
   dict for {pin net} $pins {
-    if {$pin ni {Y Q QN GCLK L H}} {
+    if {$pin in {Y Q QN GCLK}} {
+      dict set drivers $net [list $name $pin]
+    } elseif {$pin ni {L H}} {
       dict lappend loads $net [list $name $pin]
     }
   }
@@ -162,6 +182,92 @@ proc next_hop {net out_port} {
   return $found
 }
 
+# Find the input port that drives a net
+# Walk back through buffers, inverters and clock gates. Returns the port,
+# whether it arrives inverted, the gates passed and, where the walk stops short
+# of a port, the cell that stopped it.
+proc source_of {net} {
+  if {[dict exists $::sources $net]} {
+    return [dict get $::sources $net]
+  }
+  set start $net
+  set inverted 0
+  set gates {}
+  set result {}
+  for {set step 0} {$step < 64} {incr step} {
+    if {[dict exists $::inputs $net]} {
+      set result [list $net $inverted $gates {}]
+      break
+    }
+    if {![dict exists $::drivers $net]} {
+      set result [list {} $inverted $gates "net $net, which has no driver"]
+      break
+    }
+    lassign [dict get $::drivers $net] name pin
+    set master [dict get $::cells $name master]
+    switch -regexp -- $master {
+      {^ASSIGN$} -
+      {^(BUF|HB)} { set input A }
+      {^(INV|CKINV)} {
+        set input A
+        set inverted [expr {!$inverted}]
+      }
+      {^ICG} {
+        set input CLK
+        lappend gates $name
+      }
+      default {
+        set result [list {} $inverted $gates "$name ($master)"]
+        break
+      }
+    }
+    set net [dict get $::cells $name pins $input]
+  }
+  if {![llength $result]} {
+    set result [list {} $inverted $gates "a loop of 64 cells from $start"]
+  }
+  dict set ::sources $start $result
+  return $result
+}
+set sources {}
+
+# Find the clock of a flop or latch
+# A cell whose clock stops short of a port is a fault: its domain is never guessed.
+proc clock_of {name} {
+  set pins [dict get $::cells $name pins]
+  if {![dict exists $pins CLK]} {
+    lappend ::faults "$name has no clock pin"
+    return {{} 0 {}}
+  }
+  lassign [source_of [dict get $pins CLK]] port inverted gates stop
+  if {$port eq ""} {
+    lappend ::faults "the clock of $name cannot be traced past $stop"
+  }
+  list $port $inverted $gates
+}
+
+# Map a partition's clock port to a port of the top
+proc partition_clock {instance port} {
+  set key $instance/$port
+  if {[dict exists $::partition_clocks $key]} {
+    return [dict get $::partition_clocks $key]
+  }
+  set result [list {} 0 {}]
+  set pins [dict get $::cells $instance pins]
+  if {![dict exists $pins $port]} {
+    lappend ::faults "$instance has no clock pin $port"
+  } else {
+    lassign [source_of [dict get $pins $port]] top_port inverted gates stop
+    if {$top_port eq ""} {
+      lappend ::faults "the clock $port of $instance cannot be traced past $stop"
+    }
+    set result [list $top_port $inverted $gates]
+  }
+  dict set ::partition_clocks $key $result
+  return $result
+}
+set partition_clocks {}
+
 # Take the chain count from the scan input port
 if {![regexp {input\s*\[(\d+):0\]\s*scan_in\s*;} $text -> high]} {
   puts stderr "top_chains: $top has no scan_in bus"
@@ -176,6 +282,7 @@ set faults {}
 set chains {}
 set seen {}
 set used {}
+set clocks {}
 for {set chain 0} {$chain <= $high} {incr chain} {
   set out_port "scan_out\[$chain\]"
   set net "scan_in\[$chain\]"
@@ -213,12 +320,18 @@ for {set chain 0} {$chain <= $high} {incr chain} {
       dict set used $instance/$inner_chain $chain
       set offset [llength $flops]
       foreach latch [dict get $inner $inner_chain latches] {
-        lassign $latch after latch_name
+        lassign $latch after latch_name port phase
+        lassign [partition_clock $instance $port] top_port flip gates
+        set phase [lindex {low high} [expr {($phase eq "high") ^ $flip}]]
         lappend latches [list [expr {$offset + $after}] $instance/$latch_name]
+        dict set clocks $instance/$latch_name [list $top_port $phase $gates]
       }
       foreach flop [dict get $inner $inner_chain flops] {
-        lassign $flop inverted flop_name
+        lassign $flop inverted flop_name port edge
+        lassign [partition_clock $instance $port] top_port flip gates
+        set edge [lindex {rise fall} [expr {($edge eq "fall") ^ $flip}]]
         lappend flops [list [expr {$parity ^ $inverted}] $instance/$flop_name]
+        dict set clocks $instance/$flop_name [list $top_port $edge $gates]
       }
       set parity [expr {$parity ^ [dict get $inner $inner_chain parity]}]
       lappend through_partitions "$instance chain $inner_chain"
@@ -256,6 +369,67 @@ foreach instance $partitions {
     }
   }
 }
+
+# Check the test controls
+foreach port {scan_en test_mode} {
+  if {![dict exists $inputs $port]} {
+    lappend faults "$top has no $port port"
+  }
+}
+
+# Check that scan_en selects the scan input of every flop and partition
+dict for {name cell} $cells {
+  if {![string match SDF* [dict get $cell master]]} continue
+  lassign [source_of [dict get $cell pins SE]] port inverted gates
+  if {$port ne "scan_en" || $inverted || [llength $gates]} {
+    lappend faults "the scan enable of $name does not come from scan_en"
+  }
+}
+foreach instance $partitions {
+  foreach control {scan_en test_mode} {
+    lassign [source_of [dict get $cells $instance pins $control]] port inverted gates
+    if {$port ne $control || $inverted || [llength $gates]} {
+      lappend faults "$control of $instance does not come from the port of that name"
+    }
+  }
+}
+
+# Find the clock of every flop and latch of the top on a chain
+set lockups {}
+foreach chain $chains {
+  foreach flop [dict get $chain flops] {
+    set name [lindex $flop 1]
+    if {[dict exists $clocks $name]} continue
+    lassign [clock_of $name] port inverted gates
+    dict set clocks $name [list $port [expr {$inverted ? "fall" : "rise"}] $gates]
+  }
+  foreach latch [dict get $chain latches] {
+    set name [lindex $latch 1]
+    if {[dict exists $clocks $name]} continue
+    dict set lockups $name 1
+    lassign [clock_of $name] port inverted gates
+    set open_low [string match DLL* [dict get $cells $name master]]
+    dict set clocks $name [list $port [expr {$open_low ^ $inverted ? "low" : "high"}] $gates]
+  }
+}
+
+# Find the clock of every flop and latch off the chains
+# A clock gate must be held open by scan_en, or its flops do not shift.
+set unscanned {}
+dict for {name cell} $cells {
+  set master [dict get $cell master]
+  if {[string match ICG* $master]} {
+    lassign [source_of [dict get $cell pins SE]] port inverted through
+    if {$port ne "scan_en" || $inverted || [llength $through]} {
+      lappend faults "the test enable of clock gate $name does not come from scan_en"
+    }
+    clock_of $name
+    continue
+  }
+  if {![regexp {^(DFF|ASYNC|D[HL]L)} $master] || [dict exists $lockups $name]} continue
+  lassign [clock_of $name] port
+  dict incr unscanned $port
+}
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] {
     puts stderr "top_chains: $fault"
@@ -264,18 +438,124 @@ if {[llength $faults]} {
   exit 1
 }
 
+# Count each clock's share of the chains
+set domains {}
+dict for {name clock} $clocks {
+  lassign $clock port edge through
+  if {![dict exists $domains $port]} {
+    dict set domains $port [dict create rise 0 fall 0 latches 0 gates {}]
+  }
+  dict update domains $port domain {
+    dict incr domain [expr {$edge in {rise fall} ? $edge : "latches"}]
+    foreach gate $through {
+      if {$gate ni [dict get $domain gates]} {
+        dict lappend domain gates $gate
+      }
+    }
+  }
+}
+
+# Add the partitions' own clock gates and unscanned flops
+dict for {key mapping} $partition_clocks {
+  lassign [split $key /] instance port
+  set top_port [lindex $mapping 0]
+  if {![dict exists $domains $top_port]} continue
+  dict update domains $top_port domain {
+    dict incr domain inner_gates [dict get $inner_clocks $port gates]
+  }
+  dict incr unscanned $top_port [dict get $inner_clocks $port unscanned]
+}
+foreach port [dict keys $domains] {
+  set inner_gates [expr {[dict exists $domains $port inner_gates] ? [dict get $domains $port inner_gates] : 0}]
+  dict set domains $port gates [expr {[llength [dict get $domains $port gates]] + $inner_gates}]
+}
+
+# Say in words what a clock does in shift
+proc count {number word {plural ""}} {
+  if {$plural eq ""} {
+    set plural ${word}s
+  }
+  expr {$number == 1 ? "1 $word" : "$number $plural"}
+}
+proc clock_note {port domain unscanned_count} {
+  set edges {}
+  foreach edge {rise fall} {
+    if {[dict get $domain $edge]} {
+      set name [dict get {rise rising fall falling} $edge]
+      lappend edges "[count [dict get $domain $edge] flop] on its $name edge"
+    }
+  }
+  set note "# In shift, $port shifts [join $edges { and }]"
+  if {[dict get $domain latches]} {
+    append note ", with [count [dict get $domain latches] {lockup latch} {lockup latches}]"
+  }
+  if {[dict get $domain gates]} {
+    append note ", behind [count [dict get $domain gates] {clock gate}] that scan_en holds open"
+  }
+  append note "."
+  if {$unscanned_count} {
+    append note " It also clocks [count $unscanned_count flop] on no chain."
+  }
+  return $note
+}
+
 # Write the description
+set period 10.0
+set settings {}
+foreach mode {shift capture} enable {1 0} {
+  lappend settings [list $mode scan_en $enable] [list $mode test_mode 1]
+  foreach reset {rst_n ring_rst_n trst_n} {
+    if {[dict exists $inputs $reset]} {
+      lappend settings [list $mode $reset 1]
+    }
+  }
+}
 set file [open $output w]
 puts $file "# Scan chains of $top"
 puts $file "# Generated by scripts/top_chains.tcl from [file tail $netlist] and [file tail $partition_chains]. Do not edit."
 puts $file "#"
-puts $file "# Position 1 is the flop next to scan_in. A flop's inverted column is 1 where it"
-puts $file "# stores the complement of the bit that was driven on scan_in, because every scan"
-puts $file "# flop passes its data on from QN. Flops and latches inside a partition are named"
-puts $file "# INSTANCE/NAME. Lockup latches add no shift cycle."
-puts $file "# Chain lines give: chain, scan input, scan output, length, and whether scan_out"
-puts $file "# shows the complement of the bit that was driven on scan_in."
+puts $file "# Each line is one record of words separated by spaces:"
+puts $file "#   design NAME"
+puts $file "#   period NS                            shift and capture period of every clock"
+puts $file "#   setting MODE PORT VALUE              PORT held at VALUE in MODE (shift or capture)"
+puts $file "#   clock PORT rise N fall N latches N gates N unscanned N"
+puts $file "#   chains COUNT"
+puts $file "#   chain INDEX SCAN_IN SCAN_OUT LENGTH PARITY"
+puts $file "#   lockup NAME after POSITION PORT PHASE"
+puts $file "#   POSITION INVERTED PORT EDGE NAME      one line a flop, in shift order"
+puts $file "#"
+puts $file "# Position 1 is the flop next to scan_in. A flop's INVERTED is 1 where it stores"
+puts $file "# the complement of the bit that was driven on scan_in, because every scan flop"
+puts $file "# passes its data on from QN. A chain's PARITY is 1 where scan_out shows the"
+puts $file "# complement of the bit driven on scan_in. PORT is the clock port that clocks"
+puts $file "# the flop or latch, traced through clock buffers, inverters and clock gates."
+puts $file "# EDGE is the edge of that port on which the flop captures (rise or fall)."
+puts $file "# A lockup latch sits between the flops at POSITION and POSITION + 1, adds no"
+puts $file "# shift cycle and is transparent while PORT is at PHASE (low or high). Flops"
+puts $file "# and latches inside a partition are named INSTANCE/NAME."
+puts $file "#"
+puts $file "# In shift every clock port runs at the period, all in phase. The tester applies"
+puts $file "# scan_in and strobes scan_out at the falling edge, half a period after the"
+puts $file "# rising edge that shifts. Every input without a clock or setting line is held at"
+puts $file "# 0. A clock line counts the flops on each edge, the lockup latches, the clock"
+puts $file "# gates that scan_en holds open in shift, and the flops and latches of that"
+puts $file "# clock on no chain."
+puts $file "#"
+dict for {port domain} $domains {
+  set unscanned_count [expr {[dict exists $unscanned $port] ? [dict get $unscanned $port] : 0}]
+  puts $file [clock_note $port $domain $unscanned_count]
+}
 puts $file ""
+puts $file "design $top"
+puts $file "period $period"
+foreach setting $settings {
+  puts $file "setting [join $setting { }]"
+}
+dict for {port domain} $domains {
+  set unscanned_count [expr {[dict exists $unscanned $port] ? [dict get $unscanned $port] : 0}]
+  puts $file "clock $port rise [dict get $domain rise] fall [dict get $domain fall]\
+    latches [dict get $domain latches] gates [dict get $domain gates] unscanned $unscanned_count"
+}
 puts $file "chains [llength $chains]"
 set index 0
 foreach chain $chains {
@@ -284,15 +564,20 @@ foreach chain $chains {
   puts $file "chain $index scan_in\[$index\] scan_out\[$index\] [llength $flops] [dict get $chain parity]"
   foreach latch [dict get $chain latches] {
     lassign $latch after name
-    puts $file "lockup $name after $after"
+    lassign [dict get $clocks $name] port phase
+    puts $file "lockup $name after $after $port $phase"
   }
   set position 0
   foreach flop $flops {
     lassign $flop inverted name
-    puts $file "[incr position] $inverted $name"
+    lassign [dict get $clocks $name] port edge
+    puts $file "[incr position] $inverted $port $edge $name"
   }
   incr index
 }
 close $file
+dict for {port domain} $domains {
+  puts "top_chains: $port clocks [expr {[dict get $domain rise] + [dict get $domain fall]}] flops and [dict get $domain latches] lockup latches"
+}
 set total [tcl::mathop::+ {*}[lmap chain $chains {llength [dict get $chain flops]}]]
 puts "top_chains: $scan_flops scan flops of $top and [expr {$total - $scan_flops}] of its partitions in [llength $chains] chains, written to $output"

@@ -6,7 +6,6 @@ module tb_scan_shift;
 
   localparam int PATTERN_BITS = 256;
   localparam int EXTRA_CYCLES = 64;
-  localparam real SHIFT_PERIOD_NS = 10.0;
 
   // Find the longest chain
   function automatic int longest_chain();
@@ -27,9 +26,50 @@ module tb_scan_shift;
   logic driven [CHAINS][CYCLES];
   logic seen [CHAINS][CYCLES];
 
+  // Clocks run apart while their flops are counted, then together
+  logic clocks_apart = 1'b1;
+  logic [CLOCKS-1:0] clock_alone = '0;
+  wire [CLOCKS-1:0] clock_wires = clocks_apart ? clock_alone : {CLOCKS{shift_clock}};
+
   `include "scan_dut.svh"
+  `include "scan_clocks.svh"
 
   always #(SHIFT_PERIOD_NS / 2) shift_clock = !shift_clock;
+
+  // Raise one clock alone and check which flops and latches follow it
+  // A pin that is wrong with every clock low or with this one high fails, so a flop described on
+  // the wrong clock or edge is named.
+  function automatic int first_bad(logic [ELEMENTS-1:0] seen, logic [ELEMENTS-1:0] expected);
+    for (int element = 0; element < ELEMENTS; element++) begin
+      if (seen[element] !== expected[element]) return element;
+    end
+    return -1;
+  endfunction
+
+  int clocks_failed = 0;
+
+  task automatic check_clock(int clock);
+    logic [ELEMENTS-1:0] low;
+    logic [ELEMENTS-1:0] high;
+    int bad;
+    clock_alone = '0;
+    #(SHIFT_PERIOD_NS / 2);
+    low = clock_pins;
+    clock_alone[clock] = 1'b1;
+    #(SHIFT_PERIOD_NS / 2);
+    high = clock_pins;
+    clock_alone = '0;
+    bad = first_bad(low, INVERTED);
+    if (bad < 0) bad = first_bad(high, INVERTED ^ CLOCK_MASK[clock]);
+    if (bad >= 0) begin
+      $display("scan: clock %s FAIL, element %0d is not clocked as described (see scan_elements.txt)",
+               CLOCK_NAME[clock], bad);
+      clocks_failed++;
+    end else begin
+      $display("scan: clock %s PASS, %0d flops and latches follow it, %0d described", CLOCK_NAME[clock],
+               $countones(low ^ high), $countones(CLOCK_MASK[clock]));
+    end
+  endtask
 
   // Draw the next pattern bit of a chain
   logic [31:0] lfsr [CHAINS];
@@ -57,6 +97,12 @@ module tb_scan_shift;
       lfsr[chain] = 32'h9E37_79B9 ^ (chain * 32'h0101_0101 + 1);
     end
     $display("scan: %0d chains, longest %0d flops, %0d shift cycles", CHAINS, longest_chain(), CYCLES);
+
+    // Count each clock's flops and latches, then run every clock together
+    #(SHIFT_PERIOD_NS);
+    for (int clock = 0; clock < CLOCKS; clock++) check_clock(clock);
+    @(negedge shift_clock);
+    clocks_apart = 1'b0;
 
     // Shift, sampling scan_out before the edge that takes the next bit
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
@@ -104,8 +150,8 @@ module tb_scan_shift;
       end
     end
 
-    $display("scan: %0d passed, %0d failed", passed, failed);
-    if (failed != 0) $fatal(1, "scan: FAIL");
+    $display("scan: %0d passed, %0d failed", passed + CLOCKS - clocks_failed, failed + clocks_failed);
+    if (failed + clocks_failed != 0) $fatal(1, "scan: FAIL");
     $display("scan: PASS");
     $finish;
   end
