@@ -136,17 +136,30 @@ set_output_delay {*}$at_tck -min 0 [get_ports {tdo tdo_en}]
 # ends so that it never takes in a port timed against one of the clocks.
 # In shift the scan inputs are left out, so that a chain passing from one
 # clock to another keeps its setup and hold checks behind its lockup latch.
+# Where the launching clock has fewer registers, the capture list keeps only
+# the data pins that they reach. The paths are the same, and a short list
+# keeps every later path search fast.
 set clock_names {clk ring_clk tck}
-foreach to $clock_names {
-  set capture {}
-  foreach pin [all_registers -clock $to -data_pins] {
-    if {$mode ne "shift" || ![string match */SI [get_full_name $pin]]} {
+foreach from $clock_names {
+  set launch [all_registers -clock $from -clock_pins]
+  set reached {}
+  foreach to $clock_names {
+    if {$from eq $to} continue
+    set data_pins [all_registers -clock $to -data_pins]
+    set narrow [expr {[llength $launch] < [llength $data_pins]}]
+    if {$narrow && ![dict size $reached]} {
+      foreach pin [get_fanout -flat -endpoints_only -from [all_registers -clock $from -output_pins]] {
+        dict set reached [get_full_name $pin] 1
+      }
+    }
+    set capture {}
+    foreach pin $data_pins {
+      set name [get_full_name $pin]
+      if {$narrow && ![dict exists $reached $name]} continue
+      if {$mode eq "shift" && [string match */SI $name]} continue
       lappend capture $pin
     }
-  }
-  foreach from $clock_names {
-    if {$from eq $to} continue
-    set launch [all_registers -clock $from -clock_pins]
+    if {![llength $capture]} continue
     set_max_delay 1000 -ignore_clock_latency -from $launch -to $capture
     set_false_path -hold -from $launch -to $capture
   }
