@@ -5,91 +5,214 @@ Greybull-IBC is delivered as one hard block, ``ibc_top``, 712.80 x 228.96 um,
 with eight ``ibc_bank`` partitions inside it. It sits between the decoder's
 reconstruction stage, which sends requests and reconstructed tiles from the
 west, and the prediction merge, which takes samples on the east. A register
-ring, the chip's JTAG chain and the scan tester reach it from the south. These
-notes say what you must provide around the block. The port behavior is
-specified in Greybull-IBC interface, and the design in Greybull-IBC design
-specification.
+ring, the chip's JTAG chain and the scan tester reach it from the south. What
+the block does at its ports is specified in Greybull-IBC interface, and its
+design in Greybull-IBC design specification.
 
-Pins by edge
-------------
+Pins
+----
 
-Signal pins of the west and east edges lie within the spine, between y = 90.45
-um and y = 138.51 um, on M4 and M6. Only M7 may pass over the partitions, so
-route to them along the spine's height. South pins are on M7.
+The west and east pins lie within the spine, between y = 90.45 um and y =
+138.51 um, on M4 and M6. Nothing but M7 may pass over a partition, so reach
+them along the spine's height. The south pins are on M7. The figures below
+are those of the final layout (run top-p4).
 
-=======  ============================================  ======  =========
-Edge     Ports                                         Pins    Layers
-=======  ============================================  ======  =========
-west     ``req_*`` (66), ``wr_*`` (258)                324     M4, M6
-east     ``smp_*``                                     492     M4, M6
-south    ``ring_*`` (36), TAP (6), ``scan_en``,        181     M7
-         ``test_mode``, ``scan_in`` and ``scan_out``
-         (136), ``rst_n``
-south    ``clk``, at the middle of the edge            1       M7
-=======  ============================================  ======  =========
+=======  ====================================  =====  ====  ====  ====  ======================
+Edge     Ports                                 Pins   M4    M6    M7    Span (um)
+=======  ====================================  =====  ====  ====  ====  ======================
+west     ``req_*`` (66), ``wr_*`` (258)        324    196   128         y = 90.51 to 138.44
+east     ``smp_*`` (492)                       492    288   204         y = 92.18 to 136.72
+south    clocks, resets, ring, TAP, scan and   182                182   x = 1.04 to 711.70
+         test controls
+=======  ====================================  =====  ====  ====  ====  ======================
 
-The counts are those of the pin placement in run top-p3, with 68 scan
-chains.
+On the south edge the pins are grouped as follows. The 136 scan pins are
+spread along the whole edge.
+
+==============================================  ======================
+Ports                                           x (um)
+==============================================  ======================
+TAP (``tck``, ``tdi``, ``tms``, ``tdo``,        229.52 to 233.23
+``trst_n``, ``tdo_en``)
+``rst_n``, ``ring_rst_n``                       236.69, 237.97
+ring (``ring_clk`` and 34 data and valid pins)  240.91 to 247.57
+``test_mode``                                   326.42
+``clk``, fixed at the middle of the edge        356.43
+``scan_en``                                     371.60
+``scan_in`` (68), ``scan_out`` (68)             1.04 to 711.70
+==============================================  ======================
+
+Clocks
+------
+
+============  ========================  ==================
+Clock         Functional and BIST       Shift and capture
+============  ========================  ==================
+``clk``       1.0 GHz                   100 MHz
+``ring_clk``  100 MHz, asynchronous     100 MHz
+``tck``       25 MHz, asynchronous      100 MHz
+============  ========================  ==================
+
+The block contains its whole core clock tree, from the ``clk`` pin along the
+spine to the top's root gate and into the eight partitions. Timed flat on the
+final netlists with extracted parasitics, the core clock reaches its 53,892
+register and SRAM clock pins 371.5 to 422.1 ps after the ``clk`` pin at SS,
+and 223.4 to 252.5 ps after it at FF (``make flat-timing``, run top-p4). Treat
+the ``clk`` pin as a sink with this insertion delay when you balance the
+chip's tree. The port budgets below count from the mean arrival at the
+block's registers, which lies within that range, so clock the registers on
+your side of the ports at about the same time. The top's Liberty views also
+carry clock tree path arcs on ``clk``, 337.8 to 403.4 ps at SS for a rising
+edge with no input slew. They come from the top timed with the partitions'
+views, and the flat figures above are the closer ones.
 
 Port timing
 -----------
 
 The table gives the delay that your side of each path may take outside the
-block at the slow corner. It counts from the mean arrival of the port's clock
-at the block's registers, and the block takes the rest of the period. Inputs
-are assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and outputs to drive 10
-fF.
+block, at the slow corner. Inputs are assumed to be driven by a
+``BUFx4_ASAP7_75t_L`` and outputs to drive 10 fF.
 
-====================================  ===========  ====================================
-Ports                                 Budget       Notes
-====================================  ===========  ====================================
-``req_valid``, ``req_data``,          400 ps       ``req_valid`` also sets the
-``req_ready``                                      ``wake`` register
-``wr_valid``, ``wr_data``,            500 ps       ``wr_valid`` also sets the
-``wr_ready``                                       ``wake`` register
-``smp_*``                             450 ps       ``smp_ready`` loads the output
-                                                   register directly
-``ring_in_*``, ``ring_out_*``         4 ns         40% of the ``ring_clk`` period
-``tms``, ``tdi``, ``tdo``,            16 ns        40% of the ``tck`` period
+====================================  =======================  ====================  ============
+Ports                                 Functional and BIST      Shift and capture     Clock
+====================================  =======================  ====================  ============
+``req_valid``, ``req_data``,          400 ps                   4 ns                  ``clk``
+``req_ready``
+``wr_valid``, ``wr_data``,            500 ps                   4 ns                  ``clk``
+``wr_ready``
+``smp_*``                             450 ps                   4 ns                  ``clk``
+``scan_in``, ``scan_out``,            unused, ``scan_en`` and  4 ns                  ``clk``
+``scan_en``, ``test_mode``            ``test_mode`` at 0
+``rst_n``                             asynchronous             4 ns                  ``clk``
+``ring_in_*``, ``ring_out_*``         4 ns                     4 ns                  ``ring_clk``
+``ring_rst_n``                        asynchronous             4 ns                  ``ring_clk``
+``tms``, ``tdi``, ``tdo``,            16 ns                    4 ns                  ``tck``
 ``tdo_en``
-``scan_*``, ``test_mode``             40% of the   held constant in functional
-                                      ``clk``      use
-                                      period
-====================================  ===========  ====================================
+``trst_n``                            asynchronous             asynchronous          ``tck``
+====================================  =======================  ====================  ============
 
-Outside shift and capture, ``rst_n``, ``ring_rst_n`` and ``trst_n`` are
-asynchronous to the clocks and need no timing relation to them. In shift and
-capture the tester drives ``rst_n`` and ``ring_rst_n`` in step with the
-clocks, at 40% of the period.
+Each budget is 40% of the clock period, except the request, write and sample
+budgets at speed, which the requirements give. An asynchronous reset needs no
+timing relation to its clock, and inside the block its wire to the first flop
+is held within 1 ns. In shift and capture the tester drives ``rst_n`` and
+``ring_rst_n`` in step with the clocks.
 
-Every output comes from a register. ``smp_ready``, ``req_valid`` and
-``wr_valid`` reach logic before a register, as listed in Greybull-IBC
-interface, section Ports, so give them a registered source on your side.
+Every output comes from a register. ``smp_ready``, ``req_valid``,
+``wr_valid``, ``ring_in_valid``, ``ring_in_data``, ``tms`` and ``tdi`` pass
+a few gates before their first register, so give them a registered source on
+your side.
 
-Clocks and resets
------------------
+Resets
+------
 
-============  ========================  =============================================
-Clock         Functional                Shift and capture
-============  ========================  =============================================
-``clk``       1.0 GHz                   100 MHz
-``ring_clk``  100 MHz, asynchronous     100 MHz
-``tck``       25 MHz, asynchronous      100 MHz
-============  ========================  =============================================
+Each clock has its own reset, and no reset needs to follow another. The block
+synchronizes ``rst_n`` and ``ring_rst_n`` itself, so you can drive them from
+any glitch-free source. ``trst_n`` resets the TAP asynchronously.
 
-The block contains the clock tree from its ``clk`` pin, and the clock
-reaches every core register 451.5 to 476.5 ps after that pin, a skew of 25.1
-ps across the hierarchy (run top-p3). Because the port budgets count from the
-mean arrival at the block's registers, balance the registers on your side of
-the ports to that arrival.
+==============  ===========================================  ====================================
+Reset           Apply                                        After the release
+==============  ===========================================  ====================================
+``rst_n``       low for at least 8 ``clk`` cycles            ``req_ready`` and ``wr_ready`` stay
+                                                             low until the ring node has sent
+                                                             its configuration, at most 32
+                                                             ``ring_clk`` cycles, so
+                                                             ``ring_clk`` must run. Every region
+                                                             is invalid.
+``ring_rst_n``  low                                          ring words at the first four
+                                                             ``ring_clk`` edges are dropped
+``trst_n``      low, with ``tms`` held high across the       the TAP is in Test-Logic-Reset with
+                release                                      IDCODE selected
+==============  ===========================================  ====================================
 
-Each clock has a separate reset, and no reset needs to follow another. The
-block synchronizes ``rst_n`` and ``ring_rst_n`` itself, so you can drive them
-from any source that is glitch-free, and ``trst_n`` resets the TAP
-asynchronously. The shortest ``rst_n`` pulse and what each reset does alone
-are given in Greybull-IBC interface, section Resets. In test mode
-(``test_mode`` high) the reset synchronizers are bypassed, and the tester
-drives the resets directly.
+``req_ready``, ``wr_ready`` and ``smp_valid`` fall within 6 ``clk`` cycles of
+the fall of ``rst_n``. Set the regions you use valid with REGION requests
+before the first FETCH. What each reset does alone is given in Greybull-IBC
+interface, section Resets.
+
+Test mode
+---------
+
+Enter scan test in this order.
+
+#. Run ``clk``, ``ring_clk`` and ``tck`` at 100 MHz.
+#. Raise ``test_mode``. The reset synchronizers are bypassed, and ``rst_n``
+   and ``ring_rst_n`` reach their reset registers at the next edge of their
+   clocks.
+#. Raise ``scan_en`` to shift. It is also the test enable of all nine root
+   clock gates, so every gated clock runs, and it keeps ``trst_n`` away from
+   the TAP's flops, which are part of the chains.
+#. Lower ``scan_en`` for capture and keep ``test_mode`` high. Hold ``trst_n``
+   high during capture, because it resets the TAP there.
+
+To return to functional use, lower ``scan_en`` and ``test_mode`` and apply
+all three resets, because every flop then holds test data.
+
+Scan and TAP
+------------
+
+The block has 68 scan chains. The 56 chains through the partitions hold 797
+or 798 flops and the 12 top-level chains 779 or 780, so a load takes 798
+shift cycles, about 8 us at 100 MHz. Lockup latches join every change of
+clock gate subtree or clock within a chain and add no shift cycle. Every
+chain passes the shift simulation on the final netlists (run top-p4).
+
+Connect the TAP into the chip's JTAG chain and use ``tdo_en`` to select its
+``tdo``. The block has no boundary-scan register. Its instructions are listed
+in Greybull-IBC interface, section Test access port, and the memory BIST
+with its macros, algorithm, TAP sequence and status bits in section Memory
+BIST.
+
+Scan chains
+-----------
+
+The chain description (``ibc_top_chains.txt`` among the hand-off views, and
+``ibc_bank_chains.txt`` for the partition alone) lists every chain flop by
+flop from ``scan_in``, with each flop's clock and edge, each lockup latch and
+the shift and capture settings. The shift simulation on the final netlists
+drives the design from this same file. The tables below are written by
+``make top-chains-table``.
+
+.. Generated by scripts/chains_table.tcl from the chain description of ibc_top. Do not edit.
+
+Chain *n* of ``ibc_top`` runs from ``scan_in[n]`` to ``scan_out[n]``. The 68 chains
+hold 54007 flops, 779 to 798 a chain. Every clock runs at a 10.0 ns
+period in shift and capture.
+
+==============  =====  =======
+Port            Shift  Capture
+==============  =====  =======
+``scan_en``     1      0
+``test_mode``   1      1
+``rst_n``       1      1
+``ring_rst_n``  1      1
+``trst_n``      1      1
+==============  =====  =======
+
+============  ==================  ===================  ==============  ===========  =================
+Clock         Flops, rising edge  Flops, falling edge  Lockup latches  Clock gates  Flops on no chain
+============  ==================  ===================  ==============  ===========  =================
+``clk``       53830               0                    30              9            0
+``ring_clk``  137                 0                    3               0            0
+``tck``       40                  0                    1               0            34
+============  ==================  ===================  ==============  ===========  =================
+
+========  ===========  ==========  =========================================  ==================================
+Chains    Flops of     Length      Clocks                                     Lockup latches
+========  ===========  ==========  =========================================  ==================================
+0 to 6    ``u_bank0``  797 to 798  ``clk`` 5581                               3 (``clk``)
+7 to 13   ``u_bank1``  797 to 798  ``clk`` 5581                               3 (``clk``)
+14 to 20  ``u_bank2``  797 to 798  ``clk`` 5581                               3 (``clk``)
+21 to 27  ``u_bank3``  797 to 798  ``clk`` 5581                               3 (``clk``)
+28 to 34  ``u_bank4``  797 to 798  ``clk`` 5581                               3 (``clk``)
+35 to 41  ``u_bank5``  797 to 798  ``clk`` 5581                               3 (``clk``)
+42 to 48  ``u_bank6``  797 to 798  ``clk`` 5581                               3 (``clk``)
+49 to 55  ``u_bank7``  797 to 798  ``clk`` 5581                               3 (``clk``)
+56        ``ibc_top``  780         ``ring_clk`` 14, ``clk`` 766               1 (``ring_clk``)
+57        ``ibc_top``  780         ``clk`` 620, ``ring_clk`` 120, ``tck`` 40  3 (``clk``, ``ring_clk``, ``tck``)
+58        ``ibc_top``  780         ``clk`` 777, ``ring_clk`` 3                2 (``clk``, ``ring_clk``)
+59 to 62  ``ibc_top``  780         ``clk`` 3120                               4 (``clk``)
+63 to 67  ``ibc_top``  779 to 780  ``clk`` 3899                               0
+========  ===========  ==========  =========================================  ==================================
 
 Power and bumps
 ---------------
@@ -107,76 +230,79 @@ VSS     52     68.9 + 50i, i = 0 to 12             39.48 + 50j, j = 0 to 3
 
 The block's mesh uses M8 (2.0 um every 12.5 um) and M9 (4.0 um every 50 um,
 running through the bump columns). Keep chip-level signal routing off M8 and
-M9 over the block. The static IR drop limit, 3% per rail at 1.25 times the
-sustained-workload power, is taken wholly inside the block, from the bumps
-down to the cells, so the package and the chip's bump feed come on top of it.
-The 16 SRAM macros count 4 mW each (estimate from their typical view). One
-partition draws 18.94 mW on the sustained workload, its SRAMs included (run
-bank-s1, estimate). The power of the whole block and its idle power are open.
-``req_valid`` and ``wr_valid`` set the ``wake`` register, which opens the
-clock gates of the block, so hold them low whenever no request or write is
-offered, or the idle draw rises.
+M9 over the block.
 
-Test access
------------
+The static IR drop limit, 3% per rail at 1.25 times the sustained-workload
+power, is spent inside the block, from the bumps down to the cells. The
+package and the chip's bump feed come on top of it. Because the drops of the
+two levels add, the limit is shared out at the workload power as 1.8% for the
+top and 0.6% for a partition, and (1.8 + 0.6) x 1.25 = 3.0%.
 
-Scan uses ``scan_en``, ``test_mode`` and 68 chains. The 56 partition chains
-hold 797 or 798 flops and the 12 top-level chains 779 or 780, so a load takes
-798 shift cycles, about 8 us at 100 MHz. Lockup latches join every change of
-clock gate subtree or clock within a chain, so the tester needs no extra cycle
-for them. Every chain passed the shift simulation on the final netlist (run
-top-p3).
+=============================  ======  ========  ========  ========
+Level                          Share   VDD       VSS       Run
+=============================  ======  ========  ========  ========
+Top                            1.8%    1.437%    1.447%    top-s2
+Partition                      0.6%    0.29%     0.32%     bank-s2
+Block, at the workload power   2.4%    1.727%    1.767%
+Block, at 1.25 times           3.0%    2.16%     2.21%
+=============================  ======  ========  ========  ========
 
-The chains are listed, flop by flop and with the inversion of each flop, in
-the chain description of each level. The top's description covers all 68
-chains, through the partitions. It counts position 1 from ``scan_in``.
-
-Connect the TAP into the chip's JTAG chain and use ``tdo_en`` to select its
-``tdo``. Keep ``tms`` high while ``trst_n`` is released, because the release
-is asynchronous. The block has no boundary-scan register, which the chip's pad
-ring provides. Its instructions, IDCODE and the BIST start and status
-registers are given in Greybull-IBC interface, section Test access port. A
-BIST run on an idle core takes 2,580 ``clk`` cycles from the synchronized
-start. Started through the TAP, the run showed done at the first status poll
-3,060 ``clk`` cycles after Update-DR in the top-level testbench (run bank-s1).
+The block draws 178.4 mW on the sustained workload (run top-s2), and one
+partition 18.94 mW, its SRAMs included (run bank-s2). Each of the 16 SRAM
+macros counts 4 mW. With no request or write, the standard cells draw 4.52 mW
+against 126.26 mW on the workload at TT (``make idle-power``, run top-p4).
+All of these figures are estimates, because they rest on the SRAM's
+typical-only views. ``req_valid`` and ``wr_valid`` set the ``wake`` register,
+which opens the clock gates of the block, so hold them low whenever no
+request or write is offered, or the idle draw rises.
 
 Hand-off views
 --------------
 
-The make targets below build each view into ``build/``, and none of the views
-is kept in the repository.
+``make handoff`` gathers the views of both levels into ``build/handoff/``, a
+folder for each level, and writes a manifest that lists every file. It depends
+on the targets that build each view, so on a clean checkout it runs the flow
+of both levels first. It fails when a view is missing or empty. None of the
+views is kept in the repository.
 
-====================  ==========  ================================  ==============================
-View                  Level       make target                       Status
-====================  ==========  ================================  ==============================
-GDS                   partition   ``bank-final``                    built (run bank-p2)
-Netlist and DEF       partition   ``bank-final``                    built (run bank-p2)
-LEF and Liberty (SS,  partition   ``bank-abstract``                 built from the routed
-TT, FF)                                                             partition (run bank-p2)
-SPEF                  partition   ``bank-spef``                     built (run top-p4)
-Chain description     partition   ``bank-chains``                   built (run bank-p2)
-GDS, partitions       top         ``top-final``                     built (run top-p4)
-merged in
-Netlist and DEF       top         ``top-final``                     built (run top-p4)
-SPEF                  top         ``top-spef``                      built (run top-p4)
-LEF and Liberty (SS,  top         ``top-abstract``                  built (run top-p4)
-TT, FF)
-Chain description     top         ``top-chains``                    built (run top-p4)
-SDC                   both        none, kept in ``constraints/``    in the repository
-====================  ==========  ================================  ==============================
+=====================================  ==============================  ==============================
+View                                   Partition                       Top
+=====================================  ==============================  ==============================
+GDS                                    ``bank-final``                  ``top-final``, partitions
+                                                                       merged in
+Final netlist                          ``bank-final``                  ``top-final``
+LEF                                    ``bank-abstract``               ``top-abstract``
+Liberty at SS, TT and FF               ``bank-abstract``               ``top-abstract``
+SPEF, slow and fast                    ``bank-spef``                   ``top-spef``
+SDC for func, mbist, shift and         ``handoff``                     ``handoff``
+capture
+=====================================  ==============================  ==============================
 
 The SRAMs are an empty cell in both GDS files, because the kit ships no
-layout for them. The kit's extraction rules hold one nominal RC model, so the
-slow and fast SPEF files carry the same wires, and the corners differ by
-their cell libraries alone. Each Liberty view is written in a session of its
-own from the SDC without port drivers. The top's LEF blocks every layer it
-uses over the whole die, M8 and M9 included, and its VDD and VSS pins hold
-the whole supply mesh, with the M9 straps under the bumps.
+layout for them, so the memory's own layout must be merged at chip level. The
+kit's extraction rules hold one nominal RC model, so the slow and fast SPEF
+files carry the same wires, and the corners differ by their cell libraries
+alone. Each Liberty view is written in a session of its own from the SDC
+without port drivers. The top's LEF blocks every layer it uses over the whole
+die, M8 and M9 included, and its VDD and VSS pins hold the whole supply mesh,
+with the M9 straps under the bumps.
 
-Each SDC file times one mode, chosen by the environment variable
-``SIGNOFF_MODE`` (``func``, ``mbist``, ``shift`` or ``capture``). Both files
-take the mean clock arrival from the ``at_mean_arrival`` procedure of the
-sign-off installation, so a chip-level timer must provide that procedure or
-have the port delays rewritten as plain numbers. The TAP instruction table
-is part of Greybull-IBC interface, and the BIST description is in the test
-section of Greybull-IBC design specification.
+The constraints in ``constraints/`` cover the four modes in one file a level,
+choose the mode from the environment variable ``SIGNOFF_MODE`` and take the
+mean clock arrival from a procedure of the sign-off installation. The
+hand-off SDC files are written by the timer after it has read those
+constraints in each mode, so they hold plain commands and need neither.
+
+Open items
+----------
+
+The design is not signed off. The partition passed its whole sign-off (run
+bank-s2), and the top passed every check but the four that share the timing
+audit (clocks, sdc, constrained and exceptions), which did not finish within
+their time-out (runs top-s2 and top-s3).
+
+The partition's utilization is 49.4% of its core in the final layout, against
+the required 54%. The upright SRAMs fix the core at 84.24 um tall, the 2:1
+outline of 172.8 x 86.4 um then holds more than the logic fills, and no cells
+are added to reach the figure. The derivation is in Greybull-IBC design
+specification, section Floorplan. This must be settled with the customer.

@@ -327,33 +327,130 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 0b0001. After Test-Logic-Reset the instruction is IDCODE. The block has
-no boundary-scan register.
+loads 0b0001, and Test-Logic-Reset selects IDCODE. The instruction and every
+data register shift least significant bit first. The block has no
+boundary-scan register, so it has no EXTEST or SAMPLE/PRELOAD, which the
+chip's pad ring provides.
 
-============  =============  ====  =========================================
-Instruction   Code           Bits  Data register
-============  =============  ====  =========================================
-IDCODE        0001           32    0x1BC10001
-MBIST_CTRL    1000           1     Update-DR with 1 starts BIST; captures 0
-MBIST_STATUS  1001           18    bit 0 done, bit 1 pass, bits 17:2 fail map
-BYPASS        1111 and the   1     bypass register
-              other codes
-============  =============  ====  =========================================
+============  ====================  ======  ============  =====================================
+Instruction   Code                  Length  Capture-DR    Data register
+============  ====================  ======  ============  =====================================
+IDCODE        0001                  32      0x1BC10001    device identification
+MBIST_CTRL    1000                  1       0             BIST start, Update-DR with 1 starts
+                                                          a run
+MBIST_STATUS  1001                  18      the status    BIST result, see `Memory BIST`_
+BYPASS        1111                  1       0             bypass register
+unused        0000, 0010 to 0111,   1       0             bypass register, as BYPASS
+              1010 to 1110
+============  ====================  ======  ============  =====================================
 
-Data registers shift least significant bit first. In the fail map, bit ``2 +
-2b + m`` is macro ``m`` (0 holds tile bits 127:0, 1 holds bits 239:128) of
-bank ``b``.
+Update-DR has an effect only under MBIST_CTRL. Test-Logic-Reset reached
+through ``tms`` only selects IDCODE, and leaves MBIST_STATUS and a start in
+flight as they are. ``trst_n`` is ignored while ``scan_en`` and ``test_mode``
+are both high, so that the TAP's flops can shift.
 
-Loading a start clears the status. The start crosses to ``clk`` as a request
-and acknowledge. BIST then holds new requests and writes, waits for traffic in
-flight to finish, and runs March C- (ten operations a word) over all 16 SRAM
-macros at once. When it is done, done, pass and the fail map appear in
-MBIST_STATUS, two to three ``tck`` cycles later. On an idle core a run takes
-2,580 ``clk`` cycles from the synchronized start to done. A start loaded while
-BIST runs is acknowledged and ignored, and the running test's result then
-appears. Test-Logic-Reset reached through ``tms`` only selects IDCODE. Only
-``trst_n`` clears the status and a pending start, and ``trst_n`` is ignored
-while ``scan_en`` and ``test_mode`` are both high.
+Memory BIST
+-----------
+
+The BIST controller tests all 16 SRAM macros at once with March C- at
+``clk``, and you start it and read its result through the TAP. Each bank
+partition holds two macros, and each macro has a fail bit of its own in
+MBIST_STATUS. The instance names below are those of the final netlists.
+
+====  ================================  ======  =================================  ======
+Bank  Macro 0, tile bits 127:0          Status  Macro 1, tile bits 239:128         Status
+                                        bit                                        bit
+====  ================================  ======  =================================  ======
+0     ``u_bank0/u_sram_low.u_macro``    2       ``u_bank0/u_sram_high.u_macro``    3
+1     ``u_bank1/u_sram_low.u_macro``    4       ``u_bank1/u_sram_high.u_macro``    5
+2     ``u_bank2/u_sram_low.u_macro``    6       ``u_bank2/u_sram_high.u_macro``    7
+3     ``u_bank3/u_sram_low.u_macro``    8       ``u_bank3/u_sram_high.u_macro``    9
+4     ``u_bank4/u_sram_low.u_macro``    10      ``u_bank4/u_sram_high.u_macro``    11
+5     ``u_bank5/u_sram_low.u_macro``    12      ``u_bank5/u_sram_high.u_macro``    13
+6     ``u_bank6/u_sram_low.u_macro``    14      ``u_bank6/u_sram_high.u_macro``    15
+7     ``u_bank7/u_sram_low.u_macro``    16      ``u_bank7/u_sram_high.u_macro``    17
+====  ================================  ======  =================================  ======
+
+Macro 1 also holds 16 spare bits (its bits 127:112), which functional writes
+set to zero. In every partition macro 1 stands at the west end and macro 0 at
+the east end.
+
+March C- runs six elements over the 256 words of every macro.
+
+=======  =============  ==========
+Element  Address order  Operations
+=======  =============  ==========
+1        up             w0
+2        up             r0, w1
+3        up             r1, w0
+4        down           r0, w1
+5        down           r1, w0
+6        up             r0
+=======  =============  ==========
+
+Up runs from word 0 to 255 and down from 255 to 0. The data background is
+solid. A write sets all 128 bits of the word to the operation's data bit, and
+a read compares all 128 bits, spare bits included, with it. Every operation
+takes one ``clk`` cycle, so a word takes ten and the March 2,560. A read that
+differs in any bit sets the macro's fail bit, which stays set until the next
+run clears it. A complete run leaves every word at zero, every region invalid
+and no tile pending.
+
+Running BIST
+~~~~~~~~~~~~
+
+Start a run and read its result from Run-Test/Idle as follows.
+
+#. Load MBIST_CTRL (1000).
+#. Shift a single 1 into the data register and pass Update-DR. This clears
+   MBIST_STATUS and sends the start to ``clk`` as a request and acknowledge.
+   Give ``tck`` at least one more cycle in Run-Test/Idle, after which it can
+   stop for the whole run.
+#. Load MBIST_STATUS (1001).
+#. Poll by shifting one bit at a time. Each Capture-DR takes the status anew,
+   and the bit that comes out first is done.
+#. Once done reads 1, shift all 18 bits to read pass and the fail map.
+
+========  =========  ==========================================================
+Bits      Field      Meaning
+========  =========  ==========================================================
+0         done       a run has ended since the last start or ``trst_n``
+1         pass       the run ended with every fail bit clear, valid only with
+                     done set
+17:2      fail map   bit ``2 + 2b + m`` is set when macro ``m`` of bank ``b``
+                     failed a compare (table above)
+========  =========  ==========================================================
+
+A clean run reads 0x00003. A run in which only macro 0 of bank 6 failed
+reads 0x04001.
+
+BIST holds the request and write channels, waits for the traffic in flight
+and then runs, as `Ordering where requests meet`_ gives. On an idle core a run
+takes 2,580 ``clk`` cycles from the cycle in which the synchronized start is
+seen to the cycle in which done is set.
+
+=============  ======  ======================================================
+Phase          Cycles  Work
+=============  ======  ======================================================
+start          1       synchronized start seen, hold raised
+settle         4       ``req_ready`` and ``wr_ready`` fall, busy flags follow
+idle check     1       no request or write in flight (longer with traffic)
+setup          4       bank clock gates opened, fail bits cleared
+March          2,560   six elements, ten operations a word
+drain          9       last compares reach the fail bits, fail map sampled
+finish         1       done, pass and fail map set, regions and scoreboard
+                       cleared
+=============  ======  ======================================================
+
+The BIST controller's unit testbench measures these 2,580 cycles. Done,
+pass and the fail map reach MBIST_STATUS two to three ``tck`` cycles after
+done is set. If ``tck`` was stopped during the run, they arrive within six
+``tck`` cycles of its restart, which is sooner than MBIST_STATUS can be loaded
+and captured. In the top-level testbench a start given with traffic in flight
+showed done at the first poll 3,060 ``clk`` cycles after its Update-DR, with
+``tck`` at 25 MHz, both on the RTL and on the final netlists. A start loaded
+while a run is in progress is acknowledged and ignored, and the running
+test's result then appears.
 
 Resets
 ------
