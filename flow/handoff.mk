@@ -41,6 +41,7 @@ $(eval $(call handoff_copy,$(HANDOFF_BANK)/ibc_bank.lef,build/bank/abstract/ibc_
 $(foreach corner,ss tt ff,$(eval $(call handoff_copy,$(HANDOFF_BANK)/ibc_bank_$(corner).lib,build/bank/abstract/ibc_bank_$(corner).lib,build/bank/abstract/ibc_bank_$(corner).lib)))
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/ibc_bank.v,build/bank/10_final.v,build/bank/10_final.odb))
 $(foreach corner,slow fast,$(eval $(call handoff_copy,$(HANDOFF_BANK)/ibc_bank_$(corner).spef,$(BANK_VIEWS)/ibc_bank_$(corner).spef,$(BANK_VIEWS)/ibc_bank_$(corner).spef)))
+$(eval $(call handoff_copy,$(HANDOFF_BANK)/ibc_bank_chains.txt,build/bank/scan_chains.txt,build/bank/scan_chains.txt))
 $(eval $(call handoff_sdc,ibc_bank,build/bank/10_final.odb,$(BANK_VIEWS)/ibc_bank_slow.spef,constraints/ibc_bank.sdc))
 
 # Top views
@@ -51,6 +52,7 @@ $(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top.lef,$(TOP_VIEWS)/ibc_top.lef,$
 $(foreach corner,ss tt ff,$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top_$(corner).lib,$(TOP_VIEWS)/ibc_top_$(corner).lib,$(TOP_VIEWS)/ibc_top_$(corner).lib)))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top.v,build/top/10_final.v,build/top/10_final.odb))
 $(foreach corner,slow fast,$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top_$(corner).spef,$(TOP_VIEWS)/ibc_top_$(corner).spef,$(TOP_VIEWS)/ibc_top_$(corner).spef)))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top_chains.txt,build/top/scan_chains.txt,build/top/scan_chains.txt))
 $(eval $(call handoff_sdc,ibc_top,build/top/10_final.odb,$(TOP_VIEWS)/ibc_top_slow.spef,constraints/ibc_top.sdc,\
   BANK_LIB=build/bank/abstract/ibc_bank_ss.lib,build/bank/abstract/ibc_bank_ss.lib flow/top/libraries.tcl))
 

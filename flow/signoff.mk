@@ -4,21 +4,49 @@ SIGNOFF_LEVELS := ibc_bank ibc_top
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: signoff signoff-build signoff-run signoff-summary signoff-summary-bad
+.PHONY: signoff signoff-build signoff-bank-build signoff-top-build signoff-run signoff-summary signoff-summary-bad
 
-signoff: signoff-build
-	@$(SIGNOFF_MAKE) signoff-run
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(SIGNOFF_MAKE) signoff-bank-build
+	@echo "signoff: running the sign-off of ibc_bank beside the top's build"
+	@( $(call signoff_level,ibc_bank,$(SIGNOFF_BANK_JOBS)) ) > /dev/null & bank=$$!; \
+	  $(SIGNOFF_MAKE) signoff-top-build; built=$$?; wait $$bank; \
+	  tail -n 3 $(SIGNOFF_LOGS)/ibc_bank.log; [ $$built -eq 0 ]
+	@echo "signoff: running the sign-off of ibc_top"
+	@$(call signoff_level,ibc_top,$(SIGNOFF_JOBS))
+	@echo "signoff: running the project's checks"
+	@$(SIGNOFF_MAKE) checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log
+	@$(SIGNOFF_MAKE) handoff 2>&1 | tee $(SIGNOFF_LOGS)/handoff.log
 	@$(SIGNOFF_MAKE) signoff-summary
+
+# Jobs for each level's sign-off
+# The partition's runs beside the top's build, and the top's has the machine.
+SIGNOFF_BANK_JOBS ?= 6
+SIGNOFF_JOBS ?= 12
+
+# Run one level's sign-off into its log, with its wall time
+# Words: level, jobs.
+signoff_level = start=$$(date +%s); signoff run signoff/$(1).toml -j $(2) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+  echo "signoff: $(1) sign-off took $$(( ($$(date +%s) - start) / 60 )) minutes at $(2) jobs" | tee -a $(SIGNOFF_LOGS)/times.log
 
 # Build the partition to GDS and views, then the top on them
 # The top is made by a second call, because its stage rules look for the
 # partition's fast view when make reads them.
-signoff-build:
+signoff-build: signoff-bank-build
+	@$(SIGNOFF_MAKE) signoff-top-build
+
+signoff-bank-build:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: building ibc_bank to GDS and views"
-	@$(SIGNOFF_MAKE) bank-final bank-abstract
-	@echo "signoff: building ibc_top to GDS"
-	@$(SIGNOFF_MAKE) top-final
-	@$(SIGNOFF_MAKE) top-sources
+	@start=$$(date +%s); $(SIGNOFF_MAKE) bank-final bank-abstract bank-spef; status=$$?; \
+	  echo "signoff: ibc_bank build took $$(( ($$(date +%s) - start) / 60 )) minutes" | tee -a $(SIGNOFF_LOGS)/times.log; exit $$status
+
+signoff-top-build:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: building ibc_top to GDS and views"
+	@start=$$(date +%s); $(SIGNOFF_MAKE) top-final top-sources; status=$$?; \
+	  echo "signoff: ibc_top build took $$(( ($$(date +%s) - start) / 60 )) minutes" | tee -a $(SIGNOFF_LOGS)/times.log; exit $$status
 
 # Run each level's sign-off in turn, then the project's own checks
 # Every step runs even after a failure, so that one run lists all that is open.
@@ -26,7 +54,7 @@ signoff-run:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: running the sign-off of $$level"; \
-	  signoff run signoff/$$level.toml -j 4 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
 	done
 	@echo "signoff: running the project's checks"
 	@$(SIGNOFF_MAKE) checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log
@@ -42,6 +70,8 @@ signoff-summary:
 	  done; \
 	  if grep -q '^checks: PASS' $(SIGNOFF_LOGS)/checks.log 2>/dev/null; then echo "signoff: checks PASS"; \
 	  else echo "signoff: checks FAIL"; passed=0; fi; \
+	  if grep -q '^handoff: PASS' $(SIGNOFF_LOGS)/handoff.log 2>/dev/null; then echo "signoff: handoff PASS"; \
+	  else echo "signoff: handoff FAIL"; passed=0; fi; \
 	  [ $$passed -eq 1 ]
 
 # Summarize logs where one level passed and the other has no verdict, which must fail
@@ -52,6 +82,7 @@ signoff-summary-bad:
 	@echo "SIGNOFF PASS ibc_bank" > build/signoff/bad-logs/ibc_bank.log
 	@echo "signoff 1 of 2 checks done" > build/signoff/bad-logs/ibc_top.log
 	@echo "checks: PASS" > build/signoff/bad-logs/checks.log
+	@echo "handoff: PASS" > build/signoff/bad-logs/handoff.log
 	@if $(SIGNOFF_MAKE) signoff-summary SIGNOFF_LOGS=build/signoff/bad-logs; then \
 	  echo "signoff-summary: passed a level without a verdict"; exit 1; fi
 	@echo "signoff-summary: refused"

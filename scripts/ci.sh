@@ -56,6 +56,10 @@ check xprop-bad make xprop-bad
 check floorplan make bank-floorplan-check
 check floorplan-bad make floorplan-check-bad
 
+# Hand-off and sign-off summaries on bad inputs
+check handoff-bad make handoff-bad
+check summary-bad make signoff-summary-bad
+
 wait $top_job $bank_job
 
 # Count the results
