@@ -1,7 +1,8 @@
 include = ["signoff/ibc_top.limits.toml", "signoff/ibc_top.power.toml"]
 design = "design.json"
-# The timing audit of each mode runs on one thread and took over an hour at SS on a loaded machine
-patience = 6
+# The timing audit of each mode runs on one thread and searches from each of
+# the 967 ports twice, about 70 minutes a mode at SS on a loaded machine
+patience = 10
 
 [files]
 synth = "build/top-synth/ibc_top.v"
