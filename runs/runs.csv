@@ -10,3 +10,4 @@ top-p4,ibc_top,8138441,final (GDS),51.3,0,6.8,2,0,8018.7,82.0,reset bypass throu
 top-s2,ibc_top,33bd020,sign-off,58.1,0,4.2,2,0,8018.7,82.0,24 checks pass incl. crossings ir drc lvs; timing audit over its 60 min time-out; levels: partition sign-off older than the reset change; no record row
 bank-s2,ibc_bank,eaf57c7,sign-off,13.8,0,5.4,0,0,4250.7,49.4,SIGNOFF PASS again after the reset change; bench with a planted SRAM fault
 top-s3,ibc_top,1b1faa9,sign-off (record),58.1,0,4.2,2,0,8018.7,82.0,levels pass after bank-s2; main figures recorded; timing audit still open
+top-a1,ibc_top,715d999,timing audit probe,,,,,,,,crossing bounds narrowed to the capture pins reached; per-port search unchanged within load noise; reports identical in four modes
