@@ -28,7 +28,7 @@ help:
 ci:
 	@scripts/ci.sh
 
-# Pictures for the README, from the placed layouts
+# Draw the README pictures from the placed layouts
 # The pictures are committed, so they are reduced to a small palette first.
 PICTURE_LAYERS := M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6 V7 V8 M7 M8 M9
 

@@ -26,8 +26,8 @@ their plusargs (see the testbench section of the README).
        CLAIM is still queued marks the tile in that CLAIM's mask, and the
        CLAIM skips it. Writes accepted before the CLAIM must leave the
        distributor before it takes effect. Clear wins over set on one edge.
-     - pipeline model; bench runs ``test=hazards``, ``test=stress`` and
-       ``test=cases``
+     - pipeline model, and bench runs ``test=hazards``, ``test=stress``
+       and ``test=cases``
    * - R2
      - Columns 2 and 3 would load window n+1 over window n before the sample
        bus takes them.
@@ -36,14 +36,14 @@ their plusargs (see the testbench section of the README).
        the east half runs one cycle behind and the latency stays 8.
      - bench runs ``test=workload`` (latency and data) and ``test=cases``
    * - R3
-     - Root clock gates closed in reset and BIST: synchronous resets never
-       reach the write buffers, control outputs stay unknown, BIST never
-       clocks the collars.
+     - Root clock gates are closed in reset and BIST, so synchronous resets
+       never reach the write buffers, control outputs stay unknown and BIST
+       never clocks the collars.
      - serious
      - Every root gate is enabled in its domain's reset and while BIST runs
        or a start is pending. Gate enables, ``wake``, ``rst_n`` port registers
        and the crossing synchronizers run on the ungated clock.
-     - bench run ``test=resets``; every bench run in the four-state
+     - bench run ``test=resets``, and every bench run in the four-state
        simulator
    * - R4
      - A BIST start toggle fires on a reset of either side and overwrites the
@@ -63,8 +63,8 @@ their plusargs (see the testbench section of the README).
    * - R6
      - A 4-wide block over-fetches its own claimed tile and holds forever.
      - serious
-     - The right half of each window of a 4-wide block is masked: not
-       checked, not read, samples zero.
+     - The right half of each window of a 4-wide block is masked. It is
+       neither checked nor read, and its samples are zero.
      - bench run ``test=hazards``
    * - R7
      - Chain lengths per level break the 900-flop and 5% limits.
@@ -75,8 +75,8 @@ their plusargs (see the testbench section of the README).
    * - R8
      - The partition cannot reach 54% utilization with unrotated SRAMs.
      - serious
-     - The plan turned the SRAMs. Replaced by S3: the SRAMs stay unrotated
-       and the shortfall is reported with its figure.
+     - The plan turned the SRAMs, which S3 replaced. The SRAMs stay
+       unrotated and the shortfall is reported with its figure.
      - partition placement run
    * - R9
      - An output queue of 7 is one short of the registered credit loop.
@@ -114,7 +114,7 @@ their plusargs (see the testbench section of the README).
      - The interface states that a claimed tile's write may be sent only
        after every earlier FETCH that reads the tile has delivered its
        ``smp_last`` window. Otherwise the order is free.
-     - message model; bench stimulus obeys the rule
+     - message model, with bench stimulus that obeys the rule
    * - S2
      - A BIST start that meets a core reset deadlocks the handshake while the
        status still shows the previous pass.

@@ -448,9 +448,9 @@ done is set. If ``tck`` was stopped during the run, they arrive within six
 ``tck`` cycles of its restart, which is sooner than MBIST_STATUS can be loaded
 and captured. In the top-level testbench a start given with traffic in flight
 showed done at the first poll 3,060 ``clk`` cycles after its Update-DR, with
-``tck`` at 25 MHz, both on the RTL and on the final netlists. A start loaded
-while a run is in progress is acknowledged and ignored, and the running
-test's result then appears.
+``tck`` at 25 MHz, both on the RTL and on the final netlists (runs bank-s1
+and top-p4). A start loaded while a run is in progress is acknowledged and
+ignored, and the running test's result then appears.
 
 Resets
 ------

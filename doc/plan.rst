@@ -169,8 +169,8 @@ A write on a bank's port in cycle ``t`` is returned to each command on the
 port from cycle ``t + 1``, and a command in cycle ``t`` gets the data from
 before the write. A window held on the tile issues with its commands on the
 spine in cycle 3 after the write's cycle 0, one cycle after the write reached
-the bank's port, so it sees the new data. That one cycle is the whole margin:
-a register added to the command path must be matched on the write path.
+the bank's port, so it sees the new data. That one cycle is the whole margin,
+and a register added to the command path must be matched on the write path.
 
 Each bank holds ``WB_DEPTH`` = 20 entries. An incoming write marks older live
 entries of the same address as superseded, so at most one entry matches a read
@@ -315,7 +315,8 @@ and ``rst_n`` port registers, the BIST port registers and the ``clk`` side of
 each synchronizer run on the ungated clock.
 
 With no request or write in flight and the write buffers empty, all nine gates
-close and the SRAMs are deselected. Idle standard-cell power is open.
+close and the SRAMs are deselected. Idle standard-cell power is given in
+`Clock tree and power`_.
 
 Floorplan
 ---------
@@ -620,7 +621,7 @@ and times every mode at SS and FF (``make flat-timing``). It gives +75.0 ps of
 setup and +1.7 ps of hold over the whole block, and +10.0 ps of hold inside
 the partitions at FF, the same as the partition timed alone (run top-p4). The
 worst hold is a scan input whose budget counts from the mean clock arrival,
-which flat includes the partitions' registers. The core clock reaches every
+which, timed flat, includes the partitions' registers. The core clock reaches every
 register and SRAM clock pin within 50.5 ps at SS and 29.0 ps at FF.
 
 The SRAM access is 218 ps by its typical view. The partition's slack from the
@@ -698,8 +699,9 @@ Top bench coverage                     at least 90% of lines and branches       
 Top sign-off timing and electrical     81 of 81 slack and 25 of 25 electrical    top-p3
                                        items
 Scan shift simulation, final netlist   all 68 chains pass                        top-p3
-Top whole sign-off                     open
-Flat timing across the hierarchy       open
+Top whole sign-off                     all pass but the four checks of the       top-s2, top-s3
+                                       timing audit, which did not finish
+Flat timing across the hierarchy       +75.0 ps setup, +1.7 ps hold              top-p4
 =====================================  ========================================  ===============
 
 The partition's DRC deck ran on 36 of its 162 windows, and the markers of
@@ -708,8 +710,8 @@ deck, so the metal was traced to the cells' pins and no device was extracted
 (run bank-s1). The merged top GDS passed the deck on 332 of its 1,656
 windows, with 316,431 markers in the 16 rules that stock blocks also break,
 and its metal was traced to every pin (run top-s2). The SRAMs are an empty
-cell in both GDS files, because the kit ships no layout for them. The partition's utilization and the top's cell count stand
-as pending misses of the sign-off.
+cell in both GDS files, because the kit ships no layout for them. The
+partition's utilization stands as a pending miss of the sign-off.
 
 Runs quoted
 -----------
@@ -734,6 +736,16 @@ Run                What it was
                    testbench and the partition's own bench
 ``top-p3``         ``ibc_top`` with the registered gate enable, to GDS and chain
                    description, with the timing groups of sign-off
+``top-s1``         the first whole sign-off of the ``top-p3`` build, which failed
+                   the crossing check and the top's VSS drop share
+``top-p4``         ``ibc_top`` rebuilt with the reset bypass through its own AND
+                   cell, synchronizer stages kept off stretch ends and M7 pairs
+                   over the partition centres, to GDS, with flat timing
+``top-s2``         the whole sign-off of the ``top-p4`` build
+``bank-s2``        the whole sign-off of the ``bank-p2`` build again, after the
+                   reset synchronizer change
+``top-s3``         the level check and the record of the top's main figures, on
+                   the ``top-p4`` build
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench

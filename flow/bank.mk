@@ -34,7 +34,7 @@ define layout_stage
 	@grep -h '^[a-z_]*: ' $(BANK)/logs/$(notdir $(3)).log || true
 endef
 
-# Synthesis
+# Synthesize the partition
 $(BANK)/stamp/synth: $(BANK_RTL) $(BANK_SDC) $(SYNTHESIS_INPUTS) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
@@ -45,7 +45,7 @@ $(BANK)/synth/ibc_bank.v: $(BANK)/stamp/synth
 	  || { tail -n 20 $(BANK)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(BANK)/logs/synth.log
 
-# Floorplan, pins, grid and scan flops
+# Lay out the floorplan, pins, grid and scan flops
 $(BANK)/stamp/floorplan: $(BANK)/synth/ibc_bank.v flow/bank/floorplan.tcl $(COMMON_TCL) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
@@ -70,14 +70,14 @@ $(BANK)/stamp/scan: $(BANK)/3_grid.odb flow/bank/scan.tcl $(COMMON_TCL) FORCE
 $(BANK)/4_scan.odb: $(BANK)/stamp/scan
 	$(call layout_stage,flow/bank/scan.tcl,$(BANK)/3_grid.odb,$(BANK)/4_scan)
 
-# Global placement
+# Place the cells
 $(BANK)/stamp/place: $(BANK)/4_scan.odb flow/bank/place.tcl $(LOAD_TCL) $(BANK_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BANK)/5_place.odb: $(BANK)/stamp/place
 	$(call layout_stage,flow/bank/place.tcl,$(BANK)/4_scan.odb,$(BANK)/5_place,SIGNOFF_MODE=func)
 
-# Timing report in every mode
+# Report timing in every mode
 $(BANK)/stamp/timing_%: $(BANK)/5_place.odb flow/bank/timing.tcl $(LOAD_TCL) $(BANK_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
@@ -86,7 +86,7 @@ $(BANK)/reports/timing_%.rpt: $(BANK)/stamp/timing_%
 	$(call layout_stage,flow/bank/timing.tcl,$(BANK)/5_place.odb,$(BANK)/timing_$*,SIGNOFF_MODE=$*)
 	@grep -v '^read ' $(BANK)/logs/timing_$*.log > $@
 
-# Placement checks
+# Check the placement
 $(BANK)/stamp/check: $(BANK)/5_place.odb flow/bank/check.tcl $(COMMON_TCL) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
@@ -95,14 +95,14 @@ $(BANK)/reports/check.rpt: $(BANK)/stamp/check
 	$(call layout_stage,flow/bank/check.tcl,$(BANK)/5_place.odb,$(BANK)/check)
 	@grep '^check: ' $(BANK)/logs/check.log > $@
 
-# Scan chains, stitched by placement
+# Stitch the scan chains by placement
 $(BANK)/stamp/stitch: $(BANK)/5_place.odb flow/bank/stitch.tcl $(LOAD_TCL) $(BANK_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BANK)/6_stitch.odb: $(BANK)/stamp/stitch
 	$(call layout_stage,flow/bank/stitch.tcl,$(BANK)/5_place.odb,$(BANK)/6_stitch,SIGNOFF_MODE=func)
 
-# Clock tree and timing repair at the slow and fast corners
+# Build the clock tree and repair timing at the slow and fast corners
 # Every later stage times all modes at once (mode layout of the SDC).
 REPAIR_ENV := SIGNOFF_MODE=layout CORNERS="slow fast"
 
@@ -112,28 +112,28 @@ $(BANK)/stamp/cts: $(BANK)/6_stitch.odb flow/bank/cts.tcl $(LOAD_TCL) $(BANK_SDC
 $(BANK)/7_cts.odb: $(BANK)/stamp/cts
 	$(call layout_stage,flow/bank/cts.tcl,$(BANK)/6_stitch.odb,$(BANK)/7_cts,$(REPAIR_ENV))
 
-# Global route
+# Route globally
 $(BANK)/stamp/global_route: $(BANK)/7_cts.odb flow/bank/global_route.tcl $(LOAD_TCL) $(BANK_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BANK)/8_global_route.odb: $(BANK)/stamp/global_route
 	$(call layout_stage,flow/bank/global_route.tcl,$(BANK)/7_cts.odb,$(BANK)/8_global_route,$(REPAIR_ENV))
 
-# Detailed route
+# Route in detail
 $(BANK)/stamp/detail_route: $(BANK)/8_global_route.odb flow/bank/detail_route.tcl $(LOAD_TCL) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BANK)/9_detail_route.odb: $(BANK)/stamp/detail_route
 	$(call layout_stage,flow/bank/detail_route.tcl,$(BANK)/8_global_route.odb,$(BANK)/9_detail_route,$(REPAIR_ENV))
 
-# Fill, final database, DEF and netlist
+# Fill and write the final database, DEF and netlist
 $(BANK)/stamp/final: $(BANK)/9_detail_route.odb flow/bank/final.tcl flow/common/cut_resistance.tcl $(LOAD_TCL) $(BANK_SDC) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BANK)/10_final.odb: $(BANK)/stamp/final
 	$(call layout_stage,flow/bank/final.tcl,$(BANK)/9_detail_route.odb,$(BANK)/10_final,$(REPAIR_ENV))
 
-# GDS, with the kit's cells as instances
+# Merge the GDS, with the kit's cells as instances
 $(BANK)/stamp/gds: $(BANK)/10_final.odb flow/bank/gds.py FORCE
 	@scripts/stamp $@ $(BANK)/10_final.def flow/bank/gds.py
 
@@ -143,7 +143,7 @@ $(BANK)/10_final.gds: $(BANK)/stamp/gds
 	  > $(BANK)/logs/gds.log 2>&1 || { tail -n 20 $(BANK)/logs/gds.log; exit 1; }
 	@grep -h '^gds: ' $(BANK)/logs/gds.log
 
-# Scan chain description, traced through the final netlist
+# Trace the scan chain description through the final netlist
 $(BANK)/scan_chains.txt: $(BANK)/10_final.odb scripts/scan_chains.tcl
 	@echo "bank: scan_chains.txt"
 	@scripts/scan_chains.tcl $(BANK)/10_final.v ibc_bank $@
@@ -175,20 +175,20 @@ bank-chains-bad: $(BANK)/5_place.odb $(BANK)/10_final.odb $(BANK)/scan_chains.tx
 	@grep 'scan: clock clk FAIL' $(BANK)/logs/bad_edge.log || { tail -n 5 $(BANK)/logs/bad_edge.log; exit 1; }
 	@rm -rf $(BANK)/bad_clock $(BANK)/bad_edge/in
 
-# Whole sign-off of the partition
+# Sign off the whole partition
 bank-signoff: $(BANK)/10_final.gds
 	signoff run signoff/ibc_bank.toml -j 4
 
-# Early sign-off on the placed layout
+# Run early sign-off on the placed layout
 bank-early: $(BANK)/5_place.odb
 	signoff run signoff/ibc_bank.toml --early $(BANK)/5_place.def
 
-# Equivalence of the placed netlist and the RTL
+# Prove the placed netlist equal to the RTL
 bank-equiv: $(BANK)/5_place.odb
 	@echo "bank: equivalence of the placed netlist"
 	$(call prove_equal,ibc_bank,$(BANK)/equiv,$(BANK)/5_place.v,$(BANK)/synth/stages,$(BANK_RTL))
 
-# Top synthesis
+# Synthesize the top
 TOP_SYNTH := build/top-synth
 TOP_RTL := rtl/ibc_pkg.sv $(filter-out rtl/ibc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := constraints/ibc_top.sdc

@@ -34,7 +34,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(2) $(3) $(4) $(HANDOFF_SDC_TCL) $(6)
 HANDOFF_VIEWS += $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/$(1)_%.sdc)
 endef
 
-# Partition views
+# Gather the partition views
 HANDOFF_BANK := $(HANDOFF)/ibc_bank
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/ibc_bank.gds,build/bank/10_final.gds,build/bank/10_final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/ibc_bank.lef,build/bank/abstract/ibc_bank.lef,build/bank/abstract/ibc_bank.lef))
@@ -44,7 +44,7 @@ $(foreach corner,slow fast,$(eval $(call handoff_copy,$(HANDOFF_BANK)/ibc_bank_$
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/ibc_bank_chains.txt,build/bank/scan_chains.txt,build/bank/scan_chains.txt))
 $(eval $(call handoff_sdc,ibc_bank,build/bank/10_final.odb,$(BANK_VIEWS)/ibc_bank_slow.spef,constraints/ibc_bank.sdc))
 
-# Top views
+# Gather the top views
 # The top's constraints are read with the partition's slow timing view, as in its abstract.
 HANDOFF_TOP := $(HANDOFF)/ibc_top
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top.gds,build/top/10_final.gds,build/top/10_final.gds))

@@ -20,8 +20,8 @@ signoff:
 	@$(SIGNOFF_MAKE) handoff 2>&1 | tee $(SIGNOFF_LOGS)/handoff.log
 	@$(SIGNOFF_MAKE) signoff-summary
 
-# Jobs for each level's sign-off
-# The partition's runs beside the top's build, and the top's has the machine.
+# Set the jobs of each level's sign-off
+# The partition's sign-off runs beside the top's build, and the top's has the machine to itself.
 SIGNOFF_BANK_JOBS ?= 6
 SIGNOFF_JOBS ?= 12
 

@@ -73,7 +73,7 @@ $(eval $(call top_stage,flow/top/global_route.tcl,$(TOP)/7_cts.odb,$(TOP)/8_glob
 $(eval $(call top_stage,flow/top/detail_route.tcl,$(TOP)/8_global_route.odb,$(TOP)/9_detail_route,$(TOP_REPAIR)))
 $(eval $(call top_stage,flow/top/final.tcl,$(TOP)/9_detail_route.odb,$(TOP)/10_final,$(TOP_REPAIR),$(TOP_SDC) $(BANK_LIB) $(BANK_FAST_LIB) flow/common/cut_resistance.tcl))
 
-# GDS, with the partition's own GDS placed in each of its instances
+# Merge the GDS, with the partition's own GDS placed in each of its instances
 BANK_GDS ?= build/bank/10_final.gds
 KLAYOUT ?= klayout
 
@@ -86,7 +86,7 @@ $(TOP)/10_final.gds: $(TOP)/stamp/gds
 	  -r flow/top/gds.py > $(TOP)/logs/gds.log 2>&1 || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
 	@grep -h '^gds: ' $(TOP)/logs/gds.log
 
-# Scan chain description, traced through the final netlist and the partition's chains
+# Trace the scan chain description through the final netlist and the partition's chains
 BANK_CHAINS ?= build/bank/scan_chains.txt
 
 $(TOP)/scan_chains.txt: $(TOP)/10_final.odb $(BANK_CHAINS) scripts/top_chains.tcl
@@ -95,7 +95,7 @@ $(TOP)/scan_chains.txt: $(TOP)/10_final.odb $(BANK_CHAINS) scripts/top_chains.tc
 	  || { tail -n 20 $(TOP)/logs/scan_chains.log; exit 1; }
 	@tail -n 1 $(TOP)/logs/scan_chains.log
 
-# Chain tables for the integration notes
+# Write the chain tables for the integration notes
 top-chains-table: $(TOP)/chains_table.rst
 
 $(TOP)/chains_table.rst: $(TOP)/scan_chains.txt scripts/chains_table.tcl
@@ -126,7 +126,7 @@ endef
 
 $(foreach stage,5_place 7_cts 8_global_route,$(eval $(call top_timing,$(stage))))
 
-# Pictures of the floorplan and the placement
+# Draw the floorplan and placement pictures
 define top_picture
 	@echo "top: $(notdir $(2))"
 	@env PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_HIDE="$(3)" PICTURE_RESOLUTION=$(4) BANK_LEF=$(BANK_LEF) QT_QPA_PLATFORM=offscreen \
@@ -142,11 +142,11 @@ $(TOP)/floorplan.png: $(TOP)/3_grid.odb flow/top/picture.tcl
 $(TOP)/place.png: $(TOP)/5_place.odb flow/top/picture.tcl
 	$(call top_picture,$(TOP)/5_place.def,$@,$(lower_layers) M7 M8 M9,0.25)
 
-# Early sign-off on the placed layout
+# Run early sign-off on the placed layout
 top-early: $(TOP)/5_place.odb
 	signoff run signoff/ibc_top.toml --early $(TOP)/5_place.def -j 4 --out build/signoff/top-early
 
-# Floorplan and scan targets, at placement or at a later stage (CHECK_STAGE=6_stitch)
+# Check the floorplan and scan targets, at placement or at a later stage (CHECK_STAGE=6_stitch)
 CHECK_STAGE ?= 5_place
 top-check: $(TOP)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	@env CHECK_LEVEL=ibc_top CHECK_DEF=$(TOP)/$(CHECK_STAGE).def CHECK_SETTINGS=flow/top/settings.tcl BANK_LEF=$(BANK_LEF) \
@@ -189,12 +189,12 @@ build/bank/bad.def: build/bank/5_place.odb tests/cases/floorplan_bad_bank.tcl
 floorplan-check-bad: build/bank/bad.def scripts/check_floorplan.tcl tests/cases/floorplan_bad_bank_settings.tcl
 	$(call expect_faults,ibc_bank,$<,tests/cases/floorplan_bad_bank_settings.tcl,srams keepouts pins layers scan)
 
-# Floorplan and scan targets of the partition, which CI places
+# Check the partition's floorplan and scan targets, on the layout that CI places
 bank-floorplan-check: build/bank/5_place.odb scripts/check_floorplan.tcl
 	@env CHECK_LEVEL=ibc_bank CHECK_DEF=build/bank/5_place.def $(LAYOUT) scripts/check_floorplan.tcl \
 	  > build/bank/logs/check_floorplan.log 2>&1; status=$$?; grep -E '^check' build/bank/logs/check_floorplan.log; exit $$status
 
-# Partition views for the top, from the routed partition
+# Write the partition views for the top, from the routed partition
 # The SS, TT and FF views are written in separate sessions, because a
 # session with several corners gives every view the slow clock-to-output.
 BANK_ABSTRACT := build/bank/abstract

@@ -59,7 +59,7 @@ $(eval $(call top_abstract,ss,$(TOP_VIEWS)/ibc_top_slow.spef,$(VIEWS_BANK_ABSTRA
 $(eval $(call top_abstract,tt,$(TOP_VIEWS)/ibc_top_slow.spef,$(VIEWS_BANK_ABSTRACT)/ibc_bank_tt.lib))
 $(eval $(call top_abstract,ff,$(TOP_VIEWS)/ibc_top_fast.spef,$(VIEWS_BANK_ABSTRACT)/ibc_bank_ff.lib))
 
-# Flat timing of both levels in every mode at SS and FF
+# Time both levels flat in every mode at SS and FF
 # Each session loads about 2 GB and runs 4 threads, so at most FLAT_JOBS of
 # them run at once and the check never holds more than 16 threads.
 FLAT_TOP_NETLIST ?= build/top/10_final.v

@@ -42,7 +42,7 @@ The check was seen to fail: with the fault ended at 1 ns the run reports
 are caught.
 
 Eight mutants remain out of reach of the top's ports. Five (13, 22, 95, 100,
-108) only change how long the partition's clock gate stays open: at the top
+108) only change how long the partition's clock gate stays open. At the top
 ``wake`` is registered from ``req_valid | wr_valid | any_busy``, which covers
 every access, so the partition's own busy flag changes no port or status.
 One (96, the reset value of ``read_q``) loads a stale tile during reset that

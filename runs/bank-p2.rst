@@ -28,8 +28,8 @@ above the nearest leaf::
   hold buffers       2,003   -> 1,583
 
 The ``bist_en`` input had no port buffer, because buffering skips inputs under
-case analysis and later repairs removed a buffer added by hand. Placement now
-inserts it and keeps it.
+case analysis and later repairs removed a buffer added explicitly. Placement
+now inserts it and keeps it.
 
 The equivalence of the placed netlist with the RTL ended without an answer
 after ten minutes at depth 20, although it had closed in 14 s at depth 16. The

@@ -82,7 +82,7 @@ global route      -116.1      -116.1      +755.0      +25.0       2
 
 mbist equals func and capture equals shift at every stage. The two tracks of
 overflow are over the adjusted capacity only, and every edge still has free
-tracks (GRT-9010). The detailed route finished with no marker and no wiring
+tracks. The detailed route finished with no marker and no wiring
 fault (970,650 um of wire).
 
 The clock tree reaches every core register within 22.2 ps across the

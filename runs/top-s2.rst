@@ -92,7 +92,7 @@ No.   Draw     Mutant
 102   control  the core reset lost for ``u_ring.cfg_req_en``
 ====  =======  ==============================================================
 
-Mutant 14 changes only the test-mode reset path, which no bench run drives:
-a run with ``test_mode`` high that pulses ``rst_n`` and expects the ready
+Mutant 14 changes only the test-mode reset path, which no bench run drives.
+A run with ``test_mode`` high that pulses ``rst_n`` and expects the ready
 outputs to fall within two cycles would catch it. It is listed as a known
 weakness of the bench.

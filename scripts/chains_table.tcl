@@ -120,14 +120,14 @@ dict for {index chain} $chains {
   }
 }
 
-# Settings table
+# Build the settings table
 set rows [list {Port Shift Capture}]
 dict for {port modes} $settings {
   lappend rows [list "``$port``" [dict get $modes shift] [dict get $modes capture]]
 }
 set settings_table [table $rows]
 
-# Clock table
+# Build the clock table
 set rows [list {Clock {Flops, rising edge} {Flops, falling edge} {Lockup latches} {Clock gates} {Flops on no chain}}]
 dict for {port counts} $clocks {
   lappend rows [list "``$port``" [dict get $counts rise] [dict get $counts fall] [dict get $counts latches] \
@@ -135,7 +135,7 @@ dict for {port counts} $clocks {
 }
 set clock_table [table $rows]
 
-# Chain table
+# Build the chain table
 set rows [list {Chains {Flops of} Length Clocks {Lockup latches}}]
 foreach group $groups {
   set first [dict get $group first]

@@ -88,7 +88,7 @@ foreach item [concat [$block getRows] $macros] {
   set core [list [expr {min($cx0, $x0)}] [expr {min($cy0, $y0)}] [expr {max($cx1, $x1)}] [expr {max($cy1, $y1)}]]
 }
 
-# Utilization
+# Check utilization
 check utilization {
   lassign $core x0 y0 x1 y1
   set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
@@ -130,7 +130,7 @@ check utilization {
   format "%.1f%% of the core, rows %.1f%% full" $core_pct $row_pct
 }
 
-# Macro orientation and arrangement
+# Check macro orientation and arrangement
 if {$level eq "ibc_top"} {
   check partitions {
     if {[llength $macros] != 8} {
@@ -230,7 +230,7 @@ if {$level eq "ibc_top"} {
   }
 }
 
-# Keep-outs
+# Check keep-outs
 check keepouts {
   set keepout [expr {[info exists bank_keepout] ? $bank_keepout : 0.0}]
   set blocked {}
@@ -260,7 +260,7 @@ check keepouts {
   format "%d cells clear of %.2f um around %d macros" [llength $cells] $keepout [llength $macros]
 }
 
-# Pin sides and layers
+# Check pin sides and layers
 check pins {
   set faults {}
   set spine_low 0.0
@@ -334,7 +334,7 @@ check pins {
   format "%d signal pins on their edges" $count
 }
 
-# Routing layers
+# Check routing layers
 check layers {
   set faults {}
   set signal_top [expr {$level eq "ibc_top" ? "M7" : "M6"}]
@@ -396,7 +396,7 @@ check layers {
   format "signals up to %s, supply straps on %s" $signal_top [lsort [dict keys $mesh]]
 }
 
-# Scan flops and chains
+# Check scan flops and chains
 check scan {
   set faults {}
   set chains [expr {$level eq "ibc_top" ? $top_chains : $bank_chains}]

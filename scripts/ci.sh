@@ -33,30 +33,30 @@ expect_failure() {
   grep -q -- "$message" build/ci/expect.log || { echo "no '$message' in the output of: $*"; cat build/ci/expect.log; return 1; }
 }
 
-# Sign-off of the sources, the bench, its coverage and its mutants on both levels, side by side
+# Sign off the sources, the bench, its coverage and its mutants on both levels, side by side
 check top-function signoff run signoff/ibc_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-top &
 top_job=$!
 check bank-function signoff run signoff/ibc_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bank &
 bank_job=$!
 
-# Partition flow through global placement, with its own checks
+# Run the partition flow through global placement, with its own checks
 check bank-place make bank-place
 check bank-equiv make bank-equiv
 check bank-early signoff run signoff/ibc_bank.toml --early build/bank/5_place.def -j 4 --out build/signoff/ci-bank-early
 
-# Top synthesis and its constraints
+# Synthesize the top and check its constraints
 check top-synth make top-synth
 check top-early signoff run signoff/ibc_top.toml --early build/top-synth/ibc_top.v -j 4 --out build/signoff/ci-top-early
 
-# Four-state simulation after reset, and its failing case
+# Run the four-state simulation after reset, and its failing case
 check xprop make xprop
 check xprop-bad make xprop-bad
 
-# Floorplan and scan targets, on the placed partition and on a bad input
+# Check the floorplan and scan targets, on the placed partition and on a bad input
 check floorplan make bank-floorplan-check
 check floorplan-bad make floorplan-check-bad
 
-# Hand-off and sign-off summaries on bad inputs
+# Check the hand-off and sign-off summaries on bad inputs
 check handoff-bad make handoff-bad
 check summary-bad make signoff-summary-bad
 

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Hand-off manifest
-# Usage: handoff_manifest.sh FOLDER VIEW... (views relative to FOLDER)
 set -e
+
+# Take the folder and the views inside it
 folder=$1
 shift
 if [ $# -eq 0 ]; then

@@ -86,7 +86,7 @@ if {$loaded} {
   puts "targets: $logic_count logic cells, $hold_count hold buffers, $tree_buffers clock tree buffers"
 }
 
-# SLVT share of instances
+# Measure the SLVT share of instances
 set name "SLVT share"
 if {!$loaded} {
   unmeasured $name "32%" $load_error
@@ -97,7 +97,7 @@ if {!$loaded} {
   result $name [percent $share] "32%" [expr {$share <= 32.0 ? "PASS" : "FAIL"}] "$slvt_count of $logic_count"
 }
 
-# Hold buffer area
+# Measure the hold buffer area
 # Hold repair runs with the clock tree, so before the tree there is nothing to judge.
 set name "hold buffer area"
 if {!$loaded} {
@@ -110,7 +110,7 @@ if {!$loaded} {
     [format "%.1f of %.1f um2" $hold_area $logic_area]
 }
 
-# Utilization of the partition
+# Measure the partition's utilization
 if {$level eq "ibc_bank"} {
   set name "utilization"
   if {!$loaded} {
@@ -124,7 +124,7 @@ if {$level eq "ibc_bank"} {
   }
 }
 
-# Channel widths of the top
+# Measure the top's channel widths
 if {$level eq "ibc_top"} {
   set name "widest channel"
   if {!$loaded} {
@@ -169,7 +169,7 @@ if {$level eq "ibc_top"} {
   }
 }
 
-# Core clock skew
+# Measure the core clock skew
 # Late arrivals at every edge-triggered sink of clk are compared, so that the derate does not count as
 # skew. A partition's own sinks come in through the insertion delays written by its own run.
 set name "core skew"
@@ -235,7 +235,7 @@ if {!$loaded} {
   }
 }
 
-# BIST length from the bench log
+# Read the BIST length from the bench log
 if {$level eq "ibc_top"} {
   set name "BIST cycles"
   set log $::env(TARGETS_BENCH_LOG)
@@ -255,7 +255,7 @@ if {$level eq "ibc_top"} {
   }
 }
 
-# Summary
+# Print the summary
 set failed [llength [lsearch -all -index 3 $results FAIL]]
 puts "targets: $level, [expr {[llength $results] - $failed}] passed, $failed failed"
 if {$failed > 0} {

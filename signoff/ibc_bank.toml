@@ -1,3 +1,5 @@
+# ibc_bank sign-off
+
 include = "signoff/ibc_bank.limits.toml"
 design = "designs/ibc_bank.json"
 

@@ -1,7 +1,12 @@
+# ibc_top sign-off
+
 include = ["signoff/ibc_top.limits.toml", "signoff/ibc_top.power.toml"]
 design = "design.json"
+
+# Give every tool ten times its time-out
 # The timing audit of each mode runs on one thread and searches from each of
-# the 967 ports twice, about 70 minutes a mode at SS on a loaded machine
+# the 967 ports twice, which takes about 70 minutes a mode at SS on a loaded
+# machine.
 patience = 10
 
 [files]

@@ -27,7 +27,7 @@ checks:
 	  $(CHECKS_MAIN_MAKE) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; echo "checks: PASS"
 
-# Kit cell models for netlists
+# Collect the kit's cell models for netlists
 # The kit ships regular-Vt models only. Copies are renamed for the LVT and SLVT cells that the netlists
 # use, and the primitives are kept once, since every file of the kit declares them again. The
 # platform's own flop rewrite for Verilator (dff.v) is left out, because it repeats the kit's flops.
@@ -47,7 +47,7 @@ $(CELLS)/cells.f:
 	done; done
 	@ls $(CELLS)/*.v | sed 's|^|$(CURDIR)/|' > $@
 
-# Unknown control outputs after reset
+# Check for unknown control outputs after reset
 # Set XPROP_NETLIST to the top's netlist and the partition's to run on gates.
 XPROP_NETLIST ?=
 XPROP := $(CHECKS)/xprop
@@ -84,7 +84,7 @@ xprop-bad:
 	    echo "xprop-bad: PASS, the lost reset was caught"; \
 	  else echo "xprop-bad: FAIL, the lost reset was not caught"; exit 1; fi
 
-# Scan shift through every chain
+# Simulate scan shift through every chain
 # Words: name, top module, netlists (the top module's first), chain description.
 SCAN := $(CHECKS)/scan
 
@@ -138,7 +138,7 @@ scan-shift-bad: $(CELLS)/cells.f
 	$(call scan_fault,missing)
 	@echo "scan-shift-bad: PASS, every fault was caught"
 
-# Figures of the targets that sign-off does not measure
+# Measure the targets that sign-off does not
 TARGETS := $(CHECKS)/targets
 
 # Take the latest placed or routed database of each level
@@ -190,7 +190,7 @@ targets-bad:
 	@grep -q -E 'BIST cycles +[0-9]+ .* FAIL' $(TARGETS)/bad/top.log || { echo "targets-bad: FAIL, BIST length not failed"; exit 1; }
 	@echo "targets-bad: PASS, both were caught"
 
-# Unit benches in the simulator and in Verilator
+# Run the unit benches in the simulator and in Verilator
 # Each entry gives a name, the top, its files and plusargs. Runs with a +fault plusarg must fail.
 UNIT := $(CHECKS)/unit
 UNIT_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4

@@ -16,7 +16,7 @@ NETLIST_PERIOD_NS ?= 1.0
 .PHONY: bist-netlist bist-netlist-bad idle-power idle-power-bad idle-power-runs idle-power-wires \
   idle-power-windows idle-power-ratio
 
-# Top-level testbench on both netlists with the kit's cell models
+# Run the top-level testbench on both netlists with the kit's cell models
 # Words: plusargs, log, more files.
 netlist_bench = $(SIM) $(SIM_NETLIST) rtl/ibc_pkg.sv -f $(CELLS)/cells.f $(NETLIST_SRAM_MODEL) $(NETLIST_TOP) \
   $(NETLIST_BANK) tb/ibc_ref.sv tb/ibc_tb.sv $(3) $(call SIM_TOP,ibc_tb) $(1) +period_ns=$(NETLIST_PERIOD_NS) > $(2) 2>&1
@@ -31,7 +31,7 @@ status=$$?; last=$$(grep -v '^- ' $(1) | tail -n 1); reason=""; \
   fi
 endef
 
-# BIST through the TAP
+# Run BIST through the TAP
 BIST_CYCLES_LIMIT := 10000
 NETLIST_BIST ?= $(NETLIST_CHECKS)/bist
 
@@ -70,7 +70,7 @@ bist-netlist-bad:
 	  { echo "bist-netlist-bad: FAIL, BIST did not report the stuck bit"; exit 1; }
 	@echo "bist-netlist-bad: PASS, the stuck bit was caught"
 
-# Idle standard-cell power against full load
+# Compare idle standard-cell power with full load
 # The extracted parasitics are taken where they exist, and otherwise each level's wires are estimated
 # from its placement.
 IDLE_POWER_LIMIT := 15
@@ -98,7 +98,7 @@ idle-power:
 	  $(NETLIST_MAKE) -j 2 idle-power-windows && $(NETLIST_MAKE) idle-power-ratio; \
 	  status=$$?; echo "idle-power: finished in $$(( $$(date +%s) - start )) s"; exit $$status
 
-# Gate-level runs with their activity dumps, two at a time
+# Run the netlists with their activity dumps, two at a time
 idle-power-runs: $(CELLS)/cells.f
 	@for file in $(NETLIST_TOP) $(NETLIST_BANK) $(NETLIST_SRAM_MODEL) $(NETLIST_DUMP); do \
 	  test -f $$file || { echo "idle-power: FAIL, no $$file"; exit 1; }; done
@@ -131,7 +131,7 @@ idle-power-wires:
 	$(if $(POWER_TOP_SPEF),,$(call power_estimate,ibc_top,$(POWER_TOP_DB),$(power_top_spef)))
 	$(if $(POWER_BANK_SPEF),,$(call power_estimate,ibc_bank,$(POWER_BANK_DB),$(power_bank_spef)))
 
-# Power of each window in the timer, at the typical corner
+# Measure each window's power in the timer, at the typical corner
 POWER_LOG_workload = $(POWER_WORKLOAD_LOG)
 POWER_VCD_workload = $(POWER_WORKLOAD_VCD)
 POWER_LOG_idle = $(POWER_IDLE_LOG)
