@@ -11,9 +11,11 @@ module fakeram_256x128 (
   logic [127:0] memory [256];
 
   // Planted read fault, off unless +sram_fault=BANK.MACRO.WORD.BIT names this
-  // macro (MACRO 0 holds tile bits 127:0, 1 the rest). The bit then reads as 0
-  // until +sram_fault_ns, if given, so that a later BIST can run clean. The
-  // macro is found by its instance path, which the netlists keep.
+  // macro (MACRO 0 holds tile bits 127:0, 1 the rest). The plusarg takes a
+  // comma-separated list, of which the first entry for this macro counts. The
+  // bit then reads as 0 until +sram_fault_ns, if given, so that a later BIST
+  // can run clean. The macro is found by its instance path, which the
+  // netlists keep.
   bit fault_on;
   int fault_word;
   int fault_bit;
@@ -29,18 +31,34 @@ module fakeram_256x128 (
   initial begin
     string spec;
     string path;
+    string entry;
+    int first;
     int bank;
     int macro;
+    int word;
+    int bit_index;
     fault_on = 1'b0;
     fault_word = 0;
     fault_bit = 0;
     fault_end_ns = 0.0;
     if ($value$plusargs("sram_fault=%s", spec)) begin
       path = $sformatf("%m");
-      if ($sscanf(spec, "%d.%d.%d.%d", bank, macro, fault_word, fault_bit) == 4) begin
-        fault_on = path_has(path, $sformatf("u_bank%0d.", bank))
-                   && path_has(path, macro == 1 ? "u_sram_high" : "u_sram_low");
+
+      // Walk the list
+      first = 0;
+      for (int index = 0; index <= spec.len(); index++) begin
+        if (index < spec.len() && spec.getc(index) != ",") continue;
+        entry = spec.substr(first, index - 1);
+        first = index + 1;
+        if (fault_on || $sscanf(entry, "%d.%d.%d.%d", bank, macro, word, bit_index) != 4) continue;
+        if (path_has(path, $sformatf("u_bank%0d.", bank))
+            && path_has(path, macro == 1 ? "u_sram_high" : "u_sram_low")) begin
+          fault_on = 1'b1;
+          fault_word = word;
+          fault_bit = bit_index;
+        end
       end
+
       if (!$value$plusargs("sram_fault_ns=%f", fault_end_ns)) fault_end_ns = 0.0;
     end
   end

@@ -25,7 +25,7 @@ PLUSARGS_errors := +test=errors
 PLUSARGS_resets := +test=resets
 PLUSARGS_ring := +test=ring
 PLUSARGS_tap := +test=tap
-PLUSARGS_bist_resets := +test=bist_resets +sram_fault=6.0.165.49 +sram_fault_ns=32000
+PLUSARGS_bist_resets := +test=bist_resets +sram_fault=0.0.32.0,1.1.255.127,2.0.165.49,3.1.128.64,4.1.200.112,5.0.99.127,6.0.77.19,7.1.254.3 +sram_fault_ns=32000
 PLUSARGS_idle := +test=idle
 PLUSARGS_cases := +test=cases
 

@@ -1847,6 +1847,41 @@ module ibc_tb;
     wait_idle(1000, "stored tiles after core reset");
   endtask
 
+  // With test_mode high the core takes rst_n directly, which must still hold
+  // the ports in reset and let them go again
+  task automatic reset_core_in_test_mode();
+    bit steady;
+    $display("resets: core reset with test_mode high");
+    wait_idle(1000, "before test mode");
+
+    // Raise test_mode with rst_n high
+    test_mode = 1;
+    steady = 1;
+    for (int n = 0; n < 50; n++) begin
+      @(posedge clk);
+      if (req_ready !== 1'b1 || wr_ready !== 1'b1) steady = 0;
+    end
+    if (!steady) fail("req_ready or wr_ready fell when test_mode rose with rst_n high");
+
+    // Pulse rst_n and wait for the configuration
+    core_reset(12);
+    wait_config_after_reset("after a core reset with test_mode high");
+
+    // Drop test_mode and use the stored tiles
+    test_mode = 0;
+    steady = 1;
+    for (int n = 0; n < 50; n++) begin
+      @(posedge clk);
+      if (req_ready !== 1'b1 || wr_ready !== 1'b1) steady = 0;
+    end
+    if (!steady) fail("req_ready or wr_ready fell when test_mode fell");
+    set_all_regions(1);
+    push_write(tile_index(9, 9), 1);
+    push_request(ibc_words::fetch_to(rng, 5, 5, 30, 30, 4, 4, 5));
+    push_request(ibc_words::fetch_to(rng, 6, 6, 100, 50, 5, 4, 6));
+    wait_idle(1000, "traffic after a core reset with test_mode high");
+  endtask
+
   task automatic test_resets();
     int value;
     bit ignored;
@@ -1910,6 +1945,8 @@ module ibc_tb;
     if (out[17:0] != 0) fail($sformatf("MBIST_STATUS 0x%05h after a TAP reset with no BIST", out[17:0]));
     push_request(ibc_words::fetch_to(rng, 4, 4, 3, 3, 6, 6, 4));
     wait_idle(1000, "data after a TAP reset");
+
+    reset_core_in_test_mode();
   endtask
 
   task automatic run_bist(string what, bit expect_done, output int cycles);
@@ -2082,6 +2119,9 @@ module ibc_tb;
     int value;
     bit [63:0] out;
     tap_check_on = 1;
+
+    // Plant faults at words 32 and up only. The tiles that this run writes and
+    // reads before the faults end lie in words 0 to 31 of every bank.
     set_all_regions(1);
     for (int t = 0; t < 128; t++) push_write(t, 1);
     settle_buffer();
@@ -2636,27 +2676,48 @@ module ibc_tb;
   // ---------------------------------------------------------------------------
   // Start-up and run selection
 
-  // Expect the fail bit of a macro with a planted fault, 2 + 2 * bank + macro
-  // in MBIST_STATUS, and no pass
+  // Expect the fail bit 2 + 2 * bank + macro of every macro with a planted
+  // fault in MBIST_STATUS, and no pass. The SRAM model takes only the first
+  // fault of a macro, so a macro named twice is a mistake in the run.
   task automatic plan_bist_result();
     string spec;
+    string entry;
+    int first;
     int bank;
     int macro;
     int word;
     int bit_index;
+    int faults;
     bist_expected = 18'b11;
     fault_end_ns = 0.0;
     if (!$value$plusargs("sram_fault=%s", spec)) return;
-    if ($sscanf(spec, "%d.%d.%d.%d", bank, macro, word, bit_index) != 4 || bank < 0 || bank >= BANKS
-        || macro < 0 || macro > 1 || word < 0 || word > 255 || bit_index < 0 || bit_index > 127) begin
-      fail($sformatf("cannot read +sram_fault=%s", spec));
-      return;
-    end
-    bist_expected = 18'b01;
-    bist_expected[2 + 2 * bank + macro] = 1'b1;
     if (!$value$plusargs("sram_fault_ns=%f", fault_end_ns)) fault_end_ns = 0.0;
-    $display("planted SRAM fault: bank %0d macro %0d word %0d bit %0d, until %0.0f ns, MBIST_STATUS 0x%05h expected",
-             bank, macro, word, bit_index, fault_end_ns, bist_expected);
+
+    // Read the list
+    faults = 0;
+    first = 0;
+    for (int index = 0; index <= spec.len(); index++) begin
+      if (index < spec.len() && spec.getc(index) != ",") continue;
+      entry = spec.substr(first, index - 1);
+      first = index + 1;
+      if ($sscanf(entry, "%d.%d.%d.%d", bank, macro, word, bit_index) != 4 || bank < 0 || bank >= BANKS
+          || macro < 0 || macro > 1 || word < 0 || word > 255 || bit_index < 0 || bit_index > 127) begin
+        fail($sformatf("cannot read fault %s of +sram_fault", entry));
+        continue;
+      end
+      if (bist_expected[2 + 2 * bank + macro]) begin
+        fail($sformatf("+sram_fault names bank %0d macro %0d twice", bank, macro));
+        continue;
+      end
+      bist_expected[2 + 2 * bank + macro] = 1'b1;
+      faults++;
+      $display("planted SRAM fault: bank %0d macro %0d word %0d bit %0d, until %0.0f ns",
+               bank, macro, word, bit_index, fault_end_ns);
+    end
+
+    if (faults == 0) fail($sformatf("no fault in +sram_fault=%s", spec));
+    bist_expected[1] = 1'b0;
+    $display("%0d planted SRAM faults, MBIST_STATUS 0x%05h expected", faults, bist_expected);
   endtask
 
   initial begin
