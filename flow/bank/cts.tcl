@@ -18,7 +18,7 @@ detailed_placement
 
 # Take the SRAM clock pins off the gated clock
 # The tree builder would give the SRAMs a branch of their own, balanced apart from the
-# registers; hung on the register tree afterwards, they see the registers' latency.
+# registers. Hung on the register tree afterwards, they see the registers' latency.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

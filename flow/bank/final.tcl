@@ -6,8 +6,9 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 # Fill the rows
-# Plain fillers of both flavors only: decap cells placed after routing can break
-# spacing to the wires, and a filler must match the implant of its neighbors.
+# Only plain fillers of both flavors are used, because decap cells placed after
+# routing can break spacing to the wires and a filler must match the implant of
+# its neighbors.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement

@@ -9,7 +9,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid
+# Draw the core grid
 # Rails on M1 and M2 follow the rows, M5 straps run north over the SRAMs and M6 straps carry the pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,7 +20,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM grid
+# Join the SRAM supply bars
 # The SRAM's supply bars are horizontal on M4 and meet the core's M5 straps by vias.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2.16 0 2.16 0}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -4,8 +4,9 @@ source [file dirname [info script]]/../common/platform.tcl
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 
-# Pins sit on M5 along the south edge, which faces the spine.
-# Groups run west to east with the clock in the middle of the die.
+# Set the pin pitch and group gap
+# Pins sit on M5 along the south edge, which faces the spine, and the groups
+# run west to east with the clock in the middle of the die.
 set pitch 0.192
 set gap 0.960
 set die [$block getDieArea]

@@ -11,7 +11,7 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
 # Buffer the inputs that buffer_ports leaves out
 # Ports under case analysis in some mode (bist_en, scan_en) get no buffer there.
-# Later repairs remove buffers that were put in by hand, so these are kept by dont_touch.
+# Later repairs remove buffers that a script inserts itself, so these are kept by dont_touch.
 set block [ord::get_db_block]
 foreach term [$block getBTerms] {
   set net [$term getNet]

@@ -12,7 +12,7 @@ source [file dirname [info script]]/cut_resistance.tcl
 # Extract the slow and fast corners
 # The kit's rcx_patterns.rules holds a single model (DensityModel 0), the
 # nominal RC that the platform's wire values were correlated to. The SS
-# corner therefore gets no maximum RC and the FF corner no minimum RC: both
+# corner therefore gets no maximum RC and the FF corner no minimum RC. Both
 # files carry the same nominal wires, and the corners differ by their cell
 # libraries alone.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -10,8 +10,9 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 # Fill the spine rows
-# Plain fillers of both flavors only: decap cells placed after routing can break
-# spacing to the wires, and a filler must match the implant of its neighbors.
+# Only plain fillers of both flavors are used, because decap cells placed after
+# routing can break spacing to the wires and a filler must match the implant of
+# its neighbors.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
