@@ -491,8 +491,11 @@ The buffer's SRAM macros are simulated with the project's own model of the
 kit's ``fakeram_256x128``: a write replaces the word, and read data is valid
 the cycle after a read. BIST and data results rest on that model.
 
-For tests of BIST, the model can read one bit of one word as 0. The plusarg
-``+sram_fault=BANK.MACRO.WORD.BIT`` names it (macro 0 holds tile bits 127:0,
-macro 1 the rest), and ``+sram_fault_ns`` ends the fault at that time. A whole
-BIST run must then end with done set, pass clear and exactly the fail bit of
-that macro set in MBIST_STATUS.
+For tests of BIST, the model can read one bit of one word as 0 in each
+macro. The plusarg ``+sram_fault`` takes a comma-separated list of
+``BANK.MACRO.WORD.BIT`` entries (macro 0 holds tile bits 127:0, macro 1 the
+rest), and each macro takes the first entry that names it. ``+sram_fault_ns``
+ends every fault at that time. A whole BIST run must then end with done set,
+pass clear and exactly the fail bits of the named macros set in MBIST_STATUS.
+Run ``test=bist_resets`` plants one fault in each partition, alternating
+between the low and the high macro, and expects MBIST_STATUS 0x25A65.
