@@ -459,6 +459,11 @@ Each clock domain has its own reset. Hold ``rst_n`` low for at least 8 ``clk``
 cycles. Within 6 cycles after ``rst_n`` falls, ``req_ready``, ``wr_ready`` and
 ``smp_valid`` are low, and they stay low while ``rst_n`` is low.
 
+With ``test_mode`` high, ``rst_n`` passes the synchronizer and reaches the
+core's reset register at the next ``clk`` edge, so the tester controls it
+cycle by cycle. The effects below are the same in both modes, and raising or
+lowering ``test_mode`` with ``rst_n`` high does not reset the core.
+
 ===============  ==============================================================
 Reset alone      Effect
 ===============  ==============================================================
