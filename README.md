@@ -146,10 +146,10 @@ reference model (`tb/ibc_ref.sv`). Each run is named by its plusargs.
 | `+test=hazards` | CLAIMs queued behind long or held fetches, 4-wide blocks, riding CLAIMs, invalid regions, repeated writes and CLAIMs |
 | `+test=stress +seed=N` | random decoder traffic with random back-pressure |
 | `+test=errors` | invalid regions, malformed requests and the hold timeout |
-| `+test=resets` | each reset alone in mid-traffic, and an access in the first cycle after it |
+| `+test=resets` | each reset alone in mid-traffic, an access in the first cycle after it, and the core reset with `test_mode` high |
 | `+test=ring` | register ring reads, writes, enables, counters and frames of other nodes |
 | `+test=tap` | TAP instructions, BIST through the TAP under traffic, and the status after BIST |
-| `+test=bist_resets +sram_fault=6.0.165.49 +sram_fault_ns=32000` | TAP and core resets before and during a BIST run, with one SRAM bit of bank 6 held at 0 that every BIST run must report exactly, and a clean run once it is gone |
+| `+test=bist_resets +sram_fault=LIST +sram_fault_ns=32000` | TAP and core resets before and during a BIST run, with one SRAM bit held at 0 in one macro of every partition (the list is in `design.json`), which every BIST run must report exactly, and a clean run once the faults are gone |
 | `+test=idle` | no traffic, for idle power |
 | `+test=cases` | the protocol models' twelve counterexamples as directed cases, with exact cycles and the write each tile must hold |
 
