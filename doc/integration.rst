@@ -276,7 +276,14 @@ Liberty at SS, TT and FF               ``bank-abstract``               ``top-abs
 SPEF, slow and fast                    ``bank-spef``                   ``top-spef``
 SDC for func, mbist, shift and         ``handoff``                     ``handoff``
 capture
+Scan chain description                 ``bank-final``                  ``top-final``
 =====================================  ==============================  ==============================
+
+Each level's folder holds ``NAME.gds``, ``NAME.lef``, ``NAME.v``,
+``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``, ``NAME_slow.spef``,
+``NAME_fast.spef``, ``NAME_MODE.sdc`` for each mode and ``NAME_chains.txt``.
+``build/handoff/MANIFEST.txt`` gives each file's size and SHA-256 checksum and
+the commit it was built from.
 
 The SRAMs are an empty cell in both GDS files, because the kit ships no
 layout for them, so the memory's own layout must be merged at chip level. The
