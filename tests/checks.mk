@@ -168,8 +168,15 @@ targets:
 targets-bank:
 	$(call report_targets,ibc_bank,$(TARGETS_BANK_DB),constraints/ibc_bank.sdc,$(TARGETS_BANK_SPEF),)
 
+# Run the bench when its log is missing, since the BIST figure comes from it
+build/bench/verilator/tap/run.log:
+	@echo "targets: running the bench for its BIST figure"
+	@mkdir -p build/checks
+	@$(MAKE) --no-print-directory -f tb/bench.mk bench-verilator > build/checks/bench.log 2>&1 \
+	  || { tail -n 20 build/checks/bench.log; echo "targets: FAIL, the bench failed"; exit 1; }
+
 # The top's skew takes the partition's insertion delays from its run
-targets-top:
+targets-top: $(TARGETS_BENCH_LOG)
 	@test -f $(TARGETS)/ibc_bank.clock || $(CHECKS_MAKE) targets-bank > /dev/null || true
 	$(call report_targets,ibc_top,$(TARGETS_TOP_DB),constraints/ibc_top.sdc,$(TARGETS_TOP_SPEF),$(TARGETS_BENCH_LOG))
 
