@@ -303,10 +303,10 @@ constraints in each mode, so they hold plain commands and need neither.
 Open items
 ----------
 
-The design is not signed off. The partition passed its whole sign-off (run
-bank-s2), and the top passed every check but the four that share the timing
-audit (clocks, sdc, constrained and exceptions), which did not finish within
-their time-out (runs top-s2 and top-s3).
+In one ``make signoff`` from a clean checkout (run clean-1) the partition
+signed off, also with the release bars, and the top passed every check that
+judges the design, the timing audit among them. The top's sign-off record
+still lacks the audit's figures, and its release run has not been made.
 
 The partition's utilization is 49.4% of its core in the final layout, against
 the required 54%. The upright SRAMs fix the core at 84.24 um tall, the 2:1

@@ -690,26 +690,28 @@ Verification and sign-off
 =====================================  ========================================  ===============
 Check                                  Result                                    Run
 =====================================  ========================================  ===============
-Partition sign-off                     SIGNOFF PASS, 27 checks passed            bank-s1
-Partition bench coverage               100% of lines and branches                bank-s1
-Partition mutants caught               30 of 30 over all modules, 18 of 20 in    bank-s1
-                                       control logic
-Top mutants caught                     29 of 30, 18 of 20 in control logic       landing checks
-Top bench coverage                     at least 90% of lines and branches        landing checks
-Top sign-off timing and electrical     81 of 81 slack and 25 of 25 electrical    top-p3
-                                       items
-Scan shift simulation, final netlist   all 68 chains pass                        top-p3
-Top whole sign-off                     all pass but the four checks of the       top-s2, top-s3
-                                       timing audit, which did not finish
-Flat timing across the hierarchy       +75.0 ps setup, +1.7 ps hold              top-p4
+Partition sign-off                     SIGNOFF PASS, 29 checks passed, and       clean-1
+                                       SIGNOFF PASS with the release bars
+Partition bench coverage               100% of lines and branches                clean-1
+Partition mutants caught               30 of 30 over all modules, 18 of 20 in    clean-1
+                                       control logic, 27 of 30 and 15 of 20 by
+                                       the top-level bench alone
+Top sign-off                           29 checks that judge the design passed,   clean-1
+                                       the timing audit among them; the record
+                                       lacked the audit's figures
+Top record of the audit's figures      not yet written, open                     clean-1
+Top mutants caught                     30 of 30, 18 of 20 in control logic       clean-1
+Top bench coverage                     99.3% of lines, 95.5% of branches         clean-1
+Scan shift simulation, final netlist   all 68 chains pass                        clean-1
+Flat timing across the hierarchy       +75.0 ps setup, +1.7 ps hold              clean-1
 =====================================  ========================================  ===============
 
 The partition's DRC deck ran on 36 of its 162 windows, and the markers of
 the 13 rules that stock blocks also break were not judged. The kit has no LVS
 deck, so the metal was traced to the cells' pins and no device was extracted
-(run bank-s1). The merged top GDS passed the deck on 332 of its 1,656
+(run clean-1). The merged top GDS passed the deck on 332 of its 1,656
 windows, with 316,431 markers in the 16 rules that stock blocks also break,
-and its metal was traced to every pin (run top-s2). The SRAMs are an empty
+and its metal was traced to every pin (run clean-1). The SRAMs are an empty
 cell in both GDS files, because the kit ships no layout for them. The
 partition's utilization stands as a pending miss of the sign-off.
 
@@ -746,6 +748,10 @@ Run                What it was
                    reset synchronizer change
 ``top-s3``         the level check and the record of the top's main figures, on
                    the ``top-p4`` build
+``top-a1``         the cost of the top's timing audit, with the crossing bounds
+                   narrowed and the reports compared in every mode
+``clean-1``        one ``make signoff`` of both levels from a fresh clone, with the
+                   project's checks, the hand-off and the partition's release
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench
