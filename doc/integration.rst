@@ -57,14 +57,16 @@ The block contains its whole core clock tree, from the ``clk`` pin along the
 spine to the top's root gate and into the eight partitions. Timed flat on the
 final netlists with extracted parasitics, the core clock reaches its 53,892
 register and SRAM clock pins 371.5 to 422.1 ps after the ``clk`` pin at SS,
-and 223.4 to 252.5 ps after it at FF (``make flat-timing``, run top-p4). Treat
+and 223.4 to 252.5 ps after it at FF (``make flat-timing``, runs top-p4 and
+clean-1). Treat
 the ``clk`` pin as a sink with this insertion delay when you balance the
 chip's tree. The port budgets below count from the mean arrival at the
-block's registers, which lies within that range, so clock the registers on
-your side of the ports at about the same time. The top's Liberty views also
-carry clock tree path arcs on ``clk``, 337.8 to 403.4 ps at SS for a rising
-edge with no input slew. They come from the top timed with the partitions'
-views, and the flat figures above are the closer ones.
+top's own registers, 412.0 ps at SS, 305.6 ps at TT and 246.3 ps at FF in
+sign-off (run clean-1), so clock the registers on your side of the ports at
+about the same time. The top's Liberty views also carry clock tree path arcs
+on ``clk``, 337.8 to 403.4 ps at SS for a rising edge with no input slew
+(``make top-abstract``, run top-p4). They come from the top timed with the
+partitions' views, and the flat figures above are the closer ones.
 
 Port timing
 -----------
