@@ -57,8 +57,8 @@ The block contains its whole core clock tree, from the ``clk`` pin along the
 spine to the top's root gate and into the eight partitions. Timed flat on the
 final netlists with extracted parasitics, the core clock reaches its 53,892
 register and SRAM clock pins 371.5 to 422.1 ps after the ``clk`` pin at SS,
-and 223.4 to 252.5 ps after it at FF (``make flat-timing``, runs top-p4 and
-clean-1). Treat
+and 223.4 to 252.5 ps after it at FF (``make flat-timing``, run top-p4, whose
+skew of 50.5 ps at SS and 29.0 ps at FF run clean-1 measured again). Treat
 the ``clk`` pin as a sink with this insertion delay when you balance the
 chip's tree. The port budgets below count from the mean arrival at the
 top's own registers, 412.0 ps at SS, 305.6 ps at TT and 246.3 ps at FF in
