@@ -11,17 +11,23 @@ signoff:
 	@$(SIGNOFF_MAKE) signoff-bank-build
 	@echo "signoff: running the sign-off of ibc_bank beside the top's build"
 	@( $(call signoff_level,ibc_bank,$(SIGNOFF_BANK_JOBS)) ) > /dev/null & bank=$$!; \
-	  $(SIGNOFF_MAKE) signoff-top-build; built=$$?; wait $$bank; \
-	  tail -n 3 $(SIGNOFF_LOGS)/ibc_bank.log; [ $$built -eq 0 ]
-	@echo "signoff: running the sign-off of ibc_top"
-	@$(call signoff_level,ibc_top,$(SIGNOFF_JOBS))
-	@echo "signoff: running the project's checks"
-	@$(SIGNOFF_MAKE) checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log
-	@$(SIGNOFF_MAKE) handoff 2>&1 | tee $(SIGNOFF_LOGS)/handoff.log
+	  $(SIGNOFF_MAKE) signoff-top-build; built=$$?; \
+	  if [ $$built -eq 0 ]; then \
+	    echo "signoff: running the sign-off of ibc_top beside the project's checks and the hand-off views"; \
+	    ( $(call signoff_level,ibc_top,$(SIGNOFF_JOBS)) ) > /dev/null & top=$$!; \
+	    $(SIGNOFF_MAKE) checks > $(SIGNOFF_LOGS)/checks.log 2>&1; tail -n 1 $(SIGNOFF_LOGS)/checks.log; \
+	    $(SIGNOFF_MAKE) handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1; tail -n 1 $(SIGNOFF_LOGS)/handoff.log; \
+	    wait $$top; \
+	  fi; \
+	  wait $$bank; \
+	  for level in $(SIGNOFF_LEVELS); do [ -f $(SIGNOFF_LOGS)/$$level.log ] && tail -n 3 $(SIGNOFF_LOGS)/$$level.log; done; \
+	  [ $$built -eq 0 ]
 	@$(SIGNOFF_MAKE) signoff-summary
 
 # Set the jobs of each level's sign-off
-# The partition's sign-off runs beside the top's build, and the top's has the machine to itself.
+# The partition's sign-off runs beside the top's build, and the top's beside the project's checks.
+# The top's sign-off spends most of its time in one single-threaded timing audit a mode, so the
+# checks and the partition's last steps use cores that it leaves idle.
 SIGNOFF_BANK_JOBS ?= 6
 SIGNOFF_JOBS ?= 12
 
