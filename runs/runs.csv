@@ -13,3 +13,4 @@ top-s3,ibc_top,1b1faa9,sign-off (record),58.1,0,4.2,2,0,8018.7,82.0,levels pass 
 top-a1,ibc_top,715d999,timing audit probe,,,,,,,,crossing bounds narrowed to the capture pins reached; per-port search unchanged within load noise; reports identical in four modes
 clean-1,ibc_bank,d5c5468,make signoff (clean clone),13.8,0,5.4,0,0,4250.7,49.4,SIGNOFF PASS; release SIGNOFF PASS; build 3 min; sign-off 44 min at 6 jobs
 clean-1,ibc_top,d5c5468,make signoff (clean clone),58.1,0,4.2,,0,8018.7,,29 checks pass incl. timing audit (clocks sdc constrained exceptions); record lacked the audit figures; build 13 min; sign-off 131 min at 12 jobs; checks fail on partition utilization only after the bench-log fix
+top-r1,ibc_top,d5c5468,timing audit (record),,,,,,,,four audit checks pass; exceptions 15 over 1034 endpoints; max delay 1.0 ns; 86566 timed endpoints written to the record; 142 min at 12 jobs
