@@ -58,10 +58,10 @@ spine to the top's root gate and into the eight partitions. Timed flat on the
 final netlists with extracted parasitics, the core clock reaches its 53,892
 register and SRAM clock pins 371.5 to 422.1 ps after the ``clk`` pin at SS,
 and 223.4 to 252.5 ps after it at FF (``make flat-timing``, run top-p4, whose
-skew of 50.5 ps at SS and 29.0 ps at FF run clean-1 measured again). Treat
-the ``clk`` pin as a sink with this insertion delay when you balance the
-chip's tree. The port budgets below count from the mean arrival at the
-top's own registers, 412.0 ps at SS, 305.6 ps at TT and 246.3 ps at FF in
+skew of 50.5 ps at SS and 29.0 ps at FF runs clean-1 and clean-2 measured
+again). Treat the ``clk`` pin as a sink with this insertion delay when you
+balance the chip's tree. The port budgets below count from the mean arrival
+at the top's own registers, 412.0 ps at SS, 305.6 ps at TT and 246.3 ps at FF in
 sign-off (run clean-1), so clock the registers on your side of the ports at
 about the same time. The top's Liberty views also carry clock tree path arcs
 on ``clk``, 337.8 to 403.4 ps at SS for a rising edge with no input slew
@@ -305,10 +305,10 @@ constraints in each mode, so they hold plain commands and need neither.
 Open items
 ----------
 
-In one ``make signoff`` from a clean checkout (run clean-1) the partition
-signed off, also with the release bars, and the top passed every check that
-judges the design, the timing audit among them. The top's sign-off record
-still lacks the audit's figures, and its release run has not been made.
+In one ``make signoff`` from a clean checkout (run clean-2, commit 502e7a1)
+both levels signed off, and the partition also with the release bars.
+The top's release run on that build had not ended when these notes were
+written.
 
 The partition's utilization is 49.4% of its core in the final layout, against
 the required 54%. The upright SRAMs fix the core at 84.24 um tall, the 2:1

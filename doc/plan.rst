@@ -690,28 +690,30 @@ Verification and sign-off
 =====================================  ========================================  ===============
 Check                                  Result                                    Run
 =====================================  ========================================  ===============
-Partition sign-off                     SIGNOFF PASS, 29 checks passed, and       clean-1
+Partition sign-off                     SIGNOFF PASS, 29 checks passed, and       clean-2
                                        SIGNOFF PASS with the release bars
-Partition bench coverage               100% of lines and branches                clean-1
-Partition mutants caught               30 of 30 over all modules, 18 of 20 in    clean-1
+Partition bench coverage               100% of lines and branches                clean-2
+Partition mutants caught               30 of 30 over all modules, 18 of 20 in    clean-2
                                        control logic, 27 of 30 and 15 of 20 by
                                        the top-level bench alone
-Top sign-off                           29 checks that judge the design passed,   clean-1
-                                       the timing audit among them; the record
-                                       lacked the audit's figures
-Top record of the audit's figures      not yet written, open                     clean-1
-Top mutants caught                     30 of 30, 18 of 20 in control logic       clean-1
-Top bench coverage                     99.3% of lines, 95.5% of branches         clean-1
-Scan shift simulation, final netlist   all 68 chains pass                        clean-1
-Flat timing across the hierarchy       +75.0 ps setup, +1.7 ps hold              clean-1
+Top sign-off                           SIGNOFF PASS, 30 checks passed, DRC and   clean-2
+                                       the timing audit among them
+Top record of the audit's figures      written, and compared in the sign-off     top-r1,
+                                       of run clean-2                            clean-2
+Top release                            started on the build of run clean-2, not  clean-2
+                                       ended at the time of writing
+Top mutants caught                     30 of 30, 18 of 20 in control logic       clean-2
+Top bench coverage                     99.3% of lines, 95.5% of branches         clean-2
+Scan shift simulation, final netlist   all 68 chains pass                        clean-2
+Flat timing across the hierarchy       +75.0 ps setup, +1.7 ps hold              clean-2
 =====================================  ========================================  ===============
 
 The partition's DRC deck ran on 36 of its 162 windows, and the markers of
 the 13 rules that stock blocks also break were not judged. The kit has no LVS
 deck, so the metal was traced to the cells' pins and no device was extracted
-(run clean-1). The merged top GDS passed the deck on 332 of its 1,656
+(run clean-2). The merged top GDS passed the deck on 332 of its 1,656
 windows, with 316,431 markers in the 16 rules that stock blocks also break,
-and its metal was traced to every pin (run clean-1). The SRAMs are an empty
+and its metal was traced to every pin (run clean-2). The SRAMs are an empty
 cell in both GDS files, because the kit ships no layout for them. The
 partition's utilization stands as a pending miss of the sign-off.
 
@@ -752,6 +754,11 @@ Run                What it was
                    narrowed and the reports compared in every mode
 ``clean-1``        one ``make signoff`` of both levels from a fresh clone, with the
                    project's checks, the hand-off and the partition's release
+``top-r1``         the record of the top's timing audit figures, on the build of
+                   ``clean-1``
+``clean-2``        one ``make signoff`` of both levels from a fresh clone, both
+                   signed off, with the project's checks, the hand-off and the
+                   release runs of both levels
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench

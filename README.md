@@ -13,36 +13,32 @@ memory BIST and an IEEE 1149.1 TAP.
 
 The partition, with its two SRAMs standing at the short ends, is pictured in
 `doc/images/bank_place.png`. Both pictures come from `make pictures` on the
-placed layouts of runs bank-p2 and top-p4, which the clean run rebuilt with
+placed layouts of runs bank-p2 and top-p4, which the clean runs rebuilt with
 the same cell areas.
 
 ## Status
 
 The figures below come from one `make signoff` run from a fresh clone of
-commit d5c5468 (run clean-1). Later commits change documents, the target
-report's bench step, the tools page and the pending list, not the design, its
-constraints or its layout scripts.
+commit 502e7a1 (run clean-2). Later commits change only the run
+records and the documents, not the design, its constraints or its layout
+scripts.
 
-* `ibc_bank` is signed off: SIGNOFF PASS in run clean-1, and SIGNOFF PASS
+* `ibc_bank` is signed off: SIGNOFF PASS in run clean-2, and SIGNOFF PASS
   with `signoff run --release` on the same build.
-* `ibc_top` passed all 29 of its checks that judge the design in run
-  clean-1, the timing audit among them. Its record item failed, because the
-  record (`runs/signoff.csv`) lacked the audit's four figures, which no
-  earlier run had produced. A run that writes them takes about two hours,
-  since only three of the four modes' audits fit in memory side by side, and
-  it stands open in `signoff/pending`. The top's release run has not been
-  made, so release 1.0 is not declared yet.
+* `ibc_top` is signed off: SIGNOFF PASS in run clean-2, with all 30 of its
+  checks passed, DRC and the timing audit among them. Its release run on
+  the same build had not ended when these figures were written.
 * One target stays open: the partition's utilization, 49.4% against the
   required 54%. Upright SRAMs fix the core's height at 84.24 um, the smallest
   2:1 outline then holds more area than the function fills, and reaching 54%
   would take about 16% more cell area than the logic has. The design
   specification derives this, and it stands in `signoff/pending` for the
-  customer to settle.
+  customer to settle. It is the only failure of the project's checks.
 
 Figures that rest on the SRAM's typical-only timing and power views are
 estimates.
 
-| Target | Required | Measured in run clean-1 |
+| Target | Required | Measured in run clean-2 |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +13.8 ps, hold +5.4 ps over four modes and three corners (estimate, SRAM typical view); top: setup +58.1 ps, hold +4.2 ps over four modes at SS and FF (estimate, partition views) |
 | Flat timing across the hierarchy | every mode at SS and FF | setup +75.0 ps, hold +1.7 ps (a scan input against the flat mean clock arrival); inside the partitions hold +10.0 ps at FF |
@@ -62,14 +58,17 @@ estimates.
 | DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; top: none on 332 of 1,656 windows |
 | Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20; partition 30 of 30 and 18 of 20 with the partition bench, 27 of 30 and 15 of 20 with the top-level bench alone, as a release counts them |
 
-Run clean-1 is recorded in `runs/clean-1.rst` with the wall time of each
-build and sign-off (192 minutes in all). Besides sign-off, `make checks` runs
-the project's own checks: the four-state simulation after reset, the scan
-shift through all 68 chains, flat timing, BIST and idle power on the final
-netlists, the unit benches and the target report. All pass except the target
-report, which fails on the partition's utilization alone. `make handoff`
+Run clean-2 is recorded in `runs/clean-2.rst` with the wall time of each
+build and sign-off (164 minutes in all) and the results of both releases.
+Besides sign-off, `make signoff` runs the project's own checks (`make
+checks`): the four-state simulation after reset, the scan shift through all
+68 chains, flat timing, BIST and idle power on the final netlists, the unit
+benches and the target report. All pass except the target report, which
+fails on the partition's utilization alone, so `make signoff` ends with a
+failing status until that target is settled. `make handoff`
 gathers the views that chip integration needs, as the integration notes
-describe.
+describe; in run clean-2 it built 26 views of 679.0 MB, none missing or
+empty, and listed each with its size and checksum.
 
 Some faults stay out of the bench's reach, and are listed here. At the top,
 control mutants 95 and 102 survive. They change the BIST fail map while a run
