@@ -306,9 +306,8 @@ Open items
 ----------
 
 In one ``make signoff`` from a clean checkout (run clean-2, commit 502e7a1)
-both levels signed off, and the partition also with the release bars.
-The top's release run on that build had not ended when these notes were
-written.
+both levels signed off and passed the release bars on that build. Release
+1.0 is the design of that commit.
 
 The partition's utilization is 49.4% of its core in the final layout, against
 the required 54%. The upright SRAMs fix the core at 84.24 um tall, the 2:1

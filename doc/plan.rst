@@ -700,8 +700,7 @@ Top sign-off                           SIGNOFF PASS, 30 checks passed, DRC and  
                                        the timing audit among them
 Top record of the audit's figures      written, and compared in the sign-off     top-r1,
                                        of run clean-2                            clean-2
-Top release                            started on the build of run clean-2, not  clean-2
-                                       ended at the time of writing
+Top release                            SIGNOFF PASS with the release bars        clean-2
 Top mutants caught                     30 of 30, 18 of 20 in control logic       clean-2
 Top bench coverage                     99.3% of lines, 95.5% of branches         clean-2
 Scan shift simulation, final netlist   all 68 chains pass                        clean-2

@@ -104,6 +104,12 @@ of 20 in control (75%, at least 70). Survivors 1, 13, 22, 95, 96, 100, 108
 and 110 stay listed.
 
 The top's release started at 14:30, once the top's sign-off had reached its
-timing audit, at six jobs and low priority beside that audit. It had not
-ended when this record was written, and the release of the top is therefore
-not yet declared.
+timing audit, at six jobs and low priority beside that audit, and took
+221 minutes::
+
+  SIGNOFF PASS ibc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its mutants are counted with the top-level bench, the design's own, and it
+catches 30 of 30 and 18 of 20 in control. Survivors 95 and 102 stay listed.
+With both levels passing the release bars, the design of commit 502e7a1 is
+release 1.0.

@@ -15,4 +15,4 @@ clean-1,ibc_bank,d5c5468,make signoff (clean clone),13.8,0,5.4,0,0,4250.7,49.4,S
 clean-1,ibc_top,d5c5468,make signoff (clean clone),58.1,0,4.2,,0,8018.7,,29 checks pass incl. timing audit (clocks sdc constrained exceptions); record lacked the audit figures; build 13 min; sign-off 131 min at 12 jobs; checks fail on partition utilization only after the bench-log fix
 top-r1,ibc_top,d5c5468,timing audit (record),,,,,,,,four audit checks pass; exceptions 15 over 1034 endpoints; max delay 1.0 ns; 86566 timed endpoints written to the record; 142 min at 12 jobs
 clean-2,ibc_bank,502e7a1,make signoff (clean clone),13.8,0,5.4,0,0,4250.7,49.4,SIGNOFF PASS; release SIGNOFF PASS in 63 min at 3 jobs; build 2 min; sign-off 40 min at 6 jobs
-clean-2,ibc_top,502e7a1,make signoff (clean clone),58.1,0,4.2,,0,8018.7,,SIGNOFF PASS with 30 checks incl. DRC and the timing audit; build 8 min; sign-off 153 min at 12 jobs; checks fail on partition utilization only; release started beside the audit, not ended at the time of the record
+clean-2,ibc_top,502e7a1,make signoff (clean clone),58.1,0,4.2,,0,8018.7,,SIGNOFF PASS with 30 checks incl. DRC and the timing audit; build 8 min; sign-off 153 min at 12 jobs; checks fail on partition utilization only; release SIGNOFF PASS in 221 min at 6 jobs beside the audit

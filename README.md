@@ -18,16 +18,17 @@ the same cell areas.
 
 ## Status
 
-The figures below come from one `make signoff` run from a fresh clone of
-commit 502e7a1 (run clean-2). Later commits change only the run
-records and the documents, not the design, its constraints or its layout
-scripts.
+Release 1.0 is the design of commit 502e7a1. Both levels are signed off and
+pass `signoff run --release`. The figures below come from one `make signoff`
+run from a fresh clone of that commit (run clean-2). Later commits change
+only the run records and the documents, not the design, its constraints or
+its layout scripts.
 
 * `ibc_bank` is signed off: SIGNOFF PASS in run clean-2, and SIGNOFF PASS
   with `signoff run --release` on the same build.
 * `ibc_top` is signed off: SIGNOFF PASS in run clean-2, with all 30 of its
-  checks passed, DRC and the timing audit among them. Its release run on
-  the same build had not ended when these figures were written.
+  checks passed, DRC and the timing audit among them, and SIGNOFF PASS
+  with `signoff run --release` on the same build.
 * One target stays open: the partition's utilization, 49.4% against the
   required 54%. Upright SRAMs fix the core's height at 84.24 um, the smallest
   2:1 outline then holds more area than the function fills, and reaching 54%
