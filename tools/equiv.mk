@@ -1,0 +1,41 @@
+# Equivalence of a top level with hardened partitions
+
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+# Prove a top-level netlist with hardened partitions equal to its RTL
+# Words: top, folder, netlist, synthesis stages, sources, partitions.
+# The partitions are boxes, compared at their pins. Every clock is listed, so
+# the control rule is off, and glitches and crossings are left to sign-off.
+# The scan outputs leave both designs, because the RTL ties the top's own
+# low and the netlist drives them from the stitched chains.
+TOP_CLOCKS := 'clk', 'ring_clk', 'tck'
+
+define prove_equal_top
+	@rm -rf $(2)/in
+	@mkdir -p $(2)/in
+	@sed -e '/^    scan_out,$$/d' -e 's/^ output \[\([0-9]*\):0\] scan_out;/ wire [\1:0] scan_out;/' $(3) > $(2)/in/net.v
+	@grep -q '^ wire \[[0-9]*:0\] scan_out;' $(2)/in/net.v || { echo "equiv: no scan_out port taken off $(3)"; exit 1; }
+	@cp -r $(4) $(2)/in/stages
+	@gatesyn ref --top $(1) $(addprefix --lib ,$(ASAP7_LIBS)) $(addprefix --blackbox ,$(6)) --remove-port scan_out \
+	  -o $(2)/in/ref.v --findings $(2)/in/ref.found $(5) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(ASAP7_LIBS)))']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(TOP_CLOCKS)]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: 4" \
+	  "budget_wall_s: 1800" > $(2)/job.yaml
+	@cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -n 3 eqcheck.log; exit $$status
+endef
