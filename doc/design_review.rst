@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone,
 by working concrete cases through it. A second reading of the plan added
-cases S1 to S3. Each row gives the failing case, its severity, the fix or the
+cases S1 to S3, and the comparison of release 1.0 with IEEE 1149.1 added E1
+and E2, which release 1.1 fixes. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the README).
 
@@ -130,3 +131,24 @@ their plusargs (see the testbench section of the README).
        short ends of the partition, and its utilization is reported as
        measured.
      - floorplan check (macro orientation)
+   * - E1
+     - A chip test program written from IEEE 1149.1, or a chip TAP linked to
+       this one, expects the instruction and MBIST_CTRL's start to take
+       effect on the falling edge of ``tck`` in Update-IR and Update-DR.
+       Release 1.0 takes them on the rising edge that leaves those states,
+       so with ``tck`` held low after Update-DR no BIST run starts.
+     - serious
+     - ECO 1 (release 1.1). The instruction register and the start request
+       take the inverted ``tck``, and one new gate lets the start leave on
+       that edge.
+     - bench run ``test=tap_update`` for the start, seen at the ports. The
+       instruction register's edge reaches no port. It is covered by the
+       TAP unit testbench and by the equivalence of the ECO's netlist with
+       the patched RTL, which pairs every register's clock by source and edge
+   * - E2
+     - The shortest ``trst_n`` and ``ring_rst_n`` pulses that reset their
+       domains are not specified, so a chip's reset generator has no bound.
+     - minor
+     - The interface gives 10 ns for ``trst_n`` and 2 ``ring_clk`` cycles
+       for ``ring_rst_n``.
+     - bench run ``test=tap_update``

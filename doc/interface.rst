@@ -332,6 +332,39 @@ data register shift least significant bit first. The block has no
 boundary-scan register, so it has no EXTEST or SAMPLE/PRELOAD, which the
 chip's pad ring provides.
 
+Each register changes on the edge of ``tck`` that IEEE 1149.1 gives it.
+
+=====================================  ====================================================
+Register                               Changes
+=====================================  ====================================================
+Controller state, shift stages of the  rising edge of ``tck``
+instruction and data registers
+Instruction register                   falling edge of ``tck`` in Update-IR (the shifted
+                                       instruction) and in Test-Logic-Reset (IDCODE), and
+                                       at once while ``trst_n`` is low (IDCODE)
+MBIST_CTRL update stage (start)        falling edge of ``tck`` in Update-DR
+MBIST_STATUS                           rising edge of ``tck`` that leaves Update-DR
+                                       (cleared by a start), then as `Running BIST`_ gives
+``tdo`` and ``tdo_en``                 falling edge of ``tck``
+=====================================  ====================================================
+
+Release 1.0 took the instruction and the start on the rising edge that leaves
+Update-IR or Update-DR, and IDCODE on a rising edge in Test-Logic-Reset.
+Release 1.1 corrects this by an ECO, described in Greybull-IBC integration
+notes, section ECO 1.
+
+The IDCODE is 0x1BC10001.
+
+=======  =====================  ========  ==========================================
+Bits     Field                  Value     Note
+=======  =====================  ========  ==========================================
+31:28    version                0x1
+27:12    part number            0xBC10
+11:1     manufacturer identity  0x000     set to the chip owner's JEDEC code at chip
+                                          integration
+0        fixed                  1         required by IEEE 1149.1
+=======  =====================  ========  ==========================================
+
 ============  ====================  ======  ============  =====================================
 Instruction   Code                  Length  Capture-DR    Data register
 ============  ====================  ======  ============  =====================================
@@ -402,10 +435,12 @@ Running BIST
 Start a run and read its result from Run-Test/Idle as follows.
 
 #. Load MBIST_CTRL (1000).
-#. Shift a single 1 into the data register and pass Update-DR. This clears
-   MBIST_STATUS and sends the start to ``clk`` as a request and acknowledge.
-   Give ``tck`` at least one more cycle in Run-Test/Idle, after which it can
-   stop for the whole run.
+#. Shift a single 1 into the data register and pass Update-DR. On the
+   falling edge of ``tck`` in Update-DR the start is sent to ``clk`` as a
+   request and acknowledge. If the handshake of an earlier start is still in
+   progress, the request follows as soon as it completes. ``tck`` can stop low
+   after that falling edge for the whole run. The rising edge that leaves
+   Update-DR clears MBIST_STATUS.
 #. Load MBIST_STATUS (1001).
 #. Poll by shifting one bit at a time. Each Capture-DR takes the status anew,
    and the bit that comes out first is done.
@@ -425,9 +460,13 @@ A clean run reads 0x00003. A run in which only macro 0 of bank 6 failed
 reads 0x04001.
 
 BIST holds the request and write channels, waits for the traffic in flight
-and then runs, as `Ordering where requests meet`_ gives. On an idle core a run
-takes 2,580 ``clk`` cycles from the cycle in which the synchronized start is
-seen to the cycle in which done is set.
+and then runs, as `Ordering where requests meet`_ gives. The request passes a
+two-flop synchronizer, so the BIST controller sees the start in the ``clk``
+cycle after the second or third rising edge of ``clk`` that follows the
+falling edge of ``tck`` in Update-DR. On an idle core a run takes 2,580
+``clk`` cycles from the cycle in which the synchronized start is seen to the
+cycle in which done is set, and ``req_ready`` falls within 8 ``clk`` cycles of
+that falling edge of ``tck``.
 
 =============  ======  ======================================================
 Phase          Cycles  Work
@@ -450,13 +489,19 @@ and captured. In the top-level testbench a start given with traffic in flight
 showed done at the first poll 3,060 ``clk`` cycles after its Update-DR, with
 ``tck`` at 25 MHz, both on the RTL and on the final netlists (runs bank-s1
 and top-p4). A start loaded while a run is in progress is acknowledged and
-ignored, and the running test's result then appears.
+ignored, and the running test's result then appears. Testbench run
+``tap_update`` stops ``tck`` low after its falling edge in Update-DR for 4 us
+and expects 0x00003 at the first MBIST_STATUS read after ``tck`` restarts.
 
 Resets
 ------
 
 Each clock domain has its own reset. Hold ``rst_n`` low for at least 8 ``clk``
-cycles. Within 6 cycles after ``rst_n`` falls, ``req_ready``, ``wr_ready`` and
+cycles, ``ring_rst_n`` for at least 2 ``ring_clk`` cycles (20 ns) and
+``trst_n`` for at least 10 ns, which it needs with or without ``tck``.
+``rst_n`` and ``ring_rst_n`` are sampled on their clocks, so a shorter pulse can
+be missed. ``trst_n`` acts at once on the TAP's set/reset flops, whose minimum
+pulse width the 10 ns cover many times over. Within 6 cycles after ``rst_n`` falls, ``req_ready``, ``wr_ready`` and
 ``smp_valid`` are low, and they stay low while ``rst_n`` is low.
 
 With ``test_mode`` high, ``rst_n`` passes the synchronizer and reaches the

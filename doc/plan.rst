@@ -684,6 +684,69 @@ The output queue and the tracker alone take 28,624 of the 39,267 cells. The
 later syntheses of the changed RTL gave 38,092 to 38,173 cells, so the
 planned size of the top's own logic is about 38,200 cells.
 
+ECO 1: TAP update timing
+------------------------
+
+Release 1.1 is release 1.0 with one functional ECO, which moves the TAP's
+updates to the edges of IEEE 1149.1 (Greybull-IBC interface, section Test
+access port). The RTL stays frozen at release 1.0 (commit 502e7a1), and so do
+its constraints and layout scripts, so ``make`` still rebuilds release 1.0's
+databases. The RTL and bench changes are one patch, ``eco/eco1_tap_update.patch``,
+which make applies to a copy under ``build/eco1/src``. The layout change is
+the stage ``flow/top/eco1.tcl`` on the routed top of release 1.0.
+
+In the patched RTL the instruction register, ``start_pending`` and
+``start_req`` are clocked on the falling edge of ``tck``. The start request's
+next state becomes ``!ack & (request | pending | load)`` and the pending
+flag's ``(request | ack) & (load | pending)``, so a start leaves on the
+falling edge in Update-DR unless a handshake is in progress, in which case
+it waits as before.
+
+=========================================  ===========  ===================================
+Change in the routed netlist               New cells    How
+=========================================  ===========  ===================================
+``instruction[3:0]``, ``start_pending``    none         clock pins moved to the inverted
+and ``start_req`` on the falling edge                   ``tck`` that already clocks ``tdo``
+Pending flag without ``load`` in its       none         one AO32 input moved from ``!load``
+first term                                              to ``!start_req``
+Start request with ``load``                one AND2     ``!pending & !load`` into the AOI21
+=========================================  ===========  ===================================
+
+The kit's set/reset flop captures on the rising edge only, so the six flops
+keep their cells and places and take the inverted clock in metal. No cell of
+the request's cone combines ``!pending`` with ``!load``, so that term needs one
+new gate, placed on fillers next to the AOI21.
+
+The stage keeps a copy of every net's routing, reroutes the six nets whose
+pins change, and then the small nets of the cells near any pin that the
+router leaves open, at 0.5, 1.0 and 1.5 um. Every other net then takes its
+copy back, because the router also reshapes patches of nets far from the
+edit, and the whole layout is checked again.
+
+The ECO's own sign-off configuration compares the result with the routed top
+of release 1.0. These bounds follow from the patch. The bound on rerouted
+nets allows the six changed nets and about ten neighbours around each of at
+most five pins that the router cannot reach otherwise.
+
+==================  =====  ===============================================
+Figure              Bound  Reason
+==================  =====  ===============================================
+``cells_added``     1      the AND2 (fillers are not counted)
+``cells_removed``   0      fillers alone give way
+``cells_moved``     0      no placed cell moves
+``cells_resized``   0      no cell changes its size
+``nets_rerouted``   60     six changed nets and their neighbours
+==================  =====  ===============================================
+
+The kinds of ``[frozen]`` kept are ports, pins, pin order, outline and
+placement. The netlist and its logic change with the function, the ``tck``
+tree gains six sinks on its inverted branch and loses them on a leaf, and the
+new gate is drawn in every base layer, so those kinds are not kept.
+
+The new falling-edge flops form half-cycle paths with the rest of the TAP,
+20 ns in func and mbist and 5 ns in shift and capture. They are timed as
+they stand and need no exception.
+
 Verification and sign-off
 -------------------------
 
