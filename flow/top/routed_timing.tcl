@@ -12,26 +12,29 @@ source $platform/setRC.tcl
 source $flow_dir/../common/cut_resistance.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-# Report each corner, and the TAP's paths on their own
+# Report each corner, and the worst paths into the TAP's registers
 set mode $::env(SIGNOFF_MODE)
-set report [open $::env(STAGE_OUT).rpt w]
+set report $::env(STAGE_OUT).rpt
+file delete $report
+set tap_pins [get_pins -quiet {u_tap.*/D}]
+puts "timing: [llength $tap_pins] data pins of the TAP's registers"
+if {![llength $tap_pins]} {
+  error "timing: no data pin of the TAP's registers found"
+}
 set failed 0
 foreach corner [sta::corners] {
   set name [$corner name]
   set setup [worst_slack -corner $name -max]
   set hold [worst_slack -corner $name -min]
-  set tap_registers [get_cells -quiet {u_tap.*}]
-  puts $report "mode $mode, corner $name: setup $setup ps, hold $hold ps"
-  puts $report [with_output_to_variable text {report_checks -corner $name -path_delay max -group_path_count 1}]
-  puts $report [with_output_to_variable text {report_checks -corner $name -path_delay min -group_path_count 1}]
-  puts $report [with_output_to_variable text {report_checks -corner $name -path_delay max -to $tap_registers -group_path_count 1}]
-  puts $report [with_output_to_variable text {report_checks -corner $name -path_delay min -to $tap_registers -group_path_count 1}]
+  report_checks -corner $name -path_delay max -group_path_count 1 >> $report
+  report_checks -corner $name -path_delay min -group_path_count 1 >> $report
+  report_checks -corner $name -path_delay max -to $tap_pins -group_path_count 3 -format end >> $report
+  report_checks -corner $name -path_delay min -to $tap_pins -group_path_count 3 -format end >> $report
   puts [format "timing: mode %s at %s, setup WNS %.1f ps, hold WNS %.1f ps" $mode $name $setup $hold]
   if {$setup < 0 || $hold < 0} {
     set failed 1
   }
 }
-close $report
 
 if {$failed} {
   puts "timing: FAIL, negative slack in mode $mode"
