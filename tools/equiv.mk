@@ -5,21 +5,26 @@ include tools/tools.mk
 endif
 
 # Prove a top-level netlist with hardened partitions equal to its RTL
-# Words: top, folder, netlist, synthesis stages, sources, partitions.
+# Words: top, folder, netlist, sources, partitions.
 # The partitions are boxes, compared at their pins. Every clock is listed, so
 # the control rule is off, and glitches and crossings are left to sign-off.
 # The scan outputs leave both designs, because the RTL ties the top's own
-# low and the netlist drives them from the stitched chains.
+# low and the netlist drives them from the stitched chains. The three resets
+# are held for 12 cycles, longer than the synchronizers take, and a register
+# that no reset sets, as in the data paths, may start in any state. The
+# proof takes no synthesis stages as hints: an ECO's netlist is no longer the
+# one they describe, and with them the search for the ECO's relation ran out
+# of its budget, where without them it ended in two minutes.
 TOP_CLOCKS := 'clk', 'ring_clk', 'tck'
+TOP_RESETS := rst_n: 0, ring_rst_n: 0, trst_n: 0
 
 define prove_equal_top
 	@rm -rf $(2)/in
 	@mkdir -p $(2)/in
 	@sed -e '/^    scan_out,$$/d' -e 's/^ output \[\([0-9]*\):0\] scan_out;/ wire [\1:0] scan_out;/' $(3) > $(2)/in/net.v
 	@grep -q '^ wire \[[0-9]*:0\] scan_out;' $(2)/in/net.v || { echo "equiv: no scan_out port taken off $(3)"; exit 1; }
-	@cp -r $(4) $(2)/in/stages
-	@gatesyn ref --top $(1) $(addprefix --lib ,$(ASAP7_LIBS)) $(addprefix --blackbox ,$(6)) --remove-port scan_out \
-	  -o $(2)/in/ref.v --findings $(2)/in/ref.found $(5) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
+	@gatesyn ref --top $(1) $(addprefix --lib ,$(ASAP7_LIBS)) $(addprefix --blackbox ,$(5)) --remove-port scan_out \
+	  -o $(2)/in/ref.v --findings $(2)/in/ref.found $(4) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -32,8 +37,10 @@ define prove_equal_top
 	  "coarse_cells: true" \
 	  "clock: [$(TOP_CLOCKS)]" \
 	  "control_rule: off" \
+	  "reset: {$(TOP_RESETS)}" \
+	  "reset_cycles: 12" \
+	  "unset_registers: chosen_after_reset" \
 	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
 	  "threads: 4" \
 	  "budget_wall_s: 1800" > $(2)/job.yaml
 	@cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
