@@ -18,12 +18,12 @@ ECO1_FROZEN := $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv tests/unit/test/*)
 ECO1_RTL := $(ECO1_SRC)/rtl/ibc_pkg.sv $(addprefix $(ECO1_SRC)/,$(filter-out rtl/ibc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 ECO1_START := $(TOP)/10_final
 
-.PHONY: eco1-src eco1-synth eco1-final eco1-timing eco1-equiv eco1-bench-case eco1-checks
+.PHONY: eco1-src eco1-synth eco1-final eco1-timing eco1-equiv eco1-equiv-release eco1-equiv-bad eco1-bench-case eco1-checks
 
 eco1-src: $(ECO1_SRC)/patched
 eco1-synth: $(ECO1)/synth/ibc_top.v
 eco1-final: $(ECO1)/11_eco.gds $(ECO1)/scan_chains.txt $(ECO1)/synth/ibc_top.v
-eco1-checks: eco1-timing eco1-equiv eco1-bench-case
+eco1-checks: eco1-timing eco1-equiv eco1-equiv-bad eco1-bench-case
 
 # Copy the frozen sources and apply the patch to the copy
 $(ECO1)/stamp/src: $(ECO1_FROZEN) $(ECO1_PATCH) FORCE
@@ -102,7 +102,19 @@ eco1-timing: $(ECO1_MODES:%=$(ECO1_TIMING)/release_%.rpt) $(ECO1_MODES:%=$(ECO1_
 # Prove the ECO's netlist equal to the patched RTL
 eco1-equiv: $(ECO1)/11_eco.odb $(ECO1_SRC)/patched
 	@echo "eco1: equivalence of the ECO's netlist with the patched RTL"
-	$(call prove_equal_top,ibc_top,$(ECO1)/equiv,$(ECO1)/11_eco.v,build/top-synth/stages,$(ECO1_RTL),ibc_bank)
+	$(call prove_equal_top,ibc_top,$(ECO1)/equiv,$(ECO1)/11_eco.v,$(ECO1_RTL),ibc_bank)
+
+# Prove release 1.0's netlist against the patched RTL, which must fail
+eco1-equiv-release: $(ECO1_START).odb $(ECO1_SRC)/patched
+	$(call prove_equal_top,ibc_top,$(ECO1)/equiv-release,$(ECO1_START).v,$(ECO1_RTL),ibc_bank)
+
+eco1-equiv-bad:
+	@echo "eco1: equivalence of release 1.0's netlist with the patched RTL, which must fail"
+	@if $(MAKE) --no-print-directory eco1-equiv-release > $(ECO1)/logs/equiv-bad.log 2>&1; then \
+	  echo "eco1: release 1.0's netlist passed as the patched RTL"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO1)/equiv-release/eqcheck.log \
+	  || { tail -n 5 $(ECO1)/logs/equiv-bad.log; echo "eco1: the proof failed for another reason"; exit 1; }
+	@echo "eco1: release 1.0's netlist differs from the patched RTL, as expected"
 
 # Run the new bench case on the patched copy, and on the frozen RTL, where it must fail
 # The patched copy also runs the TAP runs whose log gives the BIST figure.
