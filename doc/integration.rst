@@ -120,10 +120,10 @@ Reset           Apply                                        After the release
                                                              ``ring_clk`` cycles, so
                                                              ``ring_clk`` must run. Every region
                                                              is invalid.
-``ring_rst_n``  low                                          ring words at the first four
+``ring_rst_n``  low for at least 2 ``ring_clk`` cycles         ring words at the first four
                                                              ``ring_clk`` edges are dropped
-``trst_n``      low, with ``tms`` held high across the       the TAP is in Test-Logic-Reset with
-                release                                      IDCODE selected
+``trst_n``      low for at least 10 ns, with ``tms`` held    the TAP is in Test-Logic-Reset with
+                high across the release                      IDCODE selected
 ==============  ===========================================  ====================================
 
 ``req_ready``, ``wr_ready`` and ``smp_valid`` fall within 6 ``clk`` cycles of
@@ -301,6 +301,44 @@ choose the mode from the environment variable ``SIGNOFF_MODE`` and take the
 mean clock arrival from a procedure of the sign-off installation. The
 hand-off SDC files are written by the timer after it has read those
 constraints in each mode, so they hold plain commands and need neither.
+
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 changes the TAP alone. The instruction register takes a new
+instruction, and MBIST_CTRL's start takes effect, on the falling edge of
+``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires (Greybull-IBC
+interface, section Test access port). The change is an ECO on the routed top
+of release 1.0. One AND2 was added on filler sites next to the TAP, six TAP
+flops and one gate input were moved to other nets in metal, and the nets near
+those pins were rerouted. Every other cell and wire of the top, and the whole
+partition with its views, is unchanged. Greybull-IBC design specification,
+section ECO 1, gives the edit and its bounds, and run clean-3 its figures.
+
+Re-verify the following at chip level with the top's new hand-off views.
+
+* Your JTAG test program, and any TAP linked in series with this one: the
+  instruction now changes on the falling edge in Update-IR, and a BIST start
+  leaves on the falling edge in Update-DR, after which ``tck`` may stop low
+  for the whole run.
+* Chip timing with the new netlist, Liberty and SPEF of ``ibc_top``. The ports
+  and their budgets are unchanged. Inside the TAP, paths from the rising to
+  the falling edge of ``tck`` take half a cycle.
+* DRC and LVS of the merged GDS around the TAP, where the new gate and wires
+  lie.
+* Scan test patterns, which must be generated again from the new netlist. The
+  chains and their description are unchanged. The six flops that now capture
+  on the falling edge stay on no chain, as in release 1.0, because they are
+  the kit's set/reset flops, which have no scan twin, and because the TAP must
+  keep its state while the chains shift. The TAP's flops on no chain now
+  capture on the falling edge of ``tck`` in capture mode.
+* The minimum reset pulses, which release 1.1 specifies: ``trst_n`` low for
+  10 ns and ``ring_rst_n`` for 2 ``ring_clk`` cycles.
+
+The IDCODE's manufacturer identity (bits 11 to 1) is 0x000. It must be set to
+the chip owner's JEDEC code before tape-out, which changes the constant
+``IDCODE`` of the RTL package and the Capture-DR logic of the TAP's data
+register.
 
 Open items
 ----------
