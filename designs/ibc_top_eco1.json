@@ -73,8 +73,7 @@
       "+test=tap",
       "+test=bist_resets +sram_fault=0.0.32.0,1.1.255.127,2.0.165.49,3.1.128.64,4.1.200.112,5.0.99.127,6.0.77.19,7.1.254.3 +sram_fault_ns=32000",
       "+test=idle",
-      "+test=cases",
-      "+test=tap_update"
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -141,7 +141,8 @@ their plusargs (see the testbench section of the README).
      - ECO 1 (release 1.1). The instruction register and the start request
        take the inverted ``tck``, and one new gate lets the start leave on
        that edge.
-     - bench run ``test=tap_update`` for the start, seen at the ports. The
+     - bench runs ``test=tap_update`` and ``test=tap`` for the start, seen
+       at the ports. The
        instruction register's edge reaches no port. It is covered by the
        TAP unit testbench and by the equivalence of the ECO's netlist with
        the patched RTL, which pairs every register's clock by source and edge

@@ -490,8 +490,9 @@ showed done at the first poll 3,060 ``clk`` cycles after its Update-DR, with
 ``tck`` at 25 MHz, both on the RTL and on the final netlists (runs bank-s1
 and top-p4). A start loaded while a run is in progress is acknowledged and
 ignored, and the running test's result then appears. Testbench run
-``tap_update`` stops ``tck`` low after its falling edge in Update-DR for 4 us
-and expects 0x00003 at the first MBIST_STATUS read after ``tck`` restarts.
+``tap_update``, which run ``tap`` also ends with, stops ``tck`` low after its
+falling edge in Update-DR for 4 us and expects 0x00003 at the first
+MBIST_STATUS read after ``tck`` restarts.
 
 Resets
 ------

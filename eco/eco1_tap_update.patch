@@ -48,7 +48,7 @@ index 6e0a604..b53b30c 100644
        end else if (start_req & ack_sync) begin
          start_req <= 1'b0;
 diff --git a/tb/ibc_tb.sv b/tb/ibc_tb.sv
-index 7f2e7f5..93d42b0 100644
+index 7f2e7f5..cf367ee 100644
 --- a/tb/ibc_tb.sv
 +++ b/tb/ibc_tb.sv
 @@ -1009,6 +1009,39 @@ module ibc_tb;
@@ -226,10 +226,15 @@ index 7f2e7f5..93d42b0 100644
    task automatic test_bist_resets();
      int cycles;
      int value;
-@@ -2798,6 +2959,7 @@ module ibc_tb;
+@@ -2797,7 +2958,11 @@ module ibc_tb;
+       "errors": test_errors();
        "resets": test_resets();
        "ring": test_ring();
-       "tap": test_tap();
+-      "tap": test_tap();
++      "tap": begin
++        test_tap();
++        test_tap_update();
++      end
 +      "tap_update": test_tap_update();
        "bist_resets": test_bist_resets();
        "idle": test_idle();
