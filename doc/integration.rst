@@ -120,7 +120,7 @@ Reset           Apply                                        After the release
                                                              ``ring_clk`` cycles, so
                                                              ``ring_clk`` must run. Every region
                                                              is invalid.
-``ring_rst_n``  low for at least 2 ``ring_clk`` cycles         ring words at the first four
+``ring_rst_n``  low for at least 2 ``ring_clk`` cycles       ring words at the first four
                                                              ``ring_clk`` edges are dropped
 ``trst_n``      low for at least 10 ns, with ``tms`` held    the TAP is in Test-Logic-Reset with
                 high across the release                      IDCODE selected
@@ -345,7 +345,13 @@ Open items
 
 In one ``make signoff`` from a clean checkout (run clean-2, commit 502e7a1)
 both levels signed off and passed the release bars on that build. Release
-1.0 is the design of that commit.
+1.0 is the design of that commit. Release 1.1 is the design of commit 3dee5a3,
+release 1.0 with ECO 1, and in one ``make signoff`` from a clean checkout of
+that commit (run clean-3) the partition and the ECO top signed off. The
+release bars were not run on release 1.1.
+
+The IDCODE's manufacturer identity is zero until the chip owner's JEDEC code
+is set, as section ECO 1 describes.
 
 The partition's utilization is 49.4% of its core in the final layout, against
 the required 54%. The upright SRAMs fix the core at 84.24 um tall, the 2:1

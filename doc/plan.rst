@@ -768,6 +768,17 @@ Top mutants caught                     30 of 30, 18 of 20 in control logic      
 Top bench coverage                     99.3% of lines, 95.5% of branches         clean-2
 Scan shift simulation, final netlist   all 68 chains pass                        clean-2
 Flat timing across the hierarchy       +75.0 ps setup, +1.7 ps hold              clean-2
+ECO top sign-off (release 1.1)         SIGNOFF PASS, 31 checks passed, the       clean-3
+                                       frozen comparison among them
+ECO top frozen figures                 1 cell added, none moved or removed,      clean-3
+                                       39 nets rerouted
+ECO netlist against the patched RTL    proved equal in the flow and in           clean-3
+                                       sign-off; release 1.0's netlist differs
+Bench run ``tap_update``               passes on the patched RTL, fails on the   clean-3
+                                       frozen RTL
+Partition sign-off, release 1.1        SIGNOFF PASS, 29 checks passed            clean-3
+Scan shift and BIST, ECO netlist       all 68 chains pass, BIST 3,060 cycles     clean-3
+Flat timing, ECO netlist               +75.2 ps setup, +1.9 ps hold              clean-3
 =====================================  ========================================  ===============
 
 The partition's DRC deck ran on 36 of its 162 windows, and the markers of
@@ -821,6 +832,11 @@ Run                What it was
 ``clean-2``        one ``make signoff`` of both levels from a fresh clone, both
                    signed off, with the project's checks, the hand-off and the
                    release runs of both levels
+``eco1-t1``        the trial runs of the ECO 1 stage on the routed top of
+                   ``clean-2``
+``clean-3``        one ``make signoff`` of release 1.1 from a fresh clone: release
+                   1.0 rebuilt, ECO 1 applied, the partition and the ECO top
+                   signed off, with the project's checks and the hand-off
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench

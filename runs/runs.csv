@@ -16,3 +16,6 @@ clean-1,ibc_top,d5c5468,make signoff (clean clone),58.1,0,4.2,,0,8018.7,,29 chec
 top-r1,ibc_top,d5c5468,timing audit (record),,,,,,,,four audit checks pass; exceptions 15 over 1034 endpoints; max delay 1.0 ns; 86566 timed endpoints written to the record; 142 min at 12 jobs
 clean-2,ibc_bank,502e7a1,make signoff (clean clone),13.8,0,5.4,0,0,4250.7,49.4,SIGNOFF PASS; release SIGNOFF PASS in 63 min at 3 jobs; build 2 min; sign-off 40 min at 6 jobs
 clean-2,ibc_top,502e7a1,make signoff (clean clone),58.1,0,4.2,,0,8018.7,,SIGNOFF PASS with 30 checks incl. DRC and the timing audit; build 8 min; sign-off 153 min at 12 jobs; checks fail on partition utilization only; release SIGNOFF PASS in 221 min at 6 jobs beside the audit
+eco1-t1,ibc_top,231bec6,ECO 1 stage (trials on the clean-2 build),51.3,0,6.8,,0,8018.8,,one AND2 added and six clock pins and one gate input moved in metal; nets rerouted 13362 before the routing copies and 39 after; timing unchanged in every mode at SS and FF; proof of the patched RTL passes without hints
+clean-3,ibc_bank,3dee5a3,make signoff (clean clone),13.8,0,5.4,0,0,4250.7,49.4,SIGNOFF PASS with 29 checks; partition of release 1.0 unchanged by ECO 1; build 3 min; sign-off 34 min at 6 jobs
+clean-3,ibc_top,3dee5a3,make signoff (clean clone),58.1,0,4.2,,0,8018.8,,ECO top SIGNOFF PASS with 31 checks incl. frozen (1 cell added; 0 moved; 39 nets rerouted); DRC and the timing audit; record within 2% of release 1.0; build 16 min incl. release 1.0 rebuild and ECO; sign-off 110 min at 12 jobs; checks fail on partition utilization only

@@ -18,17 +18,24 @@ the same cell areas.
 
 ## Status
 
-Release 1.0 is the design of commit 502e7a1. Both levels are signed off and
-pass `signoff run --release`. The figures below come from one `make signoff`
-run from a fresh clone of that commit (run clean-2). Later commits change
-only the run records and the documents, not the design, its constraints or
-its layout scripts.
+Release 1.1 is the design of commit 3dee5a3: release 1.0 (commit 502e7a1)
+with ECO 1, which moves the TAP's instruction update and BIST start to the
+falling edge of `tck` in Update-IR and Update-DR, as IEEE 1149.1 requires.
+The ECO is a patch of the frozen RTL and bench (`eco/`) and a scripted stage
+on the routed top of release 1.0 (`flow/top/eco1.tcl`), which added one gate
+and moved six clock pins and one gate input in metal. The figures below come
+from one `make signoff` run from a fresh clone of that commit (run clean-3),
+which rebuilt release 1.0, applied the ECO and signed off both levels. Later
+commits change only the run records and the documents.
 
-* `ibc_bank` is signed off: SIGNOFF PASS in run clean-2, and SIGNOFF PASS
-  with `signoff run --release` on the same build.
-* `ibc_top` is signed off: SIGNOFF PASS in run clean-2, with all 30 of its
-  checks passed, DRC and the timing audit among them, and SIGNOFF PASS
-  with `signoff run --release` on the same build.
+* `ibc_bank` is signed off: SIGNOFF PASS in run clean-3, with all 29 of its
+  checks passed. The partition is the same as in release 1.0.
+* The ECO top (`signoff/ibc_top_eco1.toml`) is signed off: SIGNOFF PASS in
+  run clean-3, with all 31 of its checks passed, DRC and the timing audit
+  among them. Its `[frozen]` check against release 1.0's routed top passed,
+  with 1 cell added, none moved or removed, and 39 nets rerouted, within the
+  goals of the design specification, and its record check held every main
+  figure within 2% of release 1.0's.
 * One target stays open: the partition's utilization, 49.4% against the
   required 54%. Upright SRAMs fix the core's height at 84.24 um, the smallest
   2:1 outline then holds more area than the function fills, and reaching 54%
@@ -36,16 +43,22 @@ its layout scripts.
   specification derives this, and it stands in `signoff/pending` for the
   customer to settle. It is the only failure of the project's checks.
 
+Release 1.0 is built, signed off and handed off without the ECO by `make
+signoff RELEASE=1.0` and `make handoff RELEASE=1.0`. Run clean-3 rebuilt its
+databases with the figures of run clean-2, where its sign-off is recorded; its
+whole sign-off was not run again. The release bars (`signoff run --release`)
+passed on release 1.0 and were not run on release 1.1.
+
 Figures that rest on the SRAM's typical-only timing and power views are
 estimates.
 
-| Target | Required | Measured in run clean-2 |
+| Target | Required | Measured in run clean-3 |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +13.8 ps, hold +5.4 ps over four modes and three corners (estimate, SRAM typical view); top: setup +58.1 ps, hold +4.2 ps over four modes at SS and FF (estimate, partition views) |
-| Flat timing across the hierarchy | every mode at SS and FF | setup +75.0 ps, hold +1.7 ps (a scan input against the flat mean clock arrival); inside the partitions hold +10.0 ps at FF |
+| Flat timing across the hierarchy | every mode at SS and FF | setup +75.2 ps, hold +1.9 ps (a scan input against the flat mean clock arrival); inside the partitions hold +10.0 ps at FF |
 | Latency, request to samples | 8 cycles at most | 8 cycles (bench `test=workload`) |
 | 16 x 16 FETCH and CLAIM stream | 8 cycles a block | 8.0 cycles (bench `test=workload`) |
-| BIST over all 16 macros | under 10,000 cycles | 3,060 cycles from Update-DR to the first status poll that shows done, in RTL and on the final netlists (2,580 from the synchronized start, BIST unit bench) |
+| BIST over all 16 macros | under 10,000 cycles | 3,060 cycles from Update-DR to the first status poll that shows done, in RTL and on the ECO's netlist (2,580 from the synchronized start, BIST unit bench) |
 | Core skew across the hierarchy | 100 ps at most | 50.5 ps flat at SS (29.0 ps at FF) |
 | Hold buffers | under 8% of cell area | partition 3.1%, top 2.5% of final cell area |
 | Idle standard-cell power | 15% of full load at most | 3.58% (4.52 mW idle against 126.26 mW on the workload, TT, estimate) |
@@ -55,31 +68,39 @@ estimates.
 | Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798, top 12 x 779 to 780; all 68 chains shift on the final netlists |
 | Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.294% on VDD and 0.32% on VSS at the workload's power (estimate); top 1.437% on VDD and 1.447% on VSS |
 | Cells per partition | 25,000 estimate | 23,866 synthesized |
-| Cells in the top-level logic | 15,000 estimate, about 38,200 planned from trial synthesis | 38,165 synthesized, 38,152 counted by sign-off against its bound of 45,000 |
-| DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; top: none on 332 of 1,656 windows |
-| Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20; partition 30 of 30 and 18 of 20 with the partition bench, 27 of 30 and 15 of 20 with the top-level bench alone, as a release counts them |
+| Cells in the top-level logic | 15,000 estimate, about 38,200 planned from trial synthesis | 38,165 synthesized in release 1.0, with one gate added by ECO 1; 38,206 counted by sign-off in the resynthesized patched RTL against its bound of 45,000 |
+| DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; ECO top: none on 332 of 1,656 windows |
+| Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20; partition 30 of 30 and 18 of 20 with the partition bench, and 27 of 30 and 15 of 20 with the top-level bench alone, as a release counts them (release 1.0, run clean-2) |
 
-Run clean-2 is recorded in `runs/clean-2.rst` with the wall time of each
-build and sign-off (164 minutes in all) and the results of both releases.
+Run clean-3 is recorded in `runs/clean-3.rst` with the wall time of each
+build and sign-off (130 minutes in all), the ECO's frozen figures and its
+timing before and after. The trial runs of the ECO stage are in
+`runs/eco1-t1.rst`, and release 1.0's clean run in `runs/clean-2.rst`.
 Besides sign-off, `make signoff` runs the project's own checks (`make
 checks`): the four-state simulation after reset, the scan shift through all
 68 chains, flat timing, BIST and idle power on the final netlists, the unit
-benches and the target report. All pass except the target report, which
+benches and the target report, and for release 1.1 the ECO's timing before
+and after, its equivalence proofs and the new bench case on the patched and
+frozen RTL. All pass except the target report, which
 fails on the partition's utilization alone, so `make signoff` ends with a
 failing status until that target is settled. `make handoff`
 gathers the views that chip integration needs, as the integration notes
-describe; in run clean-2 it built 26 views of 679.0 MB, none missing or
-empty, and listed each with its size and checksum.
+describe; in run clean-3 it built 26 views of 679.0 MB, the top's from the
+ECO, none missing or empty, and listed each with its size and checksum.
 
 Some faults stay out of the bench's reach, and are listed here. At the top,
-control mutants 95 and 102 survive. They change the BIST fail map while a run
+control mutants 95 and 102 survive, in release 1.0 and in release 1.1. They change the BIST fail map while a run
 is still draining and the ring's request enable after reset, and neither
 reaches a port, since the status is copied only once done rises and every
 use of the enable is qualified by a reset flag. With the top-level bench
 alone, partition mutants 1, 13, 22, 95, 96, 100, 108 and 110 survive. They
 add idle SRAM reads, keep a partition's clock gate open longer, or change a
 reset value that the configuration handshake masks, which costs power but is
-not seen at the ports.
+not seen at the ports. In release 1.1 the top bench's line coverage is 98.9%
+and its branch coverage 95.0% (99.3% and 95.5% in release 1.0): no run loads a
+second BIST start while the handshake of the first is still in progress, so
+the branch of the TAP that holds such a start in `start_pending` is not
+reached.
 
 ## RTL freeze
 
@@ -93,6 +114,7 @@ change needs a reason from a report, a review or a failing test.
 | Commit | Change | Reason |
 |---|---|---|
 | ef8cd88 | the reset synchronizer gates its test bypass through an AND cell of its own | the crossing check of run top-s1 found the raw `rst_n` in the reset register's cone with `test_mode` low |
+| 3dee5a3 | ECO 1, as `eco/eco1_tap_update.patch` on a copy of the frozen RTL: the TAP's instruction register and start request change on the falling edge of `tck` | IEEE 1149.1 update timing, design review case E1 (release 1.1) |
 
 ## Documents
 
@@ -122,8 +144,11 @@ Stages rebuild when the content of their inputs changes.
 | Target | What it builds |
 |---|---|
 | `make ci` | the checks that run on every landing |
-| `make signoff` | every level from a clean checkout to GDS, the partition's sign-off beside the top's build, then the top's sign-off beside the project's checks and the hand-off views (`SIGNOFF_JOBS`, 12 by default, sets the top's jobs) |
-| `make handoff` | the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, per-mode SDC and chain description of both levels, with a checked manifest |
+| `make signoff` | every level from a clean checkout to GDS, ECO 1 on the routed top, the partition's sign-off beside the top's build, then the ECO top's sign-off beside the project's checks and the hand-off views (`SIGNOFF_JOBS`, 12 by default, sets the top's jobs) |
+| `make handoff` | the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, per-mode SDC and chain description of both levels, with a checked manifest; the top's views are those of ECO 1 |
+| `make signoff RELEASE=1.0`, `make handoff RELEASE=1.0` | the same for release 1.0, whose top has no ECO |
+| `make eco1-final` | ECO 1: the patch applied to a copy of the sources, the patched RTL's synthesis, the ECO stage on the routed top, its GDS and chain description |
+| `make eco1-checks` | ECO 1's own checks: timing before and after in every mode at SS and FF, equivalence of the ECO's netlist with the patched RTL (and a failing proof of release 1.0's netlist), and bench run `tap_update` on the patched and the frozen RTL |
 | `make bank-synth` | synthesis of the partition |
 | `make bank-place` | the partition through global placement, with its timing reports in every mode and its placement checks |
 | `make bank-route` | the partition through clock tree, global and detailed routing |
@@ -175,6 +200,7 @@ reference model (`tb/ibc_ref.sv`). Each run is named by its plusargs.
 | `+test=bist_resets +sram_fault=LIST +sram_fault_ns=32000` | TAP and core resets before and during a BIST run, with one SRAM bit held at 0 in one macro of every partition (the list is in `design.json`), which every BIST run must report exactly, and a clean run once the faults are gone |
 | `+test=idle` | no traffic, for idle power |
 | `+test=cases` | the protocol models' twelve counterexamples as directed cases, with exact cycles and the write each tile must hold |
+| `+test=tap_update` | release 1.1 only, added by the ECO patch and also run at the end of `+test=tap`: a BIST start with `tck` held low after its falling edge in Update-DR, read back at the first MBIST_STATUS poll, a second start, and the shortest `trst_n` and `ring_rst_n` pulses |
 
 Unit testbenches of the bank, the front end and tracker, the crossbar and
 the ring, TAP and BIST controller are in `tests/unit/`.
@@ -183,7 +209,8 @@ the ring, TAP and BIST controller are in `tests/unit/`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, with the shared constants in `ibc_pkg.sv` |
+| `rtl/` | SystemVerilog, one module per file, with the shared constants in `ibc_pkg.sv`, frozen at release 1.0 |
+| `eco/` | the RTL and bench changes of each ECO, as patches that make applies to a copy of the frozen sources |
 | `models/` | simulation models of the SRAM macro and the clock gate cell |
 | `tb/` | the top-level testbench, its reference model and its make include |
 | `tests/` | unit testbenches, and test inputs in `tests/cases/` |
