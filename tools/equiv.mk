@@ -46,3 +46,7 @@ define prove_equal_top
 	@cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -n 3 eqcheck.log; exit $$status
 endef
+
+# Succeed when the last proof in a folder found a difference
+# Words: folder.
+proof_differs = grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/eqcheck.log
