@@ -112,7 +112,7 @@ eco1-equiv-bad:
 	@echo "eco1: equivalence of release 1.0's netlist with the patched RTL, which must fail"
 	@if $(MAKE) --no-print-directory eco1-equiv-release > $(ECO1)/logs/equiv-bad.log 2>&1; then \
 	  echo "eco1: release 1.0's netlist passed as the patched RTL"; exit 1; fi
-	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO1)/equiv-release/eqcheck.log \
+	@$(call proof_differs,$(ECO1)/equiv-release) \
 	  || { tail -n 5 $(ECO1)/logs/equiv-bad.log; echo "eco1: the proof failed for another reason"; exit 1; }
 	@echo "eco1: release 1.0's netlist differs from the patched RTL, as expected"
 

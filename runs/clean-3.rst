@@ -119,8 +119,10 @@ The ECO's netlist was proved equal to the patched RTL, and release 1.0's
 netlist was seen to differ from it, at ``req_ready``::
 
   eco1: equivalence of the ECO's netlist with the patched RTL
-  [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free
   eco1: release 1.0's netlist differs from the patched RTL, as expected
+
+The first proof ended equivalent, with registers free, from the three resets
+held for 12 cycles and with ``scan_en`` low.
 
 The new bench case passed on the patched copy and failed on the frozen RTL::
 

@@ -21,9 +21,9 @@ Routing
 -------
 
 The first run rerouted the six nets whose pins changed and left three opens
-at M1 pins, each reported as "more nets than tracks": the AO32's ``!load``
-pin, a synchronizer's clock pin on ``clknet_leaf_2_tck`` and the output of
-the buffer that drives the inverted clock. Other nets took the access that
+at M1 pins that the router could not reach for lack of free tracks: the
+AO32's ``!load`` pin, a synchronizer's clock pin on ``clknet_leaf_2_tck`` and
+the output of the buffer that drives the inverted clock. Other nets took the access that
 these pins had before. The stage now reroutes, with the changed nets, the
 small nets of the cells within 0.5 um of such a pin, and 1.0 and 1.5 um if
 needed. At 0.5 um, 41 nets cleared all three.

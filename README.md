@@ -26,7 +26,9 @@ on the routed top of release 1.0 (`flow/top/eco1.tcl`), which added one gate
 and moved six clock pins and one gate input in metal. The figures below come
 from one `make signoff` run from a fresh clone of that commit (run clean-3),
 which rebuilt release 1.0, applied the ECO and signed off both levels. Later
-commits change only the run records and the documents.
+commits change the run records and the documents, and move the text of the
+equivalence proof's verdict from the ECO's make file into `tools/`, after
+which the proof that must fail was run again with the same result.
 
 * `ibc_bank` is signed off: SIGNOFF PASS in run clean-3, with all 29 of its
   checks passed. The partition is the same as in release 1.0.
