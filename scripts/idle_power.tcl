@@ -140,3 +140,8 @@ set minimum $::env(POWER_MIN_SHARE)
 if {$share < $minimum} {
   fail [format "the %s activity covers %.2f%% of the pins, under %s%%" $run $share $minimum]
 }
+
+# Break the power down by group and unit when asked
+if {[info exists ::env(POWER_BREAKDOWN)]} {
+  source [file dirname [info script]]/power_breakdown.tcl
+}

@@ -14,7 +14,7 @@ NETLIST_DUMP ?= tests/netlist/activity_dump.sv
 NETLIST_BENCH ?= tb/ibc_tb.sv
 NETLIST_PERIOD_NS ?= 1.0
 
-.PHONY: bist-netlist bist-netlist-bad idle-power idle-power-bad idle-power-runs idle-power-wires \
+.PHONY: bist-netlist bist-netlist-bad idle-power idle-power-bad idle-power-runs idle-power-wires power-breakdown \
   idle-power-windows idle-power-ratio
 
 # Run the top-level testbench on both netlists with the kit's cell models
@@ -75,6 +75,7 @@ bist-netlist-bad:
 # The extracted parasitics are taken where they exist, and otherwise each level's wires are estimated
 # from its placement.
 IDLE_POWER_LIMIT := 15
+IDLE_POWER_MAX_MW := 4.52
 POWER_MIN_SHARE := 95
 POWER := $(NETLIST_CHECKS)/power
 POWER_OUT ?= $(POWER)
@@ -159,7 +160,7 @@ power-window-%:
 idle-power-ratio:
 	@for run in $(POWER_WINDOWS); do test -f $(POWER_OUT)/$$run.result || \
 	  { echo "idle-power: FAIL, no $$run figures in $(POWER_OUT)"; exit 1; }; done
-	@cat $(POWER_WINDOWS:%=$(POWER_OUT)/%.result) | awk -v limit=$(IDLE_POWER_LIMIT) ' \
+	@cat $(POWER_WINDOWS:%=$(POWER_OUT)/%.result) | awk -v limit=$(IDLE_POWER_LIMIT) -v most=$(IDLE_POWER_MAX_MW) ' \
 	  { cells[$$1] = $$2; macros[$$1] = $$3; share[$$1] = $$4 } \
 	  END { \
 	    for (run = 1; run <= 2; run++) { name = run == 1 ? "workload" : "idle"; \
@@ -170,7 +171,8 @@ idle-power-ratio:
 	    printf "idle-power: idle standard cells %.3f mW, full load %.3f mW, ratio %.2f%% (limit %s%%)\n", \
 	      cells["idle"], cells["workload"], ratio, limit; \
 	    if (ratio > limit) { printf "idle-power: FAIL, idle standard-cell power is %.2f%% of full load, over %s%%\n", ratio, limit; exit 1 } \
-	    printf "idle-power: PASS, idle standard-cell power is %.2f%% of full load\n", ratio }'
+	    if (cells["idle"] > most) { printf "idle-power: FAIL, idle standard-cell power is %.3f mW, over %s mW\n", cells["idle"], most; exit 1 } \
+	    printf "idle-power: PASS, idle standard-cell power is %.2f%% of full load and at most %s mW\n", ratio, most }'
 
 # Measure the idle window on the workload's activity, and on a dump without the partitions
 # Both must fail, the first on the ratio and the second on the pins that the dump covers.
@@ -199,3 +201,12 @@ idle-power-bad:
 	@grep -q '^idle-power: FAIL, the idle activity covers .* of the pins' $(IDLE_POWER_BAD)/top_only.log || \
 	  { echo "idle-power-bad: FAIL, the short dump was not failed"; exit 1; }
 	@echo "idle-power-bad: PASS, both were caught"
+
+# Break the workload's power down by group and unit, at the typical corner
+POWER_BREAKDOWN_OUT ?= $(POWER)/breakdown
+
+power-breakdown:
+	@test -f $(POWER_WORKLOAD_VCD) -a -f $(POWER_WORKLOAD_LOG) || $(NETLIST_MAKE) idle-power-runs
+	@test -f $(power_top_spef) -a -f $(power_bank_spef) || $(NETLIST_MAKE) idle-power-wires
+	@$(NETLIST_MAKE) power-window-workload POWER_OUT=$(POWER_BREAKDOWN_OUT) POWER_BREAKDOWN=$(POWER_BREAKDOWN_OUT)
+	@grep '^power-breakdown: .* \(group\|unit \) ' $(POWER_BREAKDOWN_OUT)/workload.log
