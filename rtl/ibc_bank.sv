@@ -202,13 +202,25 @@ module ibc_bank (
     end
   end
 
-  // Store entry contents
-  always_ff @(posedge gated_clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (wb_valid_q && tail == SLOT_BITS'(slot)) begin
-        entry_addr[slot] <= wb_addr_q;
-        entry_data[slot] <= wb_data_q;
-      end
+  // Store entry contents on each entry's gated clock
+  // An entry loads only when a write lands in its slot, so each entry has a
+  // clock gate behind the root gate and its registers take no load enable.
+  logic [DEPTH-1:0] entry_load;
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    assign entry_load[slot] = wb_valid_q & (tail == SLOT_BITS'(slot));
+
+    ibc_icg u_entry_gate (
+      .clk(gated_clk),
+      .enable(entry_load[slot]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[slot])
+    );
+
+    always_ff @(posedge entry_clk[slot]) begin
+      entry_addr[slot] <= wb_addr_q;
+      entry_data[slot] <= wb_data_q;
     end
   end
 
