@@ -188,6 +188,26 @@ bank-equiv: $(BANK)/5_place.odb
 	@echo "bank: equivalence of the placed netlist"
 	$(call prove_equal,ibc_bank,$(BANK)/equiv,$(BANK)/5_place.v,$(BANK)/synth/stages,$(BANK_RTL))
 
+# Export release 1.1's partition RTL
+BANK_RELEASE := $(BANK)/release
+BANK_RELEASE_COMMIT := 3dee5a35e84c663bae48967d05d162780afbb611
+BANK_RELEASE_RTL := $(addprefix $(BANK_RELEASE)/src/,$(BANK_RTL))
+
+$(BANK_RELEASE)/src/exported:
+	@echo "bank: release 1.1's partition RTL from commit $(BANK_RELEASE_COMMIT)"
+	@rm -rf $(BANK_RELEASE)/src
+	@mkdir -p $(BANK_RELEASE)/src
+	@git archive --output=$(BANK_RELEASE)/src.tar $(BANK_RELEASE_COMMIT) $(BANK_RTL)
+	@tar -xf $(BANK_RELEASE)/src.tar -C $(BANK_RELEASE)/src
+	@rm $(BANK_RELEASE)/src.tar
+	@touch $@
+
+# Prove the synthesized partition equal to release 1.1's partition RTL
+.PHONY: bank-equiv-release
+bank-equiv-release: $(BANK)/synth/ibc_bank.v $(BANK_RELEASE)/src/exported
+	@echo "bank: equivalence of the synthesized partition with release 1.1's RTL"
+	$(call prove_equal_release,ibc_bank,$(BANK_RELEASE)/equiv,$(BANK)/synth/ibc_bank.v,$(BANK_RELEASE_RTL))
+
 # Synthesize the top
 TOP_SYNTH := build/top-synth
 TOP_RTL := rtl/ibc_pkg.sv $(filter-out rtl/ibc_pkg.sv,$(sort $(wildcard rtl/*.sv)))

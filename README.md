@@ -157,6 +157,7 @@ Stages rebuild when the content of their inputs changes.
 | `make bank-final` | the partition's fill, final netlist and GDS, and its chain description |
 | `make bank-abstract` | the partition's LEF and Liberty views for the top |
 | `make bank-equiv` | equivalence of the placed partition netlist with its RTL |
+| `make bank-equiv-release` | equivalence of the synthesized partition netlist with release 1.1's partition RTL, which has a load enable where the partition now has a clock gate for each write-buffer entry |
 | `make bank-early`, `make top-early` | the early sign-off of each level |
 | `make top-synth` | synthesis of the top with the partitions as black boxes |
 | `make top-floorplan`, `make top-place` | the top's floorplan, pins, grid and placement, with pictures and timing reports |
