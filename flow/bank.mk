@@ -208,6 +208,33 @@ bank-equiv-release: $(BANK)/synth/ibc_bank.v $(BANK_RELEASE)/src/exported
 	@echo "bank: equivalence of the synthesized partition with release 1.1's RTL"
 	$(call prove_equal_release,ibc_bank,$(BANK_RELEASE)/equiv,$(BANK)/synth/ibc_bank.v,$(BANK_RELEASE_RTL))
 
+# Synthesize a copy of the RTL whose entry gates open on the wrong slot, and prove it against release 1.1
+BANK_WRONG_SLOT := $(BANK_RELEASE)/wrong_slot
+BANK_WRONG_SLOT_PATCH := tests/cases/entry_gate_wrong_slot.patch
+
+.PHONY: bank-equiv-wrong-slot bank-equiv-release-bad
+bank-equiv-wrong-slot: $(BANK_RELEASE)/src/exported
+	@rm -rf $(BANK_WRONG_SLOT)
+	@mkdir -p $(BANK_WRONG_SLOT)/src
+	@cp --parents $(BANK_RTL) $(BANK_WRONG_SLOT)/src
+	@patch -s -p1 -d $(BANK_WRONG_SLOT)/src < $(BANK_WRONG_SLOT_PATCH)
+	@echo "bank: synthesis of the RTL with $(BANK_WRONG_SLOT_PATCH)"
+	@$(SYNTHESIZE) ibc_bank $(BANK_WRONG_SLOT)/synth $(BANK_SDC) $(addprefix $(BANK_WRONG_SLOT)/src/,$(BANK_RTL)) \
+	  > $(BANK_WRONG_SLOT)/synth.log 2>&1 || { tail -n 20 $(BANK_WRONG_SLOT)/synth.log; exit 1; }
+	@echo "bank: equivalence of that netlist with release 1.1's RTL"
+	$(call prove_equal_release,ibc_bank,$(BANK_WRONG_SLOT)/equiv,$(BANK_WRONG_SLOT)/synth/ibc_bank.v,$(BANK_RELEASE_RTL))
+
+# Expect a difference, and neither a time-out nor a crash
+bank-equiv-release-bad:
+	@echo "bank: entry gates on the wrong slot against release 1.1, which must fail"
+	@mkdir -p $(BANK)/logs
+	@if $(MAKE) --no-print-directory bank-equiv-wrong-slot > $(BANK)/logs/equiv-wrong-slot.log 2>&1; then \
+	  tail -n 3 $(BANK)/logs/equiv-wrong-slot.log; echo "bank: the wrong slot passed as release 1.1"; exit 1; fi
+	@$(call proof_differs,$(BANK_WRONG_SLOT)/equiv) \
+	  || { tail -n 5 $(BANK)/logs/equiv-wrong-slot.log; echo "bank: the proof failed for another reason"; exit 1; }
+	@$(call proof_difference,$(BANK_WRONG_SLOT)/equiv)
+	@echo "bank: the wrong slot differs from release 1.1, as expected"
+
 # Synthesize the top
 TOP_SYNTH := build/top-synth
 TOP_RTL := rtl/ibc_pkg.sv $(filter-out rtl/ibc_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -158,6 +158,7 @@ Stages rebuild when the content of their inputs changes.
 | `make bank-abstract` | the partition's LEF and Liberty views for the top |
 | `make bank-equiv` | equivalence of the placed partition netlist with its RTL |
 | `make bank-equiv-release` | equivalence of the synthesized partition netlist with release 1.1's partition RTL, which has a load enable where the partition now has a clock gate for each write-buffer entry |
+| `make bank-equiv-release-bad` | the same proof for a copy of the RTL with `tests/cases/entry_gate_wrong_slot.patch`, which must find a difference |
 | `make bank-early`, `make top-early` | the early sign-off of each level |
 | `make top-synth` | synthesis of the top with the partitions as black boxes |
 | `make top-floorplan`, `make top-place` | the top's floorplan, pins, grid and placement, with pictures and timing reports |
