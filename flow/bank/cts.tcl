@@ -4,16 +4,41 @@ source [file dirname [info script]]/../common/load.tcl
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*_SL DFF*_SL DHL*_SL DLL*_SL SDF*_SL}
 
-# Put the root clock gate next to the clock pin
+# Put the root clock gate next to the clock pin, and the entry gates beside it
+# The root gate's net runs in every active cycle, while an entry's branch runs
+# only when the entry loads. With the entry gates at the root, the long wires
+# of the tree lie below them.
 set clock_pin [[$block findBTerm clk] getBBox]
 set core [$block getCoreArea]
+set clock_net [[$block findBTerm clk] getNet]
+set root_gates {}
+set entry_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set width [[$inst getMaster] getWidth]
-  set x [expr {([$clock_pin xMin] + [$clock_pin xMax] - $width) / 2}]
-  $inst setLocation $x [expr {[$core yMin] + 2 * [[$inst getMaster] getHeight]}]
-  puts "cts: [$inst getName] moved next to the clock pin"
+  if {[[$inst findITerm CLK] getNet] eq $clock_net} {
+    lappend root_gates $inst
+  } else {
+    lappend entry_gates $inst
+  }
 }
+if {[llength $root_gates] != 1} {
+  error "cts: [llength $root_gates] clock gates on the clk port, expected one root gate"
+}
+set root_gate [lindex $root_gates 0]
+set gate_height [[$root_gate getMaster] getHeight]
+set gate_width [[$root_gate getMaster] getWidth]
+set x [expr {([$clock_pin xMin] + [$clock_pin xMax] - $gate_width) / 2}]
+set y [expr {[$core yMin] + 2 * $gate_height}]
+$root_gate setLocation $x $y
+set index 0
+foreach name [lsort -dictionary [lmap inst $entry_gates {$inst getName}]] {
+  set inst [$block findInst $name]
+  set column [expr {$index % 10 - 5 + ($index % 10 >= 5)}]
+  set row [expr {$index / 10 + 1}]
+  $inst setLocation [expr {$x + $column * 2 * $gate_width}] [expr {$y + $row * $gate_height}]
+  incr index
+}
+puts "cts: root gate and [llength $entry_gates] entry gates placed at the clock pin"
 detailed_placement
 
 # Take the SRAM clock pins off the gated clock
@@ -34,10 +59,31 @@ set_wire_rc -clock -layer M5
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -max_sink_slew 60 -apply_ndr none
 
+# Find the root of a clock net through buffers and inverters
+proc clock_root {net} {
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Hang each SRAM clock pin on the register tree
 # The SRAM gets a buffer of its own beside its pin, fed from the net that feeds the
-# nearest leaf buffer, so that it sees the registers' latency. On the leaf net
-# itself, its 25 fF and the wire to it would slow the edge at that leaf's registers.
+# nearest leaf buffer of the root gate's tree, so that it sees the registers'
+# latency. On the leaf net itself, its 25 fF and the wire to it would slow the
+# edge at that leaf's registers. Leaves below an entry gate stop between loads.
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set leaf ""
@@ -53,7 +99,7 @@ foreach pin $sram_pins {
         incr sinks
       }
     }
-    if {$driver eq "" || $sinks == 0} continue
+    if {$driver eq "" || $sinks == 0 || [clock_root $net] ne $root_gate} continue
     lassign [$driver getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
