@@ -88,7 +88,10 @@ module ibc_tap
     end
   end
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
+  // Update the instruction on the falling edge
+  // IEEE 1149.1 changes the instruction in Update-IR and Test-Logic-Reset on
+  // the falling edge of tck, half a cycle after the state is entered.
+  always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -150,20 +153,23 @@ module ibc_tap
   end
 
   // Request start from clk
+  // MBIST_CTRL's update stage acts on the falling edge in Update-DR, so the
+  // request leaves at once when no handshake is in progress, even if tck then
+  // stays low. A start loaded during a handshake waits in start_pending.
   logic start_pending;
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
+  always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       start_pending <= 1'b0;
       start_req <= 1'b0;
     end else begin
-      if (load_start) begin
+      if (load_start & (start_req | ack_sync)) begin
         start_pending <= 1'b1;
       end else if (start_pending & !start_req & !ack_sync) begin
         start_pending <= 1'b0;
       end
 
-      if (start_pending & !start_req & !ack_sync) begin
+      if ((load_start | start_pending) & !start_req & !ack_sync) begin
         start_req <= 1'b1;
       end else if (start_req & ack_sync) begin
         start_req <= 1'b0;

@@ -6,7 +6,8 @@ interface tap_driver;
   localparam time HALF_PERIOD = 20ns;
 
   logic tck = 1'b0;
-  logic trst_n = 1'b0;
+  // Start trst_n high, so that the first reset is an edge in every simulator
+  logic trst_n = 1'b1;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;

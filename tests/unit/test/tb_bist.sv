@@ -339,7 +339,9 @@ module tb_bist;
           tap.idle(90);
         end
         begin
-          @(posedge tap.tck iff u_tap.load_start);
+          // Count from the edge that enters Update-DR, half a tck cycle
+          // before the start leaves
+          @(posedge tap.tck iff u_tap.state == u_tap.EXIT1_DR);
           #(offset * 1ns);
           core_reset(8);
         end

@@ -178,6 +178,35 @@ module tb_tap;
     tap.shift_dr(32, '0, data_out);
     check(data_out[31:0] == IDCODE, $sformatf("IDCODE after tms reset 0x%08h", data_out[31:0]));
 
+    $display("tb_tap: the instruction changes on the falling edge in Update-IR");
+    tap.tick(1'b1, 1'b0, unused);
+    tap.tick(1'b1, 1'b0, unused);
+    tap.tick(1'b0, 1'b0, unused);
+    tap.tick(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      tap.tick(i == 3, IR_MBIST_STATUS[i], captured[i]);
+    end
+    tap.tick(1'b1, 1'b0, unused);
+    check(model_state == 15, "not in Update-IR");
+    check(dut.instruction == IR_IDCODE, "the instruction changed on the rising edge that enters Update-IR");
+
+    // drop tck by hand for the falling edge in Update-IR
+    tap.tck = 1'b0;
+    #1ns;
+    check(dut.instruction == IR_MBIST_STATUS, "the instruction did not change on the falling edge in Update-IR");
+    tap.tick(1'b0, 1'b0, unused);
+
+    $display("tb_tap: IDCODE on the falling edge in Test-Logic-Reset reached through tms");
+    tap.tick(1'b1, 1'b0, unused);
+    tap.tick(1'b1, 1'b0, unused);
+    tap.tick(1'b1, 1'b0, unused);
+    check(dut.state == dut.TEST_LOGIC_RESET, "tms did not reach Test-Logic-Reset");
+    check(dut.instruction == IR_MBIST_STATUS, "IDCODE taken on the rising edge that enters Test-Logic-Reset");
+    tap.tck = 1'b0;
+    #1ns;
+    check(dut.instruction == IR_IDCODE, "IDCODE not taken on the falling edge in Test-Logic-Reset");
+    tap.tick(1'b0, 1'b0, unused);
+
     $display("tb_tap: trst_n acts without tck in Shift-DR");
     tap.tick(1'b1, 1'b0, unused);
     tap.tick(1'b0, 1'b0, unused);
