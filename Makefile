@@ -7,8 +7,6 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/bank.mk
 include flow/top.mk
-include tools/equiv.mk
-include flow/eco.mk
 include flow/views.mk
 include flow/handoff.mk
 -include model/model.mk

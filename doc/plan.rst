@@ -689,11 +689,13 @@ ECO 1: TAP update timing
 
 Release 1.1 is release 1.0 with one functional ECO, which moves the TAP's
 updates to the edges of IEEE 1149.1 (Greybull-IBC interface, section Test
-access port). The RTL stays frozen at release 1.0 (commit 502e7a1), and so do
-its constraints and layout scripts, so ``make`` still rebuilds release 1.0's
-databases. The RTL and bench changes are one patch, ``eco/eco1_tap_update.patch``,
-which make applies to a copy under ``build/eco1/src``. The layout change is
-the stage ``flow/top/eco1.tcl`` on the routed top of release 1.0.
+access port). In release 1.1 the RTL stayed frozen at release 1.0 (commit
+502e7a1), together with its constraints and layout scripts. The RTL and bench
+changes were one patch, which make applied to a copy of the sources, and the
+layout change was a scripted stage on the routed top of release 1.0. The
+sources now hold the patched RTL and benches, and both levels are rebuilt from
+them with no ECO stage. ``make RELEASE=1.1`` still builds release 1.1 as it
+was made, from its own commit.
 
 In the patched RTL the instruction register, ``start_pending`` and
 ``start_req`` are clocked on the falling edge of ``tck``. The start request's

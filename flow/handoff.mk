@@ -47,15 +47,13 @@ $(eval $(call handoff_sdc,ibc_bank,build/bank/10_final.odb,$(BANK_VIEWS)/ibc_ban
 # Gather the top views
 # The top's constraints are read with the partition's slow timing view, as in its abstract.
 HANDOFF_TOP := $(HANDOFF)/ibc_top
-HANDOFF_TOP_DB ?= build/top/10_final
-HANDOFF_TOP_CHAINS ?= build/top/scan_chains.txt
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top.gds,$(HANDOFF_TOP_DB).gds,$(HANDOFF_TOP_DB).gds))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top.gds,build/top/10_final.gds,build/top/10_final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top.lef,$(TOP_VIEWS)/ibc_top.lef,$(TOP_VIEWS)/ibc_top.lef))
 $(foreach corner,ss tt ff,$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top_$(corner).lib,$(TOP_VIEWS)/ibc_top_$(corner).lib,$(TOP_VIEWS)/ibc_top_$(corner).lib)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top.v,$(HANDOFF_TOP_DB).v,$(HANDOFF_TOP_DB).odb))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top.v,build/top/10_final.v,build/top/10_final.odb))
 $(foreach corner,slow fast,$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top_$(corner).spef,$(TOP_VIEWS)/ibc_top_$(corner).spef,$(TOP_VIEWS)/ibc_top_$(corner).spef)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top_chains.txt,$(HANDOFF_TOP_CHAINS),$(HANDOFF_TOP_CHAINS)))
-$(eval $(call handoff_sdc,ibc_top,$(HANDOFF_TOP_DB).odb,$(TOP_VIEWS)/ibc_top_slow.spef,constraints/ibc_top.sdc,\
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/ibc_top_chains.txt,build/top/scan_chains.txt,build/top/scan_chains.txt))
+$(eval $(call handoff_sdc,ibc_top,build/top/10_final.odb,$(TOP_VIEWS)/ibc_top_slow.spef,constraints/ibc_top.sdc,\
   BANK_LIB=build/bank/abstract/ibc_bank_ss.lib,build/bank/abstract/ibc_bank_ss.lib flow/top/libraries.tcl))
 
 # Run the constraint sessions one after another

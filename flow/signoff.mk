@@ -24,10 +24,6 @@ signoff:
 	  [ $$built -eq 0 ]
 	@$(SIGNOFF_MAKE) signoff-summary
 
-# Sign off the top of the release that make builds
-SIGNOFF_TOP_CONFIG ?= signoff/ibc_top.toml
-SIGNOFF_CONFIG_ibc_top := $(SIGNOFF_TOP_CONFIG)
-
 # Set the jobs of each level's sign-off
 # The partition's sign-off runs beside the top's build, and the top's beside the project's checks.
 # The top's sign-off spends most of its time in one single-threaded timing audit a mode, so the
@@ -37,7 +33,7 @@ SIGNOFF_JOBS ?= 12
 
 # Run one level's sign-off into its log, with its wall time
 # Words: level, jobs.
-signoff_level = start=$$(date +%s); signoff run $(or $(SIGNOFF_CONFIG_$(1)),signoff/$(1).toml) -j $(2) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+signoff_level = start=$$(date +%s); signoff run signoff/$(1).toml -j $(2) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
   echo "signoff: $(1) sign-off took $$(( ($$(date +%s) - start) / 60 )) minutes at $(2) jobs" | tee -a $(SIGNOFF_LOGS)/times.log
 
 # Build the partition to GDS and views, then the top on them
@@ -55,7 +51,7 @@ signoff-bank-build:
 signoff-top-build:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: building ibc_top to GDS and views"
-	@start=$$(date +%s); $(SIGNOFF_MAKE) top-final top-sources $(SIGNOFF_TOP_BUILD); status=$$?; \
+	@start=$$(date +%s); $(SIGNOFF_MAKE) top-final top-sources; status=$$?; \
 	  echo "signoff: ibc_top build took $$(( ($$(date +%s) - start) / 60 )) minutes" | tee -a $(SIGNOFF_LOGS)/times.log; exit $$status
 
 # Run each level's sign-off in turn, then the project's own checks
@@ -64,8 +60,7 @@ signoff-run:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: running the sign-off of $$level"; \
-	  config=signoff/$$level.toml; [ $$level != ibc_top ] || config=$(SIGNOFF_TOP_CONFIG); \
-	  signoff run $$config -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
 	done
 	@echo "signoff: running the project's checks"
 	@$(SIGNOFF_MAKE) checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log

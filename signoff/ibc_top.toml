@@ -1,4 +1,4 @@
-# ibc_top sign-off, release 1.0
+# ibc_top sign-off
 
 include = ["signoff/ibc_top.limits.toml", "signoff/ibc_top.power.toml", "signoff/ibc_top.settings.toml"]
 design = "design.json"

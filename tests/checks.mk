@@ -9,8 +9,7 @@ endif
 
 CHECKS := build/checks
 CHECKS_MAKE := $(MAKE) -f tests/checks.mk --no-print-directory
-FROZEN_RTL_FILES := rtl/ibc_pkg.sv $(filter-out rtl/ibc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL_FILES ?= $(FROZEN_RTL_FILES)
+RTL_FILES := rtl/ibc_pkg.sv $(filter-out rtl/ibc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODEL_FILES := $(sort $(wildcard models/*.sv))
 SRAM_MODEL := models/fakeram_256x128.sv
 
@@ -21,13 +20,8 @@ SRAM_MODEL := models/fakeram_256x128.sv
 # Flat timing, the views it reads and the netlist runs come from the main Makefile's other includes.
 CHECKS_MAIN_MAKE := $(MAKE) -f Makefile --no-print-directory
 
-# A release's own checks (CHECKS_RELEASE) run first, since the targets read their bench log.
-CHECKS_RELEASE ?=
-
 checks:
-	@failed=""; for check in $(CHECKS_RELEASE); do \
-	  $(CHECKS_MAIN_MAKE) $$check || failed="$$failed $$check"; done; \
-	  for check in xprop scan-shift targets unit-benches; do \
+	@failed=""; for check in xprop scan-shift targets unit-benches; do \
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
 	  for check in flat-timing bist-netlist idle-power; do \
 	  $(CHECKS_MAIN_MAKE) $$check || failed="$$failed $$check"; done; \
@@ -83,7 +77,7 @@ xprop-bad:
 	@mkdir -p $(XPROP)/bad
 	@cp -r rtl $(XPROP)/bad/rtl
 	@patch -s -p1 -d $(XPROP)/bad < tests/cases/xprop_lost_reset.patch
-	@$(SIM) $(addprefix $(XPROP)/bad/,$(FROZEN_RTL_FILES)) $(MODEL_FILES) tests/xprop/tb_xprop.sv $(call SIM_TOP,tb_xprop) \
+	@$(SIM) $(addprefix $(XPROP)/bad/,$(RTL_FILES)) $(MODEL_FILES) tests/xprop/tb_xprop.sv $(call SIM_TOP,tb_xprop) \
 	  > $(XPROP)/bad/run.log 2>&1; \
 	  status=$$?; grep '^xprop' $(XPROP)/bad/run.log; \
 	  if [ $$status -ne 0 ] && grep -q '^xprop: smp_last is unknown' $(XPROP)/bad/run.log; then \
@@ -206,7 +200,6 @@ targets-bad:
 # Run the unit benches in the simulator and in Verilator
 # Each entry gives a name, the top, its files and plusargs. Runs with a +fault plusarg must fail.
 UNIT := $(CHECKS)/unit
-UNIT_TEST_DIR ?= tests/unit/test
 UNIT_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
 
 UNIT_PLUSARGS ?=
@@ -216,11 +209,11 @@ UNIT_FILES_bank := -F tests/unit/bank/files.f
 UNIT_TOP_core := tb_core
 UNIT_FILES_core := -f tests/unit/core/files.f
 UNIT_TOP_tap := tb_tap
-UNIT_FILES_tap := -F $(UNIT_TEST_DIR)/tb_tap.f
+UNIT_FILES_tap := -F tests/unit/test/tb_tap.f
 UNIT_TOP_ring := tb_ring
-UNIT_FILES_ring := -F $(UNIT_TEST_DIR)/tb_ring.f
+UNIT_FILES_ring := -F tests/unit/test/tb_ring.f
 UNIT_TOP_bist := tb_bist
-UNIT_FILES_bist := -F $(UNIT_TEST_DIR)/tb_bist.f
+UNIT_FILES_bist := -F tests/unit/test/tb_bist.f
 UNIT_TOP_xbar := tb_xbar
 UNIT_FILES_xbar := rtl/ibc_pkg.sv rtl/ibc_column_merge.sv rtl/ibc_output_queue.sv rtl/ibc_xbar.sv tests/unit/xbar/tb_xbar.sv
 UNIT_FAULTS_xbar := rotation

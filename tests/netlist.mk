@@ -11,7 +11,6 @@ NETLIST_TOP ?= build/top/10_final.v
 NETLIST_BANK ?= build/bank/10_final.v
 NETLIST_SRAM_MODEL ?= $(SRAM_MODEL)
 NETLIST_DUMP ?= tests/netlist/activity_dump.sv
-NETLIST_BENCH ?= tb/ibc_tb.sv
 NETLIST_PERIOD_NS ?= 1.0
 
 .PHONY: bist-netlist bist-netlist-bad idle-power idle-power-bad idle-power-runs idle-power-wires \
@@ -20,7 +19,7 @@ NETLIST_PERIOD_NS ?= 1.0
 # Run the top-level testbench on both netlists with the kit's cell models
 # Words: plusargs, log, more files.
 netlist_bench = $(SIM) $(SIM_NETLIST) rtl/ibc_pkg.sv -f $(CELLS)/cells.f $(NETLIST_SRAM_MODEL) $(NETLIST_TOP) \
-  $(NETLIST_BANK) tb/ibc_ref.sv $(NETLIST_BENCH) $(3) $(call SIM_TOP,ibc_tb) $(1) +period_ns=$(NETLIST_PERIOD_NS) > $(2) 2>&1
+  $(NETLIST_BANK) tb/ibc_ref.sv tb/ibc_tb.sv $(3) $(call SIM_TOP,ibc_tb) $(1) +period_ns=$(NETLIST_PERIOD_NS) > $(2) 2>&1
 
 # A run passes on exit status 0 with BENCH PASS as its last line, as in the bench runs
 # Word: log. Sets the shell variable reason when the run failed, naming a BIST error ahead of others.
