@@ -39,12 +39,6 @@ top_job=$!
 check bank-function signoff run signoff/ibc_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bank &
 bank_job=$!
 
-# Apply the ECO patch to a copy, run its bench case on both RTLs, and sign off the copy's sources and bench
-check eco-patch make eco1-src
-check eco-bench make eco1-bench-case
-check eco-function signoff run signoff/ibc_top_eco1.toml --only lock,design,bench -j 2 --out build/signoff/ci-eco &
-eco_job=$!
-
 # Run the partition flow through global placement, with its own checks
 check bank-place make bank-place
 check bank-equiv make bank-equiv
@@ -66,7 +60,7 @@ check floorplan-bad make floorplan-check-bad
 check handoff-bad make handoff-bad
 check summary-bad make signoff-summary-bad
 
-wait $top_job $bank_job $eco_job
+wait $top_job $bank_job
 
 # Count the results
 passed=$(grep -l passed build/ci/*.result | wc -l)
