@@ -3,6 +3,11 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Hand every goal to the make of an earlier release (RELEASE=1.0 or 1.1)
+ifneq ($(RELEASE),)
+include flow/release.mk
+else
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/bank.mk
@@ -44,3 +49,5 @@ pictures: build/top/5_place.odb build/bank/5_place.odb
 	  openroad -exit flow/top/picture.tcl > build/pictures/bank.log 2>&1
 	pngquant --quality 30-60 --speed 1 --force --output doc/images/top_place.png build/pictures/top_place.png
 	pngquant --quality 30-60 --speed 1 --force --output doc/images/bank_place.png build/pictures/bank_place.png
+
+endif

@@ -148,7 +148,7 @@ Stages rebuild when the content of their inputs changes.
 | `make ci` | the checks that run on every landing |
 | `make signoff` | every level from a clean checkout to GDS, ECO 1 on the routed top, the partition's sign-off beside the top's build, then the ECO top's sign-off beside the project's checks and the hand-off views (`SIGNOFF_JOBS`, 12 by default, sets the top's jobs) |
 | `make handoff` | the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, per-mode SDC and chain description of both levels, with a checked manifest; the top's views are those of ECO 1 |
-| `make signoff RELEASE=1.0`, `make handoff RELEASE=1.0` | the same for release 1.0, whose top has no ECO |
+| `make RELEASE=1.0 TARGET...`, `make RELEASE=1.1 TARGET...` | the targets of an earlier release, in that release's own make (see below) |
 | `make eco1-final` | ECO 1: the patch applied to a copy of the sources, the patched RTL's synthesis, the ECO stage on the routed top, its GDS and chain description |
 | `make eco1-checks` | ECO 1's own checks: timing before and after in every mode at SS and FF, equivalence of the ECO's netlist with the patched RTL (and a failing proof of release 1.0's netlist), and bench run `tap_update` on the patched and the frozen RTL |
 | `make bank-synth` | synthesis of the partition |
@@ -167,6 +167,20 @@ Stages rebuild when the content of their inputs changes.
 
 The hand-off views and the targets that build them are listed in the
 integration notes.
+
+### Earlier releases
+
+Release 1.0 is commit 502e7a1 and release 1.1 is commit 3dee5a3. With
+`RELEASE=1.0` or `RELEASE=1.1`, make exports that commit with `git archive`
+to `build/release-1.0/` or `build/release-1.1/`, unless the folder already
+holds it, and runs the release's own make there on the targets you give. That
+make builds in its own `build/` folder inside the export, so the current
+sources and their builds are not touched. For example, `make RELEASE=1.1
+eco1-final` builds release 1.0's partition and top and applies ECO 1 to the
+routed top. The commit must be in your clone, which a shallow clone may not
+be, or make stops and names the missing commit. Note that a sign-off run in
+an export fails its lock check, because the locked files do not stand beside
+the export. Without `RELEASE`, make works on the current sources.
 
 ## Testing
 
