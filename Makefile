@@ -10,6 +10,7 @@ else
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/equiv.mk
 include flow/bank.mk
 include flow/top.mk
 include flow/views.mk
