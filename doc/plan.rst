@@ -314,8 +314,37 @@ dedicated flop and not by the wide enables. The gate-enable logic, ``wake``
 and ``rst_n`` port registers, the BIST port registers and the ``clk`` side of
 each synchronizer run on the ungated clock.
 
-With no request or write in flight and the write buffers empty, all nine gates
-close and the SRAMs are deselected. Idle standard-cell power is given in
+Each of the partition's 20 write-buffer entries has a clock gate of its own
+(``g_entry[N].u_entry_gate``, an ``ibc_icg``) behind the root gate. Its enable
+is ``wb_valid_q & (tail == N)``, taken from registers on the root-gated clock,
+and its test enable is ``scan_en``. An entry's 248 address and data registers
+therefore take a clock only in the cycle in which a write lands in their slot,
+and they need no load enable. In release 1.1 they took the root-gated clock
+in every active cycle, and drew 5.9 mW of the partition's power on the
+workload (run power-a1).
+
+==================  =========================================================
+Item                Entry gates
+==================  =========================================================
+Insertion path      ``clk`` pin, root gate, root gate's tree, entry gate,
+                    entry tree, entry registers
+Placement           in two rows of ten beside the root gate at the clock pin,
+                    so that the net that runs in every active cycle is short
+                    and the long wires of the tree lie below the entry gates
+Shift               ``scan_en`` holds every gate open
+Capture             each gate follows its functional enable, as the root
+                    gate does
+Skew                the tree builder balances each entry branch with the root
+                    gate's own branch (216.8 to 224.7 ps at SS, run bank-p3)
+Lockup latches      one wherever a chain passes from one gate's branch to
+                    another's, 20 or 21 a chain and 144 in all
+SRAM clock          on a leaf of the root gate's branch, never below an entry
+                    gate, which stops between loads
+==================  =========================================================
+
+With no request or write in flight and the write buffers empty, the nine
+root gates close, the entry gates behind them stop too, and the SRAMs are
+deselected. Idle standard-cell power is given in
 `Clock tree and power`_.
 
 Floorplan
@@ -748,6 +777,43 @@ new gate is drawn in every base layer, so those kinds are not kept.
 The new falling-edge flops form half-cycle paths with the rest of the TAP,
 20 ns in func and mbist and 5 ns in shift and capture. They are timed as
 they stand and need no exception.
+
+Power recovery: release 2.0
+---------------------------
+
+Release 2.0 has the function, ports, register map, TAP, BIST, outlines and
+targets of release 1.1, and draws less power on the sustained workload. Its
+goals, stated before the change in run power-a1, stand as ``[[goal]]``
+entries in both levels' sign-off configurations.
+
+=======================  ==================  ==========================================
+Figure                   Goal                Derivation
+=======================  ==================  ==========================================
+``power_mw`` of          at most 160.6 mW    10% below release 1.1's 178.5 mW, on the
+``ibc_top``                                  same workload run, corner and SRAM
+                                             accounting
+``power_mw`` of          at most 16.7 mW     (160.6 - 27.0) / 8, the partition's share
+``ibc_bank``                                 with the top's own 27.0 mW unchanged
+Idle standard-cell       at most 4.52 mW,    release 1.1's idle figure, and the
+power                    and 15% of full     specification's limit
+                         load
+=======================  ==================  ==========================================
+
+The breakdown of release 1.1's workload power (run power-a1) puts 27% of it
+in the partitions' write-buffer registers and 15% in the partitions' clock
+trees, which mostly feed those registers. The hold buffers of both levels
+draw 1.7%. The one change of release 2.0 is therefore the entry clock gates of
+`Clock gating`_. It removes the 4,960 load-enable muxes with the clock, so a
+partition synthesizes to 14,107 cells against 23,866, and its core's
+utilization falls from 49.4%. That target stays listed, and no cell is added
+to reach it. The other candidates of the analysis, gating the SRAM's clock by
+its select and gating the output queue's slots at the top, are left for a
+later release, because the first change reaches the goal alone.
+
+The flow keeps release 1.1's choices of buffers, levels, threshold voltages
+and hold margins, which the analysis found to cost little power. It places
+the entry gates at the root gate and keeps the SRAMs' clocks off the entry
+branches, as `Clock gating`_ gives.
 
 Verification and sign-off
 -------------------------

@@ -57,3 +57,9 @@ reason = "the partition has no reset synchronizer to bypass; the port keeps ever
 top = "ibc_bank_tb"
 files = ["tb/ibc_bank_tb.sv"]
 plusargs = ["+test=bank_reads", "+test=bank_hazards", "+test=bank_resets", "+test=bank_bist", "+test=bank_random +seed=1"]
+
+# The partition's share of the top's power goal, with the top's own power
+# unchanged (Greybull-IBC design specification, section Power recovery: release 2.0)
+[[goal]]
+figure = "power_mw"
+max = 16.7

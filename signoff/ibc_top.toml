@@ -7,3 +7,9 @@ design = "design.json"
 synth = "build/top-synth/ibc_top.v"
 def = "build/top/10_final.def"
 gds = "build/top/10_final.gds"
+
+# Workload power of release 2.0, 10% below release 1.1's 178.5 mW
+# (Greybull-IBC design specification, section Power recovery: release 2.0)
+[[goal]]
+figure = "power_mw"
+max = 160.6
