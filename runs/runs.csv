@@ -20,3 +20,4 @@ eco1-t1,ibc_top,231bec6,ECO 1 stage (trials on the clean-2 build),51.3,0,6.8,,0,
 clean-3,ibc_bank,3dee5a3,make signoff (clean clone),13.8,0,5.4,0,0,4250.7,49.4,SIGNOFF PASS with 29 checks; partition of release 1.0 unchanged by ECO 1; build 3 min; sign-off 34 min at 6 jobs
 clean-3,ibc_top,3dee5a3,make signoff (clean clone),58.1,0,4.2,,0,8018.8,,ECO top SIGNOFF PASS with 31 checks incl. frozen (1 cell added; 0 moved; 39 nets rerouted); DRC and the timing audit; record within 2% of release 1.0; build 16 min incl. release 1.0 rebuild and ECO; sign-off 110 min at 12 jobs; checks fail on partition utilization only
 power-a1,ibc_top,3dee5a3,workload power breakdown (release 1.1 final netlists),,,,,,,,standard cells 126.256 mW and SRAM Liberty 45.635 mW at TT; partition write-buffer registers 47.2 mW and partition clock tree 26.0 mW lead; hold buffers 2.97 mW
+bank-p3,ibc_bank,d355d21,final (GDS) and sign-off power and slack,5.5,0,6.9,0,0,3546.4,,entry clock gates; first build hung the SRAM clocks below an entry gate and the workload failed on the netlist; fixed in the clock-tree stage; sign-off power 12.588 mW against 18.940
