@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before any design work against the requirements alone,
 by working concrete cases through it. A second reading of the plan added
 cases S1 to S3, and the comparison of release 1.0 with IEEE 1149.1 added E1
-and E2, which release 1.1 fixes. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Bench runs are named by
+and E2, which release 1.1 fixes. Release 2.0's entry clock gates were
+reviewed the same way against the requirements and the changed plan, which
+gave P1 to P8, and the first build of the changed partition gave P9. Each row
+gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the README).
 
 .. list-table::
@@ -153,3 +156,70 @@ their plusargs (see the testbench section of the README).
      - The interface gives 10 ns for ``trst_n`` and 2 ``ring_clk`` cycles
        for ``ring_rst_n``.
      - bench run ``test=tap_update``
+   * - P1
+     - The changed plan gave the partition 14,107 cells against 23,866, but
+       4,960 removed load muxes and 20 new gates explain only 18,926.
+     - minor
+     - Synthesis built each load enable from an AO32 and an inverter on the
+       flop's inverted output, about two cells a register. The specification
+       says so.
+     - synthesis of run bank-p3
+   * - P2
+     - Sizes, utilization, hold-buffer share and the partition's insertion
+       delay in the specification were release 1.1's, beside release 2.0's
+       cell count.
+     - minor
+     - Each figure names its run, and release 2.0's figures replace them
+       where the design changed.
+     - the release 2.0 sign-off run
+   * - P3
+     - Without the load muxes the partition's utilization falls further below
+       the required 54%, and the plan gave no figure for the floorplan check.
+     - minor
+     - The measured figure stands in the pending list and the target report,
+       with the shortfall's derivation. No cell is added to reach it.
+     - floorplan check, target report
+   * - P4
+     - The test section put a lockup latch only where a chain leaves a root
+       gate's subtree, which allows about 7 in a partition, while the entry
+       gates need one at every change of gate (144).
+     - minor
+     - A lockup latch stands wherever a chain passes from one clock gate's
+       branch or clock to another.
+     - scan shift simulation of every chain on the final netlists
+   * - P5
+     - Runs power-a1 and bank-p3 were cited but not in the list of runs
+       quoted.
+     - minor
+     - Both are listed.
+     - none needed
+   * - P6
+     - The verification table held no release 2.0 result, so the claim that
+       one change reaches the goal rested on no quoted run.
+     - minor
+     - Release 2.0's sign-off, scan, BIST and power results are added.
+     - the release 2.0 sign-off run
+   * - P7
+     - The idle goal of 4.52 mW was called release 1.1's figure, but the plan
+       quoted it from a release 1.0 run.
+     - minor
+     - The goal quotes the release 1.1 build of run power-a1 (4.517 mW).
+     - idle-power check
+   * - P8
+     - The plan put all gate-enable logic on the ungated clock, while the
+       partition's ``busy_q`` runs on the gated clock. A check written from
+       the plan would expect an ungated flop.
+     - minor
+     - The plan says that ``busy_q`` runs on the gated clock, which is safe
+       because ``wake`` rises a cycle ahead of every command or write.
+     - bench runs ``test=workload``, ``test=resets``
+   * - P9
+     - The clock-tree stage hung each SRAM's clock on the nearest register
+       leaf, which was an entry branch. The SRAM then took a clock only when
+       that entry loaded, and every read after the buffer filled returned
+       zeros on the final netlist.
+     - serious
+     - The SRAM's buffer is fed only from a leaf of the root gate's branch.
+       The plan states it.
+     - sign-off's workload run on the final netlist (power check), run
+       bank-p3

@@ -310,7 +310,9 @@ partition's gate opens on its registered ``wake``, during reset, while its
 registered ``bist_en`` is high and for two cycles after it falls, and while a
 command, a write or a write-buffer entry is in flight. That last flag is a
 cycle early and slightly pessimistic, so the gate enable is driven by a
-dedicated flop and not by the wide enables. The gate-enable logic, ``wake``
+dedicated flop and not by the wide enables. That flop (``busy_q``) runs on
+the gated clock. This is safe because ``wake`` rises a cycle ahead of any
+command or write, so the gate is open on the edge that sets the flop. The gate-enable logic, ``wake``
 and ``rst_n`` port registers, the BIST port registers and the ``clk`` side of
 each synchronizer run on the ungated clock.
 
@@ -549,7 +551,7 @@ Test
 Every flop except the TAP's 31 set/reset flops, which sit behind scan muxes in
 the RTL, is swapped for a muxed-D scan flop after the floorplan. Chains are
 stitched by placement at each level, with a lockup latch wherever a chain
-passes from one root gate's subtree or clock to another. One chain length
+passes from one clock gate's branch or clock to another. One chain length
 serves the whole block, because all chains must be within 5% of one another
 and at most 900 flops long.
 
@@ -794,19 +796,20 @@ Figure                   Goal                Derivation
                                              accounting
 ``power_mw`` of          at most 16.7 mW     (160.6 - 27.0) / 8, the partition's share
 ``ibc_bank``                                 with the top's own 27.0 mW unchanged
-Idle standard-cell       at most 4.52 mW,    release 1.1's idle figure, and the
-power                    and 15% of full     specification's limit
-                         load
+Idle standard-cell       at most 4.52 mW,    release 1.1's idle figure (4.517 mW on
+power                    and 15% of full     its build in run power-a1), and the
+                         load                specification's limit
 =======================  ==================  ==========================================
 
 The breakdown of release 1.1's workload power (run power-a1) puts 27% of it
 in the partitions' write-buffer registers and 15% in the partitions' clock
 trees, which mostly feed those registers. The hold buffers of both levels
 draw 1.7%. The one change of release 2.0 is therefore the entry clock gates of
-`Clock gating`_. It removes the 4,960 load-enable muxes with the clock, so a
-partition synthesizes to 14,107 cells against 23,866, and its core's
-utilization falls from 49.4%. That target stays listed, and no cell is added
-to reach it. The other candidates of the analysis, gating the SRAM's clock by
+`Clock gating`_. Synthesis had built each entry register's load enable
+from an AO32 and an inverter on the flop's inverted output. Both go with the
+clock gate, so a partition synthesizes to 14,107 cells against 23,866, and
+its core's utilization falls from 49.4%. That target stays listed, and no
+cell is added to reach it. The other candidates of the analysis, gating the SRAM's clock by
 its select and gating the output queue's slots at the top, are left for a
 later release, because the first change reaches the goal alone.
 
@@ -905,6 +908,10 @@ Run                What it was
 ``clean-3``        one ``make signoff`` of release 1.1 from a fresh clone: release
                    1.0 rebuilt, ECO 1 applied, the partition and the ECO top
                    signed off, with the project's checks and the hand-off
+``power-a1``       the workload power of release 1.1's final netlists by group and
+                   unit, before any change of release 2.0
+``bank-p3``        ``ibc_bank`` with the entry clock gates, to GDS, with sign-off's
+                   power, slack and electrical checks
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench

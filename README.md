@@ -117,6 +117,8 @@ change needs a reason from a report, a review or a failing test.
 |---|---|---|
 | ef8cd88 | the reset synchronizer gates its test bypass through an AND cell of its own | the crossing check of run top-s1 found the raw `rst_n` in the reset register's cone with `test_mode` low |
 | 3dee5a3 | ECO 1, as `eco/eco1_tap_update.patch` on a copy of the frozen RTL: the TAP's instruction register and start request change on the falling edge of `tck` | IEEE 1149.1 update timing, design review case E1 (release 1.1) |
+| 9d5cd08 | ECO 1's patch folded into `rtl/`, `tb/` and `tests/unit/` | release 2.0 is rebuilt from the sources with no ECO stage |
+| b85de1f | each write-buffer entry of the partition clocks on a gate of its own behind the root gate, in place of a load enable | run power-a1: the entries' registers drew 5.9 mW of each partition's 18.94 mW on the workload, clocked in every active cycle though an entry loads only on a write to its slot (release 2.0) |
 
 ## Documents
 
