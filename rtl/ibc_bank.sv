@@ -141,8 +141,8 @@ module ibc_bank (
   end
 
   // Hold the write buffer entries
-  logic [7:0]           entry_addr [DEPTH];
-  logic [TILE_BITS-1:0] entry_data [DEPTH];
+  logic [DEPTH-1:0][7:0]           entry_addr;
+  logic [DEPTH-1:0][TILE_BITS-1:0] entry_data;
   logic [DEPTH-1:0]     entry_valid;
   logic [DEPTH-1:0]     entry_live;
   logic [SLOT_BITS-1:0] head;
