@@ -20,3 +20,4 @@ eco1-t1,ibc_top,231bec6,ECO 1 stage (trials on the clean-2 build),51.3,0,6.8,,0,
 clean-3,ibc_bank,3dee5a3,make signoff (clean clone),13.8,0,5.4,0,0,4250.7,49.4,SIGNOFF PASS with 29 checks; partition of release 1.0 unchanged by ECO 1; build 3 min; sign-off 34 min at 6 jobs
 clean-3,ibc_top,3dee5a3,make signoff (clean clone),58.1,0,4.2,,0,8018.8,,ECO top SIGNOFF PASS with 31 checks incl. frozen (1 cell added; 0 moved; 39 nets rerouted); DRC and the timing audit; record within 2% of release 1.0; build 16 min incl. release 1.0 rebuild and ECO; sign-off 110 min at 12 jobs; checks fail on partition utilization only
 release-1.1-build,ibc_top,3dee5a3,ECO 1 stage (make RELEASE=1.1 from cb7a22d),51.3,0,6.8,,0,8018.8,,eco1-final alone in an empty folder built the top without the partition's FF view (8077.3 um2; 3158 hold buffers) in 12 min; signoff-build then rebuilt it from the clock tree with that view in 14 min and matched clean-3; 4 threads; not signed off
+fold-1,ibc_top,cb7a22d,final,87.6,0,-0.5,,0,7983.2,,ECO 1 folded into the RTL with no ECO stage; 38227 cells synthesized; six TAP flops on the inverted tck; FF hold -0.5 ps on a scan input of the output queue; 68 chains shift and BIST 3060 cycles on the final netlists; build 9 min; not signed off
