@@ -21,23 +21,30 @@ the same cell areas.
 Release 1.1 is the design of commit 3dee5a3: release 1.0 (commit 502e7a1)
 with ECO 1, which moves the TAP's instruction update and BIST start to the
 falling edge of `tck` in Update-IR and Update-DR, as IEEE 1149.1 requires.
-The ECO is a patch of the frozen RTL and bench (`eco/`) and a scripted stage
-on the routed top of release 1.0 (`flow/top/eco1.tcl`), which added one gate
-and moved six clock pins and one gate input in metal. The figures below come
-from one `make signoff` run from a fresh clone of that commit (run clean-3),
-which rebuilt release 1.0, applied the ECO and signed off both levels. Later
-commits change the run records and the documents, and move the text of the
-equivalence proof's verdict from the ECO's make file into `tools/`, after
-which the proof that must fail was run again with the same result.
+In that release the ECO was a patch that make applied to a copy of the frozen
+RTL and bench, and a scripted stage on the routed top of release 1.0, which
+added one gate and moved six clock pins and one gate input in metal. The
+figures below come from one `make signoff` run from a fresh clone of that
+commit (run clean-3), which rebuilt release 1.0, applied the ECO and signed
+off both levels. `make RELEASE=1.1` still builds release 1.1 in this way
+(run release-1.1-build).
+
+The sources now hold ECO 1: the TAP, the testbench and the TAP and BIST unit
+benches are those of the patch, and make rebuilds both levels from them with
+no ECO stage. The top rebuilt from these sources went through its final
+stage in run fold-1, where the shift simulation passed through all 68 chains
+and BIST through the TAP passed on its final netlist in 3,060 cycles. Its
+extracted hold at FF was -0.5 ps on one scan input of the crossbar's output
+queue, and it has not been signed off.
 
 * `ibc_bank` is signed off: SIGNOFF PASS in run clean-3, with all 29 of its
   checks passed. The partition is the same as in release 1.0.
-* The ECO top (`signoff/ibc_top_eco1.toml`) is signed off: SIGNOFF PASS in
-  run clean-3, with all 31 of its checks passed, DRC and the timing audit
-  among them. Its `[frozen]` check against release 1.0's routed top passed,
-  with 1 cell added, none moved or removed, and 39 nets rerouted, within the
-  goals of the design specification, and its record check held every main
-  figure within 2% of release 1.0's.
+* The ECO top of release 1.1 is signed off: SIGNOFF PASS in run clean-3,
+  with all 31 of its checks passed, DRC and the timing audit among them. Its
+  `[frozen]` check against release 1.0's routed top passed, with 1 cell
+  added, none moved or removed, and 39 nets rerouted, within the goals of the
+  design specification, and its record check held every main figure within
+  2% of release 1.0's.
 * One target stays open: the partition's utilization, 49.4% against the
   required 54%. Upright SRAMs fix the core's height at 84.24 um, the smallest
   2:1 outline then holds more area than the function fills, and reaching 54%
@@ -45,11 +52,11 @@ which the proof that must fail was run again with the same result.
   specification derives this, and it stands in `signoff/pending` for the
   customer to settle. It is the only failure of the project's checks.
 
-Release 1.0 is built, signed off and handed off without the ECO by `make
-signoff RELEASE=1.0` and `make handoff RELEASE=1.0`. Run clean-3 rebuilt its
-databases with the figures of run clean-2, where its sign-off is recorded; its
-whole sign-off was not run again. The release bars (`signoff run --release`)
-passed on release 1.0 and were not run on release 1.1.
+Release 1.0 is built from its own commit by `make RELEASE=1.0`. Run clean-3
+rebuilt its databases with the figures of run clean-2, where its sign-off is
+recorded, and its whole sign-off was not run again. The release bars
+(`signoff run --release`) passed on release 1.0 and were not run on release
+1.1.
 
 Figures that rest on the SRAM's typical-only timing and power views are
 estimates.
@@ -81,13 +88,13 @@ timing before and after. The trial runs of the ECO stage are in
 Besides sign-off, `make signoff` runs the project's own checks (`make
 checks`): the four-state simulation after reset, the scan shift through all
 68 chains, flat timing, BIST and idle power on the final netlists, the unit
-benches and the target report, and for release 1.1 the ECO's timing before
-and after, its equivalence proofs and the new bench case on the patched and
-frozen RTL. All pass except the target report, which
-fails on the partition's utilization alone, so `make signoff` ends with a
-failing status until that target is settled. `make handoff`
-gathers the views that chip integration needs, as the integration notes
-describe; in run clean-3 it built 26 views of 679.0 MB, the top's from the
+benches and the target report. In run clean-3 they ran on the ECO top,
+together with the ECO's own checks (its timing before and after, its
+equivalence proofs and the new bench case on the patched and frozen RTL).
+All passed except the target report, which fails on the partition's
+utilization alone, so `make signoff` ends with a failing status until that
+target is settled. `make handoff` gathers the views that chip integration
+needs, as the integration notes describe; in run clean-3 it built 26 views of 679.0 MB, the top's from the
 ECO, none missing or empty, and listed each with its size and checksum.
 
 Some faults stay out of the bench's reach, and are listed here. At the top,
@@ -116,7 +123,8 @@ change needs a reason from a report, a review or a failing test.
 | Commit | Change | Reason |
 |---|---|---|
 | ef8cd88 | the reset synchronizer gates its test bypass through an AND cell of its own | the crossing check of run top-s1 found the raw `rst_n` in the reset register's cone with `test_mode` low |
-| 3dee5a3 | ECO 1, as `eco/eco1_tap_update.patch` on a copy of the frozen RTL: the TAP's instruction register and start request change on the falling edge of `tck` | IEEE 1149.1 update timing, design review case E1 (release 1.1) |
+| 3dee5a3 | ECO 1, as a patch that make applied to a copy of the frozen RTL: the TAP's instruction register and start request change on the falling edge of `tck` | IEEE 1149.1 update timing, design review case E1 (release 1.1) |
+| 9d5cd08 | ECO 1's patch applied to `rtl/ibc_tap.sv`, the testbench and the unit benches | both levels are rebuilt from RTL after release 1.1, so the ECO becomes the sources |
 
 ## Documents
 
@@ -146,11 +154,9 @@ Stages rebuild when the content of their inputs changes.
 | Target | What it builds |
 |---|---|
 | `make ci` | the checks that run on every landing |
-| `make signoff` | every level from a clean checkout to GDS, ECO 1 on the routed top, the partition's sign-off beside the top's build, then the ECO top's sign-off beside the project's checks and the hand-off views (`SIGNOFF_JOBS`, 12 by default, sets the top's jobs) |
-| `make handoff` | the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, per-mode SDC and chain description of both levels, with a checked manifest; the top's views are those of ECO 1 |
+| `make signoff` | every level from a clean checkout to GDS, the partition's sign-off beside the top's build, then the top's sign-off beside the project's checks and the hand-off views (`SIGNOFF_JOBS`, 12 by default, sets the top's jobs) |
+| `make handoff` | the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, per-mode SDC and chain description of both levels, with a checked manifest |
 | `make RELEASE=1.0 TARGET...`, `make RELEASE=1.1 TARGET...` | the targets of an earlier release, in that release's own make (see below) |
-| `make eco1-final` | ECO 1: the patch applied to a copy of the sources, the patched RTL's synthesis, the ECO stage on the routed top, its GDS and chain description |
-| `make eco1-checks` | ECO 1's own checks: timing before and after in every mode at SS and FF, equivalence of the ECO's netlist with the patched RTL (and a failing proof of release 1.0's netlist), and bench run `tap_update` on the patched and the frozen RTL |
 | `make bank-synth` | synthesis of the partition |
 | `make bank-place` | the partition through global placement, with its timing reports in every mode and its placement checks |
 | `make bank-route` | the partition through clock tree, global and detailed routing |
@@ -175,12 +181,16 @@ Release 1.0 is commit 502e7a1 and release 1.1 is commit 3dee5a3. With
 to `build/release-1.0/` or `build/release-1.1/`, unless the folder already
 holds it, and runs the release's own make there on the targets you give. That
 make builds in its own `build/` folder inside the export, so the current
-sources and their builds are not touched. For example, `make RELEASE=1.1
-eco1-final` builds release 1.0's partition and top and applies ECO 1 to the
-routed top. The commit must be in your clone, which a shallow clone may not
-be, or make stops and names the missing commit. Note that a sign-off run in
-an export fails its lock check, because the locked files do not stand beside
-the export. Without `RELEASE`, make works on the current sources.
+sources and their builds are not touched. The commit must be in your clone,
+which a shallow clone may not be, or make stops and names the missing commit.
+Without `RELEASE`, make works on the current sources.
+
+For example, `make RELEASE=1.1 signoff-build` builds release 1.0's partition
+with its views, then its top, and applies ECO 1 to the routed top. Note that
+`make RELEASE=1.1 eco1-final` in an empty folder builds the top before the
+partition's fast view exists, so its top is not the released one (run
+release-1.1-build). A sign-off run in an export fails its lock check, because
+the locked files do not stand beside the export.
 
 ## Testing
 
@@ -216,7 +226,7 @@ reference model (`tb/ibc_ref.sv`). Each run is named by its plusargs.
 | `+test=bist_resets +sram_fault=LIST +sram_fault_ns=32000` | TAP and core resets before and during a BIST run, with one SRAM bit held at 0 in one macro of every partition (the list is in `design.json`), which every BIST run must report exactly, and a clean run once the faults are gone |
 | `+test=idle` | no traffic, for idle power |
 | `+test=cases` | the protocol models' twelve counterexamples as directed cases, with exact cycles and the write each tile must hold |
-| `+test=tap_update` | release 1.1 only, added by the ECO patch and also run at the end of `+test=tap`: a BIST start with `tck` held low after its falling edge in Update-DR, read back at the first MBIST_STATUS poll, a second start, and the shortest `trst_n` and `ring_rst_n` pulses |
+| `+test=tap_update` | a BIST start with `tck` held low after its falling edge in Update-DR, read back at the first MBIST_STATUS poll, a second start, and the shortest `trst_n` and `ring_rst_n` pulses; it also runs at the end of `+test=tap`, which is how the bench runs it |
 
 Unit testbenches of the bank, the front end and tracker, the crossbar and
 the ring, TAP and BIST controller are in `tests/unit/`.
@@ -225,8 +235,7 @@ the ring, TAP and BIST controller are in `tests/unit/`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, with the shared constants in `ibc_pkg.sv`, frozen at release 1.0 |
-| `eco/` | the RTL and bench changes of each ECO, as patches that make applies to a copy of the frozen sources |
+| `rtl/` | SystemVerilog, one module per file, with the shared constants in `ibc_pkg.sv`, as in release 1.1 |
 | `models/` | simulation models of the SRAM macro and the clock gate cell |
 | `tb/` | the top-level testbench, its reference model and its make include |
 | `tests/` | unit testbenches, and test inputs in `tests/cases/` |
