@@ -42,6 +42,10 @@ bank_job=$!
 # Run the partition flow through global placement, with its own checks
 check bank-place make bank-place
 check bank-equiv make bank-equiv
+
+# Prove the synthesized partition equal to release 1.1's, and see a broken copy differ
+check bank-equiv-release make bank-equiv-release
+check bank-equiv-release-bad make bank-equiv-release-bad
 check bank-early signoff run signoff/ibc_bank.toml --early build/bank/5_place.def -j 4 --out build/signoff/ci-bank-early
 
 # Synthesize the top and check its constraints
