@@ -172,6 +172,8 @@ Stages rebuild when the content of their inputs changes.
 | `make top-check` | the floorplan and scan check of the placed top |
 | `make bench` | the testbench runs listed below |
 | `make checks` | the project's own checks beside sign-off: four-state simulation after reset, scan shift through every chain, the targets that sign-off does not measure, and the unit testbenches |
+| `make idle-power` | standard-cell power of the idle and workload runs on the final netlists, held to 15% of full load and to 4.52 mW idle |
+| `make power-breakdown` | the workload's power on the final netlists by group (clock network, registers, combinational, hold buffers, SRAMs) and by unit, at TT |
 | `make model` | the protocol models, outside CI |
 
 The hand-off views and the targets that build them are listed in the
@@ -203,9 +205,10 @@ Run the landing checks with
 make ci
 ```
 
-It runs the sign-off command's lock, design and bench checks on both levels,
-the partition flow through global placement with its equivalence check and
-early sign-off, the top's synthesis and early sign-off, and the floorplan
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks on both levels, the partition flow through global placement with its
+equivalence check and early sign-off, the proof of the synthesized partition
+against release 1.1's partition and its failing case, the top's synthesis and early sign-off, and the floorplan
 and scan check on the placed partition and on a layout broken on purpose,
 which must fail, and the hand-off and sign-off summaries on bad inputs, which
 must fail too. It prints each check as it starts and ends, and a count of
