@@ -86,6 +86,8 @@ module tb_ibc_bank;
   tile_t alternate_at [HISTORY];
   logic  has_alternate_at [HISTORY];
   int    writes_upto [HISTORY];
+  logic  write_at [HISTORY];
+  write_t written_at [HISTORY];
 
   logic  powered_up = 1'b0;
   logic  check_drain = 1'b0;
@@ -182,6 +184,8 @@ module tb_ibc_bank;
       writes++;
     end
     writes_upto[slot] = writes;
+    write_at[slot] = do_write;
+    written_at[slot] = '{addr: write_addr, data: write_data};
     cmd_valid = do_command;
     cmd_addr = do_command ? addr : 8'($urandom);
     cmd_rot = do_command ? rot : 4'($urandom);
@@ -265,14 +269,60 @@ module tb_ibc_bank;
   end
 
   // Count gated clock edges
+  // No port shows the root gate, so its output is read by hierarchical name.
   int gated_edges = 0;
 
   always @(posedge dut.gated_clk) begin
     gated_edges++;
   end
 
+  // Check that entries load only when a write lands
+  // The entry registers are read by hierarchical name, because a stray load
+  // shows at the ports only when it hits a live entry of a full buffer. A
+  // write on the port in cycle t lands at the end of cycle t + 1, in the
+  // slot after the last one, counting from slot 0 after a reset.
+  logic [DEPTH-1:0][7:0]           entry_addr_seen;
+  logic [DEPTH-1:0][TILE_BITS-1:0] entry_data_seen;
+  logic check_entries = 1'b0;
+  int   landed = 0;
+  int   entry_faults = 0;
+
+  // Report the first ten entry faults and count the rest
+  task automatic entry_fault(input string message);
+    entry_faults++;
+    if (entry_faults <= 10) begin
+      fail(message);
+    end else begin
+      errors++;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    int landing_slot;
+    write_t landing;
+    landing_slot = -1;
+    if (check_entries) begin
+      if (write_at[(cycle - 2) % HISTORY]) begin
+        landing_slot = landed % DEPTH;
+        landing = written_at[(cycle - 2) % HISTORY];
+        landed++;
+      end
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (slot == landing_slot) begin
+          if (dut.entry_addr[slot] !== landing.addr || dut.entry_data[slot] !== landing.data) begin
+            entry_fault($sformatf("entry %0d does not hold the write to %0d that landed in it", slot, landing.addr));
+          end
+        end else if (dut.entry_addr[slot] !== entry_addr_seen[slot] || dut.entry_data[slot] !== entry_data_seen[slot]) begin
+          entry_fault($sformatf("entry %0d changed with no write landing in it", slot));
+        end
+      end
+    end
+    entry_addr_seen = dut.entry_addr;
+    entry_data_seen = dut.entry_data;
+  end
+
   // Apply a core reset
-  task automatic core_reset(input int length);
+  task automatic core_reset(input int length, input logic wake_after);
     check_drain = 1'b0;
     step(1'b0, 8'd0, 4'd0, 1'b0, 8'd0, '0);
     rst_n = 1'b0;
@@ -282,10 +332,11 @@ module tb_ibc_bank;
     end
     step(1'b0, 8'd0, 4'd0, 1'b0, 8'd0, '0);
     rst_n = 1'b1;
-    wake = 1'b1;
+    wake = wake_after;
     // Drop the entries that were not drained before the reset
     credits += queued.size();
     queued.delete();
+    landed = 0;
     check_drain = 1'b1;
   endtask
 
@@ -322,6 +373,7 @@ module tb_ibc_bank;
       command_at[index] = 1'b0;
       has_alternate_at[index] = 1'b0;
       writes_upto[index] = 0;
+      write_at[index] = 1'b0;
     end
 
     // Reset from power-up
@@ -339,6 +391,7 @@ module tb_ibc_bank;
       fail($sformatf("after reset wb_credit %b bist_fail %b", wb_credit, bist_fail));
     end
     check_drain = 1'b1;
+    check_entries = 1'b1;
 
     // Fill every address through the write buffer
     $display("bank: fill 256 tiles");
@@ -391,6 +444,27 @@ module tb_ibc_bank;
     $display("bank: drain of %0d entries", outstanding());
     drain_all();
 
+    // Fill the buffer with distinct addresses under reads, and read each
+    // while the write port carries other values
+    $display("bank: every entry of a full buffer held");
+    for (int index = 0; index < DEPTH; index++) begin
+      step(1'b1, 8'd200, 4'd0, 1'b1, 8'(100 + index), random_tile());
+    end
+    for (int index = 0; index < 6; index++) begin
+      step(1'b1, 8'd201, 4'(index), 1'b0, 8'd0, '0);
+    end
+    if (outstanding() != DEPTH) begin
+      fail($sformatf("%0d entries held under continuous reads, expected %0d", outstanding(), DEPTH));
+    end
+    for (int index = 0; index < DEPTH; index++) begin
+      step(1'b1, 8'(100 + index), 4'(index), 1'b0, 8'd0, '0);
+    end
+    drain_all();
+    for (int index = 0; index < DEPTH; index++) begin
+      step(1'b1, 8'(100 + index), 4'(index), 1'b0, 8'd0, '0);
+    end
+    idle(4);
+
     // Random traffic over few addresses
     $display("bank: random traffic");
     for (int count = 0; count < 4000; count++) begin
@@ -409,7 +483,7 @@ module tb_ibc_bank;
       step(1'b1, 8'($urandom % 6), 4'($urandom), outstanding() < DEPTH, 8'($urandom % 6), random_tile());
     end
     base_edges = gated_edges;
-    core_reset(8);
+    core_reset(8, 1'b1);
     if (gated_edges - base_edges < 8) begin
       fail($sformatf("gated clock gave %0d edges in reset", gated_edges - base_edges));
     end
@@ -554,12 +628,35 @@ module tb_ibc_bank;
 
     // Core reset clears the sticky fail bits
     $display("bank: core reset after BIST");
-    core_reset(8);
+    core_reset(8, 1'b1);
     idle(1);
     settle();
     if (bist_fail !== 2'b00) begin
       fail($sformatf("reset left bist_fail %b", bist_fail));
     end
+
+    // Keep wake low through a reset and expect the gate to close after it
+    // The registered reset holds the gate open up to the first edge after
+    // rst_n rises. Edges are counted from the third, a cycle later than
+    // needed, to leave margin.
+    $display("bank: core reset with wake low");
+    core_reset(8, 1'b0);
+    idle(2);
+    base_edges = gated_edges;
+    idle(10);
+    if (gated_edges != base_edges) begin
+      fail($sformatf("gated clock gave %0d edges after a reset with wake low", gated_edges - base_edges));
+    end
+
+    // Read and write once wake is back
+    step(1'b0, 8'd0, 4'd0, 1'b0, 8'd0, '0);
+    wake = 1'b1;
+    check_tile = 1'b1;
+    last_tile = tile_data;
+    step(1'b0, 8'd0, 4'd0, 1'b1, 8'd5, random_tile());
+    step(1'b1, 8'd5, 4'd6, 1'b0, 8'd0, '0);
+    drain_all();
+    step(1'b1, 8'd5, 4'd9, 1'b0, 8'd0, '0);
 
     idle(4);
     if (errors == 0) begin
