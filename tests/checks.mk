@@ -258,7 +258,8 @@ unit-benches:
 	  failed=$$(cat $(UNIT)/*/*.result | grep -c fail); \
 	  echo "unit: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Run the crossbar bench with its rotation fault as the normal run, which must count as failed
+# Run the crossbar bench with its rotation fault as the normal run, which must count as failed,
+# and the bank bench in the simulator on each partition mutant, which must fail with its message
 unit-benches-bad:
 	@echo "unit-benches-bad: crossbar bench with +fault=rotation"
 	@if $(CHECKS_MAKE) unit-benches UNIT=$(CHECKS)/unit-bad UNIT_BENCHES=xbar UNIT_FAULTS_xbar= \
@@ -266,4 +267,33 @@ unit-benches-bad:
 	  echo "unit-benches-bad: FAIL, the faulty bench passed"; exit 1; fi
 	@grep '^unit: ' $(CHECKS)/unit-bad.log
 	@grep -q '^unit: 0 passed, 2 failed' $(CHECKS)/unit-bad.log || { echo "unit-benches-bad: FAIL, wrong tally"; exit 1; }
-	@echo "unit-benches-bad: PASS, both runs counted as failed"
+	@echo "unit-benches-bad: crossbar, both runs counted as failed"
+	$(call bank_mutant,entry_load_without_write)
+	$(call bank_mutant,busy_stuck_high)
+	$(call bank_mutant,bist_enable_set_in_reset)
+	@echo "unit-benches-bad: PASS, every fault was caught"
+
+# Messages that each partition mutant's failing run must log
+BANK_CAUGHT_entry_load_without_write := 'entry [0-9]+ changed with no write landing in it' 'tile_data [0-9a-f]+, expected'
+BANK_CAUGHT_busy_stuck_high := 'gated clock gave [0-9]+ edges while idle'
+BANK_CAUGHT_bist_enable_set_in_reset := 'gated clock gave [0-9]+ edges after a reset with wake low'
+
+# Patch a copy of the RTL, models and bank bench, so that the bench's file list finds the copy
+# Words: mutant.
+define bank_mutant
+	@echo "unit-benches-bad: bank bench on RTL with tests/cases/$(1).patch"
+	@rm -rf $(CHECKS)/unit-bad/$(1)
+	@mkdir -p $(CHECKS)/unit-bad/$(1)/tests/unit
+	@cp -r rtl models $(CHECKS)/unit-bad/$(1)/
+	@cp -r tests/unit/bank $(CHECKS)/unit-bad/$(1)/tests/unit/bank
+	@patch -s -p1 -d $(CHECKS)/unit-bad/$(1) < tests/cases/$(1).patch
+	@$(CHECKS_MAKE) unit-simulator-bank UNIT=$(CHECKS)/unit-bad/$(1) \
+	  UNIT_FILES_bank='-F $(CHECKS)/unit-bad/$(1)/tests/unit/bank/files.f' > $(CHECKS)/unit-bad/$(1)/make.log 2>&1
+	@grep -qx fail $(CHECKS)/unit-bad/$(1)/simulator/bank.result || { \
+	  echo "unit-benches-bad: FAIL, the bank bench passed with $(1)"; exit 1; }
+	@for pattern in $(BANK_CAUGHT_$(1)); do \
+	  grep -q -E "$$pattern" $(CHECKS)/unit-bad/$(1)/simulator/bank.log \
+	    || { echo "unit-benches-bad: FAIL, $(1) failed without '$$pattern'"; exit 1; }; \
+	  grep -m 1 -E "$$pattern" $(CHECKS)/unit-bad/$(1)/simulator/bank.log | sed 's/[0-9a-f]\{24,\}/.../g'; done
+	@echo "unit-benches-bad: $(1) caught"
+endef
