@@ -56,6 +56,9 @@ check top-early signoff run signoff/ibc_top.toml --early build/top-synth/ibc_top
 check xprop make xprop
 check xprop-bad make xprop-bad
 
+# See the unit benches fail on planted faults, the partition's surviving mutants among them
+check unit-benches-bad make unit-benches-bad
+
 # Check the floorplan and scan targets, on the placed partition and on a bad input
 check floorplan make bank-floorplan-check
 check floorplan-bad make floorplan-check-bad
