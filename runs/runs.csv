@@ -23,3 +23,6 @@ release-1.1-build,ibc_top,3dee5a3,ECO 1 stage (make RELEASE=1.1 from cb7a22d),51
 fold-1,ibc_top,cb7a22d,final,87.6,0,-0.5,,0,7983.2,,ECO 1 folded into the RTL with no ECO stage; 38227 cells synthesized; six TAP flops on the inverted tck; FF hold -0.5 ps on a scan input of the output queue; 68 chains shift and BIST 3060 cycles on the final netlists; build 9 min; not signed off
 power-a1,ibc_top,3dee5a3,workload power breakdown (release 1.1 final netlists),,,,,,,,standard cells 126.256 mW and SRAM Liberty 45.635 mW at TT; partition write-buffer registers 47.2 mW and partition clock tree 26.0 mW lead; hold buffers 2.97 mW
 bank-p3,ibc_bank,d355d21,final (GDS) and sign-off power and slack,5.5,0,6.9,0,0,3546.4,,entry clock gates; first build hung the SRAM clocks below an entry gate and the workload failed on the netlist; fixed in the clock-tree stage; sign-off power 12.588 mW against 18.940
+top-p5,ibc_top,195f31b,final (GDS) and make checks,53.4,0,3.2,,0,8176.1,,entry clock gates in packed arrays; flat timing at SS and FF; 68 chains shift with 144 lockup latches a partition; BIST 3060 cycles; idle 4.273 of 67.908 mW (6.29%); checks fail on partition utilization (44.5%) only
+bank-s3,ibc_bank,195f31b,whole sign-off with --record,4.9,0,6.1,0,0,3542.5,44.5,SIGNOFF PASS with 28 checks and the record written; 12.506 mW against 18.940; mutants 29 of 30 and 18 of 20; static drop 0.341%
+top-s4,ibc_top,195f31b,size placement routing power slack and bench with --record,53.5,0,3.7,,,8176.2,,first power record counted the partitions at 0 mW (27.358 mW) while bank-s3 ran; power recorded again after it passed: 127.41 mW against 178.5

@@ -6,18 +6,18 @@ ibc_bank,bench_latency_cycles,8
 ibc_bank,bench_mbist_cycles,3060
 ibc_bank,bench_workload_end_ns,6319
 ibc_bank,bench_workload_start_ns,2220
-ibc_bank,cell_area_um2,4250.71
+ibc_bank,cell_area_um2,3542.46
 ibc_bank,core_area_um2,11190.4
 ibc_bank,die_area_um2,14929.9
 ibc_bank,excepted_endpoints,0
 ibc_bank,exceptions,12
-ibc_bank,hold_slack_ns,0.005416
+ibc_bank,hold_slack_ns,0.006087
 ibc_bank,period_ns,1
-ibc_bank,power_mw,18.9402
-ibc_bank,setup_slack_ns,0.013754
-ibc_bank,synth_cells,23866
-ibc_bank,timed_endpoints,46759
-ibc_bank,wire_length_um,221859
+ibc_bank,power_mw,12.5063
+ibc_bank,setup_slack_ns,0.004857
+ibc_bank,synth_cells,14105
+ibc_bank,timed_endpoints,47403
+ibc_bank,wire_length_um,188912
 ibc_top,bench_cycles_per_block16,8
 ibc_top,bench_idle_end_ns,5270
 ibc_top,bench_idle_start_ns,2270
@@ -25,16 +25,16 @@ ibc_top,bench_latency_cycles,8
 ibc_top,bench_mbist_cycles,3060
 ibc_top,bench_workload_end_ns,6319
 ibc_top,bench_workload_start_ns,2220
-ibc_top,cell_area_um2,8018.72
+ibc_top,cell_area_um2,8176.17
 ibc_top,core_area_um2,32320.9
 ibc_top,die_area_um2,163203
 ibc_top,excepted_endpoints,1034
 ibc_top,exceptions,15
-ibc_top,hold_slack_ns,0.004175
+ibc_top,hold_slack_ns,0.003714
 ibc_top,max_delays_ns,1
 ibc_top,period_ns,1
-ibc_top,power_mw,178.497
-ibc_top,setup_slack_ns,0.058077
-ibc_top,synth_cells,38165
+ibc_top,power_mw,127.409
+ibc_top,setup_slack_ns,0.053549
+ibc_top,synth_cells,38219
 ibc_top,timed_endpoints,86566
-ibc_top,wire_length_um,995035
+ibc_top,wire_length_um,988889
