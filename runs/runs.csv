@@ -26,3 +26,4 @@ bank-p3,ibc_bank,d355d21,final (GDS) and sign-off power and slack,5.5,0,6.9,0,0,
 top-p5,ibc_top,195f31b,final (GDS) and make checks,53.4,0,3.2,,0,8176.1,,entry clock gates in packed arrays; flat timing at SS and FF; 68 chains shift with 144 lockup latches a partition; BIST 3060 cycles; idle 4.273 of 67.908 mW (6.29%); checks fail on partition utilization (44.5%) only
 bank-s3,ibc_bank,195f31b,whole sign-off with --record,4.9,0,6.1,0,0,3542.5,44.5,SIGNOFF PASS with 28 checks and the record written; 12.506 mW against 18.940; mutants 29 of 30 and 18 of 20; static drop 0.341%
 top-s4,ibc_top,195f31b,size placement routing power slack and bench with --record,53.5,0,3.7,,,8176.2,,first power record counted the partitions at 0 mW (27.358 mW) while bank-s3 ran; power recorded again after it passed: 127.41 mW against 178.5
+power-a2,ibc_top,195f31b,workload power breakdown (release 2.0 final netlists),,,,,,,,standard cells 67.908 mW against 126.256 at TT; partition registers 2.180 and clock network 0.667 mW a copy against 6.863 and 3.296; entry data pins still follow the write port register (1.43 mW a copy)
