@@ -185,8 +185,9 @@ are not merged, so each write returns one credit.
 Depth 20 is the deepest the requirements accept. A partition synthesized to
 19,810 cells at depth 16 (run bank-p1), well under the estimate of 25,000, so
 the depth was raised to 20 to absorb longer reconstruction bursts. At depth 20
-a partition synthesizes to 23,866 cells (run bank-s1). The peak read rate does
-not depend on the depth.
+a partition synthesized to 23,866 cells (run bank-s1), and to 14,107 once
+each entry had a clock gate of its own in release 2.0 (run bank-p3). The peak
+read rate does not depend on the depth.
 
 The request queue, the CLAIM riding rule and the order of CLAIMs against
 writes are specified in Greybull-IBC interface, section Timing and throughput.
@@ -385,26 +386,28 @@ SRAMs turned by 90 degrees          not built     illegal, because the kit allow
                                                   unrotated or mirrored macros (R0, R180,
                                                   MX, MY) in its FinFET process (Design
                                                   review, S3)
-SRAMs upright at the short ends,    49.4% in the  built
+SRAMs upright at the short ends,    44.5% in the  built
 smallest 2:1 core, 172.8 x 86.4 um  final layout
 54% in that core                    not built     would need about 16% more cell area than
                                                   the function has
 ==================================  ============  ==========================================
 
-The figures of the built arrangement come from the final layout (run
-bank-s2).
+The figures of the built arrangement come from the final layout of release
+2.0 (run top-p5). Release 1.x filled 49.4% (run bank-s2), before the entry
+clock gates removed each write-buffer register's load mux.
 
 =================================  ===========================================
 Quantity                           Derivation
 =================================  ===========================================
-Cells, with hold and clock         4,250.7 um2
+Cells, with hold and clock         3,542.5 um2
 buffers
 Taps                               1,409 x 0.108 x 0.27 = 41.1 um2
 SRAMs                              2,809.0 um2
-Utilization                        (4,250.7 + 41.1 + 2,809.0) / 14,374.7 =
-                                   7,100.8 / 14,374.7 = 49.4%
-Cells for 54%                      4,953.4 - 41.1 = 4,912.3 um2, which is
-                                   661.6 um2 or 15.6% more than 4,250.7
+Utilization                        (3,542.5 + 41.1 + 2,809.0) / 14,374.7 =
+                                   6,392.6 / 14,374.7 = 44.5%
+Cells for 54%                      0.54 x 14,374.7 - 2,809.0 - 41.1 =
+                                   4,912.2 um2, which is 1,369.7 um2 or
+                                   38.7% more than 3,542.5
 =================================  ===========================================
 
 Placement gave 43.2% at write-buffer depth 16 (3,397 um2 of cells, run
@@ -413,10 +416,10 @@ were added.
 
 The outline is kept at 172.8 x 86.4 um. It is not enlarged, and no cells are
 added to reach the figure, because the requirements rule out logic added to
-reach a size. The partition therefore stays at 49.4% against the required
+reach a size. The partition therefore stays at 44.5% against the required
 54%, and this must be settled with the customer. A narrower core would reach
-54% only by giving up the 2:1 shape. At 54% the 7,100.8 um2 need a core of
-13,149.5 um2, 156.1 um wide, and an outline of about 158.3 x 86.4 um (1.83:1).
+54% only by giving up the 2:1 shape. At 54% the 6,392.6 um2 need a core of
+11,838.1 um2, 140.5 um wide, and an outline of about 142.7 x 86.4 um (1.65:1).
 
 All 538 signal pins (seven chains) are on M5 on the south edge every 0.192 um,
 with ``clk`` at x = 86.4 um. The groups run west to east: BIST, write,
@@ -488,8 +491,10 @@ partition clock pins and the top's root gate. In a partition the root gate
 sits next to the clock pin. Each SRAM hangs on a clock buffer of its own
 beside its pin, fed from the net above the nearest register leaf, because the
 SRAM's 25 fF clock pin on a leaf net slowed that leaf's edge to 64.4 ps at TT
-against the 60 ps limit (run bank-p2). The partition's view gives 195.5 ps
-of insertion delay behind its clock pin (run top-p3). The top's tree measures
+against the 60 ps limit (run bank-p2). The partition's view gives 225.8 ps
+of insertion delay behind its clock pin in release 2.0 (195.5 ps in release
+1.x, run top-p3), because most of its registers now sit behind an entry gate
+(run top-p5). The top's tree measures
 the mean arrival of each group of registers and puts delay buffers in front
 of the early branches, so the core clock reaches every register within 33.3
 ps across the hierarchy by the partition's view (457.8 to 491.1 ps from the
@@ -535,15 +540,14 @@ counts 4 mW. Its Liberty gives 2.8 mW at one access a cycle (2 x 1.345 pJ at 1
 GHz and 0.13 mW of leakage), and sign-off adds 1.2 mW to each instance. The 16
 macros thus count 64 mW (estimate, typical-only view).
 
-A partition draws 18.94 mW on the workload run, its SRAMs included, and its
-static IR drop at that power is 0.32% against its 0.6% share (run bank-s1).
-Both are estimates, because the SRAM's power is its Liberty figure plus 1.2
-mW. The whole block draws 178.4 mW on the workload run, 151.5 mW of it in
-the partitions, and the top's static drop is 1.437% on VDD and 1.447% on VSS
-against its 1.8% share (run top-s2). On the final netlists at TT, the standard
-cells draw 4.52 mW in the idle run against 126.26 mW on the workload, 3.58%
-against the 15% limit (``make idle-power``, run top-p4). All of these are
-estimates, because they rest on the SRAM's typical-only views.
+In release 2.0 a partition draws 12.506 mW on the workload run, its SRAMs
+included, and its static IR drop at that power is 0.341% against its 0.6%
+share (run bank-s3). The whole block draws 127.41 mW, 100.05 mW of it in the
+partitions (run top-s4), against 178.5 mW in release 1.1. On the final
+netlists at TT, the standard cells draw 4.27 mW in the idle run against 67.91
+mW on the workload, 6.29% against the 15% limit (``make idle-power``, run
+top-p5). Release 1.1 drew 4.52 mW and 126.26 mW (run power-a1). All of these
+are estimates, because they rest on the SRAM's typical-only views.
 
 Test
 ----
@@ -628,16 +632,20 @@ clock-to-output, an inverter and a buffer (run bank-p1).
 With the 30 ps uncertainty that leaves 1,000 - 800 - 117 - 30 = 53 ps, about
 50 ps, for the spread of the partition's clock around its mean arrival.
 
-The routed partition has +12.8 ps of setup slack at the slow corner and
-+82.3 ps at the fast corner, and +19.9 ps and +5.0 ps of hold, in the flow's
-own extraction. Its 1,577 hold buffers take 130.1 um2, 3.1% of the cell area
-(run bank-p2). Sign-off gives +13.8 ps of setup and +5.4 ps of hold slack over
-every mode and corner (run bank-s1, estimates).
+The routed partition of release 2.0 has +2.1 ps of setup slack at the slow
+corner and +80.9 ps at the fast corner, and +12.6 ps and +6.4 ps of hold, in
+the flow's own extraction. Its 2,082 hold buffers take 179.5 um2, 5.1% of the
+cell area. Sign-off gives +4.9 ps of setup and +6.1 ps of hold slack over
+every mode and corner (run bank-s3, estimates). The worst setup path is the
+write address port into ``wb_addr_q``, through its input buffer and four hold
+buffers. Release 1.x had +13.8 ps and +5.4 ps (run bank-s1).
 
 The top meets setup and hold in every mode at both corners on its extracted
-layout, timed with the partition's views. Sign-off timing gives +58.1 ps of
-setup (``wr_valid`` into ``u_wdist.entry[0][30]``, func at SS) and +4.2 ps
-of hold (``scan_in[41]`` into a chain of ``u_bank5``, at FF), run top-s2.
+layout, timed with the partition's views. In release 2.0 sign-off timing
+gives +53.5 ps of setup and +3.7 ps of hold (run top-s4), against +58.1 ps
+(``wr_valid`` into ``u_wdist.entry[0][30]``, func at SS) and +4.2 ps
+(``scan_in[41]`` into a chain of ``u_bank5``, at FF) in release 1.x, run
+top-s2.
 Hold buffers take 2.5% of the final cell area (run top-p4). An earlier run
 missed by 108.2 ps on the top gate enable, which the registered enable of
 `Clock gating`_ removed (run top-p2). In shift and
@@ -648,12 +656,14 @@ asynchronous resets have their own bound.
 
 Flat timing links both final netlists, reads the partition's SPEF once for
 each of the eight copies, applies the partition's own exceptions to each copy
-and times every mode at SS and FF (``make flat-timing``). It gives +75.0 ps of
-setup and +1.7 ps of hold over the whole block, and +10.0 ps of hold inside
-the partitions at FF, the same as the partition timed alone (run top-p4). The
+and times every mode at SS and FF (``make flat-timing``). In release 2.0 it
+gives +53.4 ps of setup and +3.2 ps of hold over the whole block, and +10.1
+ps of hold inside the partitions at FF (run top-p5). Release 1.x gave +75.0
+ps, +1.7 ps and +10.0 ps (run top-p4). The
 worst hold is a scan input whose budget counts from the mean clock arrival,
 which, timed flat, includes the partitions' registers. The core clock reaches every
-register and SRAM clock pin within 50.5 ps at SS and 29.0 ps at FF.
+register and SRAM clock pin within 46.9 ps at SS and 36.0 ps at FF in release
+2.0 (run top-p5), and within 50.5 ps and 29.0 ps in release 1.x.
 
 The SRAM access is 218 ps by its typical view. The partition's slack from the
 SRAM outputs was +360 ps and into the SRAM inputs +256 ps, and the worst
@@ -672,12 +682,14 @@ locked count.
 =================  ==========  =============  =======  ===========  ===============
 Level              Estimate    Planned        Locked   Size check   Synthesized
 =================  ==========  =============  =======  ===========  ===============
-``ibc_bank``       25,000      about 23,900   50,000   75,000       23,866 (bank-s2)
-``ibc_top`` logic  15,000      about 38,200   30,000   45,000       38,165 (top-s3)
+``ibc_bank``       25,000      about 14,100   50,000   75,000       14,105 (bank-s3)
+``ibc_top`` logic  15,000      about 38,200   30,000   45,000       38,219 (top-s4)
 =================  ==========  =============  =======  ===========  ===============
 
-The synthesized counts are those of the sign-off record, and both levels pass
-the size check. The trial syntheses behind the planned sizes are listed below.
+The synthesized counts are those of the sign-off record of release 2.0, and
+both levels pass the size check. The partition's planned size fell from about
+23,900 cells with the entry clock gates, which removed each write-buffer
+register's load mux (`Power recovery: release 2.0`_). The trial syntheses behind the planned sizes are listed below.
 
 =================  =========  ==========  ===================================
 Level              Cells      Registers   Run
@@ -685,6 +697,8 @@ Level              Cells      Registers   Run
 ``ibc_bank``       19,810     4,575       bank-p1, depth 16
 ``ibc_bank``       23,866     5,581       bank-s1 (cells), bank-p2 (registers
                                           as scan flops), depth 20
+``ibc_bank``       14,107     5,581       bank-p3, depth 20 with entry clock
+                                          gates (release 2.0)
 ``ibc_top`` logic  39,267     9,650       top-p1
 ``ibc_top`` logic  38,092     9,390       top-p2
 ``ibc_top`` logic  38,120     9,393       top-p3
@@ -912,6 +926,12 @@ Run                What it was
                    unit, before any change of release 2.0
 ``bank-p3``        ``ibc_bank`` with the entry clock gates, to GDS, with sign-off's
                    power, slack and electrical checks
+``top-p5``         both levels of release 2.0 to GDS, with the project's checks
+``bank-s3``        the whole sign-off of the ``top-p5`` partition, with its figures
+                   recorded
+``top-s4``         the record of the top's main figures on the ``top-p5`` build
+``power-a2``       the workload power of release 2.0's final netlists by group and
+                   unit, against ``power-a1``
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench
