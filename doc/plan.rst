@@ -827,10 +827,13 @@ cell is added to reach it. The other candidates of the analysis, gating the SRAM
 its select and gating the output queue's slots at the top, are left for a
 later release, because the first change reaches the goal alone.
 
-The flow keeps release 1.1's choices of buffers, levels, threshold voltages
-and hold margins, which the analysis found to cost little power. It places
-the entry gates at the root gate and keeps the SRAMs' clocks off the entry
-branches, as `Clock gating`_ gives.
+The flow keeps release 1.1's clock buffers and levels, threshold voltages
+and hold margins. In run power-a1 the hold buffers of both levels drew 1.7%
+of the block's power and the top's clock tree 3.7%, while the partition's
+tree fell with the entry gates that it mostly fed. The one new flow choice
+places the entry gates at the root gate and keeps the SRAMs' clocks off the
+entry branches, as `Clock gating`_ gives, and the clock-tree stage gives its
+reason.
 
 Verification and sign-off
 -------------------------
