@@ -9,25 +9,26 @@ SIGNOFF_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(SIGNOFF_MAKE) signoff-bank-build
-	@echo "signoff: running the sign-off of ibc_bank beside the top's build"
+	@echo "signoff: running the sign-off of ibc_bank beside the top's build, the project's checks and the hand-off views"
 	@( $(call signoff_level,ibc_bank,$(SIGNOFF_BANK_JOBS)) ) > /dev/null & bank=$$!; \
 	  $(SIGNOFF_MAKE) signoff-top-build; built=$$?; \
 	  if [ $$built -eq 0 ]; then \
-	    echo "signoff: running the sign-off of ibc_top beside the project's checks and the hand-off views"; \
-	    ( $(call signoff_level,ibc_top,$(SIGNOFF_JOBS)) ) > /dev/null & top=$$!; \
 	    $(SIGNOFF_MAKE) checks > $(SIGNOFF_LOGS)/checks.log 2>&1; tail -n 1 $(SIGNOFF_LOGS)/checks.log; \
 	    $(SIGNOFF_MAKE) handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1; tail -n 1 $(SIGNOFF_LOGS)/handoff.log; \
-	    wait $$top; \
 	  fi; \
 	  wait $$bank; \
+	  if [ $$built -eq 0 ]; then \
+	    echo "signoff: running the sign-off of ibc_top"; \
+	    ( $(call signoff_level,ibc_top,$(SIGNOFF_JOBS)) ) > /dev/null; \
+	  fi; \
 	  for level in $(SIGNOFF_LEVELS); do [ -f $(SIGNOFF_LOGS)/$$level.log ] && tail -n 3 $(SIGNOFF_LOGS)/$$level.log; done; \
 	  [ $$built -eq 0 ]
 	@$(SIGNOFF_MAKE) signoff-summary
 
 # Set the jobs of each level's sign-off
-# The partition's sign-off runs beside the top's build, and the top's beside the project's checks.
-# The top's sign-off spends most of its time in one single-threaded timing audit a mode, so the
-# checks and the partition's last steps use cores that it leaves idle.
+# The top's sign-off starts once the partition's has ended, because the top counts each partition
+# with the power of the partition's own run, and a run still in progress counts as 0 mW. The top's
+# build, the project's checks and the hand-off run beside the partition's sign-off.
 SIGNOFF_BANK_JOBS ?= 6
 SIGNOFF_JOBS ?= 12
 

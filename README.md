@@ -155,7 +155,7 @@ Stages rebuild when the content of their inputs changes.
 | Target | What it builds |
 |---|---|
 | `make ci` | the checks that run on every landing |
-| `make signoff` | every level from a clean checkout to GDS, the partition's sign-off beside the top's build, then the top's sign-off beside the project's checks and the hand-off views (`SIGNOFF_JOBS`, 12 by default, sets the top's jobs) |
+| `make signoff` | every level from a clean checkout to GDS, the partition's sign-off beside the top's build, the project's checks and the hand-off views, then the top's sign-off, which counts each partition with the power of the partition's finished run (`SIGNOFF_JOBS`, 12 by default, sets the top's jobs) |
 | `make handoff` | the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, per-mode SDC and chain description of both levels, with a checked manifest |
 | `make RELEASE=1.0 TARGET...`, `make RELEASE=1.1 TARGET...` | the targets of an earlier release, in that release's own make (see below) |
 | `make bank-synth` | synthesis of the partition |
