@@ -174,7 +174,8 @@ idle-power-ratio:
 	    printf "idle-power: PASS, idle standard-cell power is %.2f%% of full load and at most %s mW\n", ratio, most }'
 
 # Measure the idle window on the workload's activity, and on a dump without the partitions
-# Both must fail, the first on the ratio and the second on the pins that the dump covers.
+# Each must fail: the first on the ratio, and again on the 4.52 mW bound with the ratio's limit
+# lifted, and the second on the pins that the dump covers.
 IDLE_POWER_BAD := $(NETLIST_CHECKS)/power-bad
 
 idle-power-bad:
@@ -190,6 +191,13 @@ idle-power-bad:
 	@grep '^idle-power: .*\(ratio\|FAIL\)' $(IDLE_POWER_BAD)/swapped/make.log
 	@grep -q '^idle-power: FAIL, idle standard-cell power is .* over' $(IDLE_POWER_BAD)/swapped/make.log || \
 	  { echo "idle-power-bad: FAIL, the ratio was not failed"; exit 1; }
+	@echo "idle-power-bad: the same windows with the ratio's limit lifted, which the 4.52 mW bound must fail"
+	@if $(NETLIST_MAKE) idle-power-ratio POWER_OUT=$(IDLE_POWER_BAD)/swapped IDLE_POWER_LIMIT=1000 \
+	    > $(IDLE_POWER_BAD)/swapped/bound.log 2>&1; then \
+	  echo "idle-power-bad: FAIL, the idle window on the workload's activity passed the 4.52 mW bound"; exit 1; fi
+	@grep '^idle-power: FAIL' $(IDLE_POWER_BAD)/swapped/bound.log
+	@grep -q '^idle-power: FAIL, idle standard-cell power is .* mW, over $(IDLE_POWER_MAX_MW) mW' \
+	  $(IDLE_POWER_BAD)/swapped/bound.log || { echo "idle-power-bad: FAIL, the 4.52 mW bound was not failed"; exit 1; }
 	@echo "idle-power-bad: idle run dumped by tests/cases/idle_power_top_only.sv"
 	@if $(NETLIST_MAKE) power-run-idle power-window-idle POWER_RUN_DIR=$(IDLE_POWER_BAD) \
 	    NETLIST_DUMP=tests/cases/idle_power_top_only.sv POWER_OUT=$(IDLE_POWER_BAD)/top_only \
@@ -199,7 +207,7 @@ idle-power-bad:
 	@grep '^idle-power: .*\(pins\|FAIL\)' $(IDLE_POWER_BAD)/top_only.log
 	@grep -q '^idle-power: FAIL, the idle activity covers .* of the pins' $(IDLE_POWER_BAD)/top_only.log || \
 	  { echo "idle-power-bad: FAIL, the short dump was not failed"; exit 1; }
-	@echo "idle-power-bad: PASS, both were caught"
+	@echo "idle-power-bad: PASS, every case was caught"
 
 # Break the workload's power down by group and unit, at the typical corner
 POWER_BREAKDOWN_OUT ?= $(POWER)/breakdown
