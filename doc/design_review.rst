@@ -171,7 +171,7 @@ their plusargs (see the testbench section of the README).
      - minor
      - Each figure names its run, and release 2.0's figures replace them
        where the design changed.
-     - the release 2.0 sign-off run
+     - run clean-4
    * - P3
      - Without the load muxes the partition's utilization falls further below
        the required 54%, and the plan gave no figure for the floorplan check.
@@ -198,7 +198,7 @@ their plusargs (see the testbench section of the README).
        one change reaches the goal rested on no quoted run.
      - minor
      - Release 2.0's sign-off, scan, BIST and power results are added.
-     - the release 2.0 sign-off run
+     - run clean-4
    * - P7
      - The idle goal of 4.52 mW was called release 1.1's figure, but the plan
        quoted it from a release 1.0 run.

@@ -243,16 +243,16 @@ top and 0.6% for a partition, and (1.8 + 0.6) x 1.25 = 3.0%.
 =============================  ======  ========  ========  ========
 Level                          Share   VDD       VSS       Run
 =============================  ======  ========  ========  ========
-Top                            1.8%    1.437%    1.447%    top-s2
-Partition                      0.6%    0.29%     0.32%     bank-s2
-Block, at the workload power   2.4%    1.727%    1.767%
-Block, at 1.25 times           3.0%    2.16%     2.21%
+Top                            1.8%    0.957%    0.961%    clean-4
+Partition                      0.6%    0.341%    0.326%    clean-4
+Block, at the workload power   2.4%    1.298%    1.287%
+Block, at 1.25 times           3.0%    1.62%     1.61%
 =============================  ======  ========  ========  ========
 
-The block draws 178.4 mW on the sustained workload (run top-s2), and one
-partition 18.94 mW, its SRAMs included (run bank-s2). Each of the 16 SRAM
-macros counts 4 mW. With no request or write, the standard cells draw 4.52 mW
-against 126.26 mW on the workload at TT (``make idle-power``, run top-p4).
+In release 2.0 the block draws 127.41 mW on the sustained workload, and one
+partition 12.51 mW, its SRAMs included (run clean-4). Each of the 16 SRAM
+macros counts 4 mW. With no request or write, the standard cells draw 4.27 mW
+against 67.91 mW on the workload at TT (``make idle-power``, run clean-4).
 All of these figures are estimates, because they rest on the SRAM's
 typical-only views. ``req_valid`` and ``wr_valid`` set the ``wake`` register,
 which opens the clock gates of the block, so hold them low whenever no
@@ -302,20 +302,62 @@ mean clock arrival from a procedure of the sign-off installation. The
 hand-off SDC files are written by the timer after it has read those
 constraints in each mode, so they hold plain commands and need neither.
 
+Release 2.0
+-----------
+
+Release 2.0 lowers the block's power on the sustained workload and keeps its
+function, ports, port budgets, register map, TAP, BIST, outlines, pins and
+bumps. Each partition's write-buffer entries now clock through a gate of their
+own, so their registers take a clock only when a write lands in their slot
+(Greybull-IBC design specification, sections Clock gating and Power
+recovery: release 2.0). Both levels are rebuilt from the sources, so every
+hand-off view of both levels is new.
+
+========================================  ================  ================
+Figure                                    Release 1.1       Release 2.0
+========================================  ================  ================
+Block power on the workload (sign-off)    178.5 mW          127.41 mW
+One partition, SRAMs included             18.94 mW          12.51 mW
+Standard cells on the workload, TT        126.26 mW         67.91 mW
+Standard cells idle, TT                   4.52 mW           4.27 mW
+Top static drop, VDD and VSS              1.437%, 1.447%    0.957%, 0.961%
+Partition static drop, VDD and VSS        0.294%, 0.32%     0.341%, 0.326%
+Partition insertion delay at SS           195.5 ps          225.8 ps
+========================================  ================  ================
+
+Release 1.1's figures come from runs clean-3 and power-a1, and release
+2.0's from run clean-4, the standard-cell figures from its ``make
+idle-power``.
+
+Re-verify the following at chip level with the new views.
+
+* Chip timing with the new netlists, Liberty and SPEF of both levels. The
+  ports and their budgets are unchanged. The partition's clock now reaches
+  its registers about 30 ps later behind its pin, and the top's tree is
+  balanced to that, so the core skew across the block stays within 100 ps.
+* Power and IR drop with the new figures. The SRAMs still count 4 mW each.
+* Scan test patterns, which must be generated again from the new netlists.
+  The chains keep their lengths (7 of 797 to 798 flops in a partition, 12 of
+  779 to 780 in the top), but each partition chain now holds 20 or 21 lockup
+  latches, one wherever it passes between the root gate's branch and an entry
+  gate's branch, 144 in a partition.
+
 ECO 1 (release 1.1)
 -------------------
 
-Release 1.1 changes the TAP alone. The instruction register takes a new
-instruction, and MBIST_CTRL's start takes effect, on the falling edge of
-``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires (Greybull-IBC
-interface, section Test access port). The change is an ECO on the routed top
-of release 1.0. One AND2 was added on filler sites next to the TAP, six TAP
+Release 1.1 changed the TAP alone, and release 2.0 holds that change in its
+sources. The instruction register takes a new instruction, and MBIST_CTRL's
+start takes effect, on the falling edge of ``tck`` in Update-IR and
+Update-DR, as IEEE 1149.1 requires (Greybull-IBC interface, section Test
+access port). In release 1.1 the change was an ECO on the routed top of
+release 1.0. One AND2 was added on filler sites next to the TAP, six TAP
 flops and one gate input were moved to other nets in metal, and the nets near
 those pins were rerouted. Every other cell and wire of the top, and the whole
 partition with its views, is unchanged. Greybull-IBC design specification,
 section ECO 1, gives the edit and its bounds, and run clean-3 its figures.
 
-Re-verify the following at chip level with the top's new hand-off views.
+Re-verify the following at chip level with the top's new hand-off views of
+release 1.1.
 
 * Your JTAG test program, and any TAP linked in series with this one: the
   instruction now changes on the falling edge in Update-IR, and a BIST start
@@ -343,18 +385,22 @@ register.
 Open items
 ----------
 
-In one ``make signoff`` from a clean checkout (run clean-2, commit 502e7a1)
-both levels signed off and passed the release bars on that build. Release
-1.0 is the design of that commit. Release 1.1 is the design of commit 3dee5a3,
-release 1.0 with ECO 1, and in one ``make signoff`` from a clean checkout of
-that commit (run clean-3) the partition and the ECO top signed off. The
-release bars were not run on release 1.1.
+Release 2.0 is the design of commit 053eb7b. In one ``make signoff`` from a
+clean checkout of that commit (run clean-4) the partition signed off, and the
+top passed every check but its record of the timing audit's figures, which
+still held release 1.0's count of excepted endpoints (1,034 against 1,016).
+The top is not signed off until a clean run passes with the figures recorded
+since (run top-s5). The release bars (``signoff run --release``) ran on a
+build of the same commit whose layouts are identical: the partition passed
+them, and the top's run is recorded in run release-2.0.
 
 The IDCODE's manufacturer identity is zero until the chip owner's JEDEC code
 is set, as section ECO 1 describes.
 
-The partition's utilization is 49.4% of its core in the final layout, against
+The partition's utilization is 44.5% of its core in the final layout, against
 the required 54%. The upright SRAMs fix the core at 84.24 um tall, the 2:1
 outline of 172.8 x 86.4 um then holds more than the logic fills, and no cells
-are added to reach the figure. The derivation is in Greybull-IBC design
-specification, section Floorplan. This must be settled with the customer.
+are added to reach the figure. Release 2.0 widened the gap from 49.4%, because
+the entry clock gates removed each write-buffer register's load mux. The
+derivation is in Greybull-IBC design specification, section Floorplan. This
+must be settled with the customer.

@@ -867,6 +867,22 @@ Bench run ``tap_update``               passes on the patched RTL, fails on the  
 Partition sign-off, release 1.1        SIGNOFF PASS, 29 checks passed            clean-3
 Scan shift and BIST, ECO netlist       all 68 chains pass, BIST 3,060 cycles     clean-3
 Flat timing, ECO netlist               +75.2 ps setup, +1.9 ps hold              clean-3
+Partition sign-off, release 2.0        SIGNOFF PASS, 29 checks passed, and       clean-4,
+                                       SIGNOFF PASS with the release bars        release-2.0
+Partition mutants, release 2.0         29 of 30, 18 of 20 in control logic, 26  clean-4,
+                                       of 30 and 16 of 20 by the top-level       release-2.0
+                                       bench alone
+Partition against release 1.1          the synthesized netlist proved equal to   landing checks
+                                       release 1.1's RTL, a wrong-slot copy
+                                       differs
+Top sign-off, release 2.0              29 checks passed, DRC and the timing      clean-4
+                                       audit among them, record failed on
+                                       excepted endpoints (1,016 against 1,034)
+Top mutants and coverage, release 2.0  30 of 30, 18 of 20; 98.9% of lines,       clean-4
+                                       95.0% of branches
+Scan shift and BIST, release 2.0       all 68 chains pass, BIST 3,060 cycles     clean-4
+Flat timing, release 2.0               +53.4 ps setup, +3.2 ps hold              clean-4
+Workload power, release 2.0            block 127.41 mW, partition 12.51 mW       clean-4
 =====================================  ========================================  ===============
 
 The partition's DRC deck ran on 36 of its 162 windows, and the markers of
@@ -935,6 +951,11 @@ Run                What it was
 ``top-s4``         the record of the top's main figures on the ``top-p5`` build
 ``power-a2``       the workload power of release 2.0's final netlists by group and
                    unit, against ``power-a1``
+``clean-4``        one ``make signoff`` of release 2.0 from a fresh clone: the
+                   partition signed off, the top failed its record alone
+``top-s5``         the record of the top's timing audit figures, on the ``top-p5``
+                   build
+``release-2.0``    the release bars of both levels, on the ``top-p5`` build
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench

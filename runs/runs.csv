@@ -27,3 +27,7 @@ top-p5,ibc_top,195f31b,final (GDS) and make checks,53.4,0,3.2,,0,8176.1,,entry c
 bank-s3,ibc_bank,195f31b,whole sign-off with --record,4.9,0,6.1,0,0,3542.5,44.5,SIGNOFF PASS with 28 checks and the record written; 12.506 mW against 18.940; mutants 29 of 30 and 18 of 20; static drop 0.341%
 top-s4,ibc_top,195f31b,size placement routing power slack and bench with --record,53.5,0,3.7,,,8176.2,,first power record counted the partitions at 0 mW (27.358 mW) while bank-s3 ran; power recorded again after it passed: 127.41 mW against 178.5
 power-a2,ibc_top,195f31b,workload power breakdown (release 2.0 final netlists),,,,,,,,standard cells 67.908 mW against 126.256 at TT; partition registers 2.180 and clock network 0.667 mW a copy against 6.863 and 3.296; entry data pins still follow the write port register (1.43 mW a copy)
+clean-4,ibc_bank,053eb7b,make signoff (clean clone),4.9,0,6.1,0,0,3542.5,44.5,SIGNOFF PASS with 29 checks incl. the power goal (12.506 mW) and the record; build 3 min; sign-off 39 min at 6 jobs
+clean-4,ibc_top,053eb7b,make signoff (clean clone),53.5,0,3.7,,0,8176.2,,SIGNOFF FAIL on record alone: excepted_endpoints 1016 against 1034 recorded for release 1.0; 29 checks passed incl. DRC; the timing audit and the power goal (127.41 mW); build 10 min; sign-off 77 min at 12 jobs; checks fail on partition utilization only; hand-off 26 views
+release-2.0,ibc_bank,195f31b,signoff run --release (top-p5 build),4.9,0,6.1,0,0,3542.5,44.5,SIGNOFF PASS with 29 checks in 73 min at 3 jobs; top bench alone catches 26 of 30 and 16 of 20
+release-2.0,ibc_top,195f31b,signoff run --release (top-p5 build),53.5,0,3.7,,0,8176.2,,SIGNOFF FAIL on record alone (excepted_endpoints 1016 against 1034); every release bar passed; 163 min at 6 jobs

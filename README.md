@@ -13,100 +13,99 @@ memory BIST and an IEEE 1149.1 TAP.
 
 The partition, with its two SRAMs standing at the short ends, is pictured in
 `doc/images/bank_place.png`. Both pictures come from `make pictures` on the
-placed layouts of runs bank-p2 and top-p4, which the clean runs rebuilt with
-the same cell areas.
+placed layouts of release 2.0 (run top-p5), which run clean-4 rebuilt
+identically.
 
 ## Status
 
-Release 1.1 is the design of commit 3dee5a3: release 1.0 (commit 502e7a1)
-with ECO 1, which moves the TAP's instruction update and BIST start to the
-falling edge of `tck` in Update-IR and Update-DR, as IEEE 1149.1 requires.
-In that release the ECO was a patch that make applied to a copy of the frozen
-RTL and bench, and a scripted stage on the routed top of release 1.0, which
-added one gate and moved six clock pins and one gate input in metal. The
-figures below come from one `make signoff` run from a fresh clone of that
-commit (run clean-3), which rebuilt release 1.0, applied the ECO and signed
-off both levels. `make RELEASE=1.1` still builds release 1.1 in this way
-(run release-1.1-build).
+Release 2.0 is the design of commit 053eb7b. It has the function, ports,
+register map, TAP, BIST, outlines and targets of release 1.1, and draws 28%
+less power on the sustained workload: 127.41 mW for the whole block, against
+178.5 mW in release 1.1 and the goal of 160.6 mW. Each write-buffer entry of
+the partition now clocks on a gate of its own, so its 248 registers take a
+clock only when a write lands in their slot (design specification, sections
+Clock gating and Power recovery: release 2.0). ECO 1 of release 1.1 is part
+of the sources, and both levels are rebuilt from them. The figures below
+come from one `make signoff` run from a fresh clone of the release commit
+(run clean-4). Later commits change the run records, the documents, the
+recorded figures of the top's timing audit, and the failing case of the idle
+power check.
 
-The sources now hold ECO 1: the TAP, the testbench and the TAP and BIST unit
-benches are those of the patch, and make rebuilds both levels from them with
-no ECO stage. The top rebuilt from these sources went through its final
-stage in run fold-1, where the shift simulation passed through all 68 chains
-and BIST through the TAP passed on its final netlist in 3,060 cycles. Its
-extracted hold at FF was -0.5 ps on one scan input of the crossbar's output
-queue, and it has not been signed off.
+* `ibc_bank` is signed off: SIGNOFF PASS in run clean-4, with all 29 of its
+  checks passed, the power goal and the record among them. With the release
+  bars (`signoff run --release`) it also gave SIGNOFF PASS on the same
+  layout.
+* `ibc_top` is **not signed off**. In run clean-4 it passed 29 checks, DRC,
+  the timing audit, the level check and the power goal among them, and
+  failed the record check on one figure: the crossing bounds cover 1,016
+  endpoints against the 1,034 recorded for release 1.0. The top's figures had
+  been recorded again after the change for every check but the timing
+  audit's, and the top synthesized from the folded TAP moved that figure.
+  The audit's figures were recorded afterwards on an identical build (run
+  top-s5), so the next clean run compares against them.
+* One target stays open: the partition's utilization, now 44.5% against the
+  required 54% (49.4% in release 1.1), since the entry gates removed each
+  write-buffer register's load mux. Upright SRAMs fix the core's height at
+  84.24 um, and the smallest 2:1 outline then holds more area than the
+  function fills. The design specification derives this, and it stands in
+  `signoff/pending` for the customer to settle. It is the only failure of the
+  project's checks.
 
-* `ibc_bank` is signed off: SIGNOFF PASS in run clean-3, with all 29 of its
-  checks passed. The partition is the same as in release 1.0.
-* The ECO top of release 1.1 is signed off: SIGNOFF PASS in run clean-3,
-  with all 31 of its checks passed, DRC and the timing audit among them. Its
-  `[frozen]` check against release 1.0's routed top passed, with 1 cell
-  added, none moved or removed, and 39 nets rerouted, within the goals of the
-  design specification, and its record check held every main figure within
-  2% of release 1.0's.
-* One target stays open: the partition's utilization, 49.4% against the
-  required 54%. Upright SRAMs fix the core's height at 84.24 um, the smallest
-  2:1 outline then holds more area than the function fills, and reaching 54%
-  would take about 16% more cell area than the logic has. The design
-  specification derives this, and it stands in `signoff/pending` for the
-  customer to settle. It is the only failure of the project's checks.
+Releases 1.0 and 1.1 still build from their own commits with `make
+RELEASE=1.0` or `make RELEASE=1.1` (see Building).
 
-Release 1.0 is built from its own commit by `make RELEASE=1.0`. Run clean-3
-rebuilt its databases with the figures of run clean-2, where its sign-off is
-recorded, and its whole sign-off was not run again. The release bars
-(`signoff run --release`) passed on release 1.0 and were not run on release
-1.1.
+The breakdown of release 1.1's power by group and unit that led to the change
+is run power-a1, and release 2.0's against it is run power-a2. Figures that
+rest on the SRAM's typical-only timing and power views are estimates.
 
-Figures that rest on the SRAM's typical-only timing and power views are
-estimates.
-
-| Target | Required | Measured in run clean-3 |
+| Target | Required | Measured in run clean-4 |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +13.8 ps, hold +5.4 ps over four modes and three corners (estimate, SRAM typical view); top: setup +58.1 ps, hold +4.2 ps over four modes at SS and FF (estimate, partition views) |
-| Flat timing across the hierarchy | every mode at SS and FF | setup +75.2 ps, hold +1.9 ps (a scan input against the flat mean clock arrival); inside the partitions hold +10.0 ps at FF |
+| Workload power of the block (sign-off) | 160.6 mW at most (release 2.0 goal) | 127.41 mW (178.5 mW in release 1.1) |
+| Workload power of a partition (sign-off) | 16.7 mW at most (release 2.0 goal) | 12.51 mW (18.94 mW in release 1.1) |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +4.9 ps, hold +6.1 ps over four modes and three corners (estimate, SRAM typical view); top: setup +53.5 ps, hold +3.7 ps over four modes at SS and FF (estimate, partition views) |
+| Flat timing across the hierarchy | every mode at SS and FF | setup +53.4 ps, hold +3.2 ps (a scan input against the flat mean clock arrival); inside the partitions hold +10.1 ps at FF |
 | Latency, request to samples | 8 cycles at most | 8 cycles (bench `test=workload`) |
 | 16 x 16 FETCH and CLAIM stream | 8 cycles a block | 8.0 cycles (bench `test=workload`) |
-| BIST over all 16 macros | under 10,000 cycles | 3,060 cycles from Update-DR to the first status poll that shows done, in RTL and on the ECO's netlist (2,580 from the synchronized start, BIST unit bench) |
-| Core skew across the hierarchy | 100 ps at most | 50.5 ps flat at SS (29.0 ps at FF) |
-| Hold buffers | under 8% of cell area | partition 3.1%, top 2.5% of final cell area |
-| Idle standard-cell power | 15% of full load at most | 3.58% (4.52 mW idle against 126.26 mW on the workload, TT, estimate) |
-| SLVT instances | 32% at most | partition 2.5%, top 9.2% of final logic cells |
-| Partition utilization | 54% | 49.4% of the core in the final layout, **not met** |
+| BIST over all 16 macros | under 10,000 cycles | 3,060 cycles from Update-DR to the first status poll that shows done, in RTL and on the final netlists |
+| Core skew across the hierarchy | 100 ps at most | 46.9 ps flat at SS (36.0 ps at FF) |
+| Hold buffers | under 8% of cell area | partition 5.1%, top 3.1% of final cell area |
+| Idle standard-cell power | 15% of full load at most, and 4.52 mW at most (release 2.0 goal) | 6.29% (4.27 mW idle against 67.91 mW on the workload, TT, estimate) |
+| SLVT instances | 32% at most | partition 4.1%, top 4.4% of final logic cells |
+| Partition utilization | 54% | 44.5% of the core in the final layout, **not met** |
 | Top channels | 12 um at most | 4.32 um |
-| Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798, top 12 x 779 to 780; all 68 chains shift on the final netlists |
-| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.294% on VDD and 0.32% on VSS at the workload's power (estimate); top 1.437% on VDD and 1.447% on VSS |
-| Cells per partition | 25,000 estimate | 23,866 synthesized |
-| Cells in the top-level logic | 15,000 estimate, about 38,200 planned from trial synthesis | 38,165 synthesized in release 1.0, with one gate added by ECO 1; 38,206 counted by sign-off in the resynthesized patched RTL against its bound of 45,000 |
-| DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; ECO top: none on 332 of 1,656 windows |
-| Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20; partition 30 of 30 and 18 of 20 with the partition bench, and 27 of 30 and 15 of 20 with the top-level bench alone, as a release counts them (release 1.0, run clean-2) |
+| Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798 with 144 lockup latches, top 12 x 779 to 780; all 68 chains shift on the final netlists |
+| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.341% on VDD and 0.326% on VSS at the workload's power (estimate); top 0.957% on VDD and 0.961% on VSS |
+| Cells per partition | 25,000 estimate | 14,105 synthesized (23,866 in release 1.1) |
+| Cells in the top-level logic | 15,000 estimate, about 38,200 planned from trial synthesis | 38,219 synthesized, against the size check's bound of 45,000 |
+| DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; top: none on 332 of 1,656 windows |
+| Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20; partition 29 of 30 and 18 of 20 with the partition bench, and 26 of 30 and 16 of 20 with the top-level bench alone, as a release counts them |
 
-Run clean-3 is recorded in `runs/clean-3.rst` with the wall time of each
-build and sign-off (130 minutes in all), the ECO's frozen figures and its
-timing before and after. The trial runs of the ECO stage are in
-`runs/eco1-t1.rst`, and release 1.0's clean run in `runs/clean-2.rst`.
-Besides sign-off, `make signoff` runs the project's own checks (`make
-checks`): the four-state simulation after reset, the scan shift through all
-68 chains, flat timing, BIST and idle power on the final netlists, the unit
-benches and the target report. In run clean-3 they ran on the ECO top,
-together with the ECO's own checks (its timing before and after, its
-equivalence proofs and the new bench case on the patched and frozen RTL).
-All passed except the target report, which fails on the partition's
-utilization alone, so `make signoff` ends with a failing status until that
-target is settled. `make handoff` gathers the views that chip integration
-needs, as the integration notes describe; in run clean-3 it built 26 views of 679.0 MB, the top's from the
-ECO, none missing or empty, and listed each with its size and checksum.
+Run clean-4 is recorded in `runs/clean-4.rst` with the wall time of each
+build and sign-off. Besides sign-off, `make signoff` runs the project's own
+checks (`make checks`): the four-state simulation after reset, the scan shift
+through all 68 chains, flat timing, BIST and idle power on the final
+netlists, the unit benches and the target report. All passed except the
+target report, which fails on the partition's utilization alone, so `make
+signoff` ends with a failing status until that target is settled. `make
+handoff` gathers the views that chip integration needs, as the integration
+notes describe. In run clean-4 it built 26 views of 646.4 MB, none missing or
+empty, and listed each with its size and checksum.
+
+The synthesized partition is proved equal to release 1.1's partition RTL by
+the equivalence check (`make bank-equiv-release`, on every landing), so the
+entry gates keep the partition's cycle-by-cycle behaviour at its ports.
 
 Some faults stay out of the bench's reach, and are listed here. At the top,
-control mutants 95 and 102 survive, in release 1.0 and in release 1.1. They change the BIST fail map while a run
-is still draining and the ring's request enable after reset, and neither
-reaches a port, since the status is copied only once done rises and every
-use of the enable is qualified by a reset flag. With the top-level bench
-alone, partition mutants 1, 13, 22, 95, 96, 100, 108 and 110 survive. They
-add idle SRAM reads, keep a partition's clock gate open longer, or change a
-reset value that the configuration handshake masks, which costs power but is
-not seen at the ports. In release 1.1 the top bench's line coverage is 98.9%
-and its branch coverage 95.0% (99.3% and 95.5% in release 1.0): no run loads a
+control mutants 95 and 102 survive, as in releases 1.0 and 1.1. They change
+the BIST fail map while a run is still draining and the ring's request enable
+after reset, and neither reaches a port, since the status is copied only once
+done rises and every use of the enable is qualified by a reset flag. In the
+partition, mutants 13, 98 and 110 survive the sign-off benches. They open an
+entry's clock gate while no write lands in its slot, hold the root gate open,
+and set `bist_en_q` during reset, which costs power but is not seen at the
+ports. The partition's unit testbench checks each of them from inside, and
+`make unit-benches-bad` sees all three caught. The top bench's line coverage
+is 98.9% and its branch coverage 95.0%, as in release 1.1: no run loads a
 second BIST start while the handshake of the first is still in progress, so
 the branch of the TAP that holds such a start in `start_pending` is not
 reached.
@@ -126,6 +125,7 @@ change needs a reason from a report, a review or a failing test.
 | 3dee5a3 | ECO 1, as a patch that make applied to a copy of the frozen RTL: the TAP's instruction register and start request change on the falling edge of `tck` | IEEE 1149.1 update timing, design review case E1 (release 1.1) |
 | 9d5cd08 | ECO 1's patch applied to `rtl/ibc_tap.sv`, the testbench and the unit benches | both levels are rebuilt from RTL after release 1.1, so the ECO becomes the sources |
 | b85de1f | each write-buffer entry of the partition clocks on a gate of its own behind the root gate, in place of a load enable | run power-a1: the entries' registers drew 5.9 mW of each partition's 18.94 mW on the workload, clocked in every active cycle though an entry loads only on a write to its slot (release 2.0) |
+| 195f31b | the write-buffer entries are held in packed arrays | with one gated clock an entry, the mutant prover read the unpacked arrays as a memory of 20 write clocks that it could not model, so a harmless top-level mutant stayed a survivor (run top-p5) |
 
 ## Documents
 
@@ -208,10 +208,11 @@ make ci
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, the partition flow through global placement with its
 equivalence check and early sign-off, the proof of the synthesized partition
-against release 1.1's partition and its failing case, the top's synthesis and early sign-off, and the floorplan
-and scan check on the placed partition and on a layout broken on purpose,
-which must fail, and the hand-off and sign-off summaries on bad inputs, which
-must fail too. It prints each check as it starts and ends, and a count of
+against release 1.1's partition and its failing case, the unit testbenches on
+their planted faults (the partition's surviving mutants among them), the
+top's synthesis and early sign-off, and the floorplan and scan check on the
+placed partition and on a layout broken on purpose, which must fail, and the
+hand-off and sign-off summaries on bad inputs, which must fail too. It prints each check as it starts and ends, and a count of
 passes and failures.
 
 ### Testbench
@@ -241,14 +242,14 @@ the ring, TAP and BIST controller are in `tests/unit/`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, with the shared constants in `ibc_pkg.sv`, as in release 1.1 |
+| `rtl/` | SystemVerilog, one module per file, with the shared constants in `ibc_pkg.sv`, as in release 2.0 |
 | `models/` | simulation models of the SRAM macro and the clock gate cell |
 | `tb/` | the top-level testbench, its reference model and its make include |
 | `tests/` | unit testbenches, and test inputs in `tests/cases/` |
 | `model/` | Murphi models of the hazard protocol and the pipeline |
 | `constraints/` | one SDC file for each level, covering the four modes |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree and routing scripts for each level |
-| `scripts/` | the CI driver, the floorplan and scan check, the chain description writer |
+| `scripts/` | the CI driver, the floorplan and scan check, the chain description writer, flat timing, idle power and its breakdown by group and unit |
 | `signoff/` | sign-off configuration and locked limits of each level |
 | `design.json`, `designs/` | the design descriptions that sign-off reads for the top and the partition |
 | `runs/` | the table of runs and a record of each run that decided something |
