@@ -33,8 +33,8 @@ power check.
 
 * `ibc_bank` is signed off: SIGNOFF PASS in run clean-4, with all 29 of its
   checks passed, the power goal and the record among them. With the release
-  bars (`signoff run --release`) it also gave SIGNOFF PASS on the same
-  layout.
+  bars (`signoff run --release`) it also gave SIGNOFF PASS on an identical
+  build (run release-2.0).
 * `ibc_top` is **not signed off**. In run clean-4 it passed 29 checks, DRC,
   the timing audit, the level check and the power goal among them, and
   failed the record check on one figure: the crossing bounds cover 1,016
@@ -42,7 +42,9 @@ power check.
   been recorded again after the change for every check but the timing
   audit's, and the top synthesized from the folded TAP moved that figure.
   The audit's figures were recorded afterwards on an identical build (run
-  top-s5), so the next clean run compares against them.
+  top-s5), so the next clean run compares against them. The top's release
+  bars, run on that identical build, failed on the same record item alone
+  (run release-2.0).
 * One target stays open: the partition's utilization, now 44.5% against the
   required 54% (49.4% in release 1.1), since the entry gates removed each
   write-buffer register's load mux. Upright SRAMs fix the core's height at
