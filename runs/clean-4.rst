@@ -69,7 +69,9 @@ with edits in metal, and its crossing bounds now cover 1,016 endpoints
 against 1,034. Which endpoints left was not traced. The top is therefore
 not signed off in this run. The audit's figures were then recorded on the
 identical build of run top-p5 (run top-s5), so that the next clean run
-compares against them.
+compares against them. That run passed clocks, sdc, constrained and
+exceptions in 95 minutes at four jobs and wrote ``timed_endpoints=86562
+exceptions=15 excepted_endpoints=1016 max_delays_ns=1``.
 
 The project's checks and the hand-off
 -------------------------------------

@@ -31,3 +31,4 @@ clean-4,ibc_bank,053eb7b,make signoff (clean clone),4.9,0,6.1,0,0,3542.5,44.5,SI
 clean-4,ibc_top,053eb7b,make signoff (clean clone),53.5,0,3.7,,0,8176.2,,SIGNOFF FAIL on record alone: excepted_endpoints 1016 against 1034 recorded for release 1.0; 29 checks passed incl. DRC; the timing audit and the power goal (127.41 mW); build 10 min; sign-off 77 min at 12 jobs; checks fail on partition utilization only; hand-off 26 views
 release-2.0,ibc_bank,195f31b,signoff run --release (top-p5 build),4.9,0,6.1,0,0,3542.5,44.5,SIGNOFF PASS with 29 checks in 73 min at 3 jobs; top bench alone catches 26 of 30 and 16 of 20
 release-2.0,ibc_top,195f31b,signoff run --release (top-p5 build),53.5,0,3.7,,0,8176.2,,SIGNOFF FAIL on record alone (excepted_endpoints 1016 against 1034); every release bar passed; 163 min at 6 jobs
+top-s5,ibc_top,195f31b,timing audit (clocks sdc constrained exceptions) with --record,,,,,,,,all four passed in 95 min at 4 jobs; excepted_endpoints 1016; timed_endpoints 86562; exceptions 15; max_delays_ns 1 written to runs/signoff.csv

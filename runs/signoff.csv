@@ -28,7 +28,7 @@ ibc_top,bench_workload_start_ns,2220
 ibc_top,cell_area_um2,8176.17
 ibc_top,core_area_um2,32320.9
 ibc_top,die_area_um2,163203
-ibc_top,excepted_endpoints,1034
+ibc_top,excepted_endpoints,1016
 ibc_top,exceptions,15
 ibc_top,hold_slack_ns,0.003714
 ibc_top,max_delays_ns,1
@@ -36,5 +36,5 @@ ibc_top,period_ns,1
 ibc_top,power_mw,127.409
 ibc_top,setup_slack_ns,0.053549
 ibc_top,synth_cells,38219
-ibc_top,timed_endpoints,86566
+ibc_top,timed_endpoints,86562
 ibc_top,wire_length_um,988889
