@@ -385,14 +385,14 @@ register.
 Open items
 ----------
 
-Release 2.0 is the design of commit 053eb7b. In one ``make signoff`` from a
-clean checkout of that commit (run clean-4) the partition signed off, and the
-top passed every check but its record of the timing audit's figures, which
-still held release 1.0's count of excepted endpoints (1,034 against 1,016).
-The top is not signed off until a clean run passes with the figures recorded
-since (run top-s5). The release bars (``signoff run --release``) ran on a
-build of the same commit whose layouts are identical: the partition passed
-them, and the top's run is recorded in run release-2.0.
+Release 2.0 is commit 8926942, with the design, constraints and layout
+scripts of commit 053eb7b. One ``make signoff`` from a clean checkout of it
+(run clean-5) signed off both levels. An earlier clean run of commit 053eb7b
+(run clean-4) failed the top's record alone, whose timing audit figures
+were recorded since (run top-s5). The release bars (``signoff run
+--release``) passed on the partition (run release-2.0); the top's failed
+there on that record item alone and were started again on run clean-5's
+build, whose result is not yet recorded.
 
 The IDCODE's manufacturer identity is zero until the chip owner's JEDEC code
 is set, as section ECO 1 describes.

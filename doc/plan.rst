@@ -878,6 +878,8 @@ Partition against release 1.1          the synthesized netlist proved equal to  
 Top sign-off, release 2.0              29 checks passed, DRC and the timing      clean-4
                                        audit among them, record failed on
                                        excepted endpoints (1,016 against 1,034)
+Sign-off of both levels, release 2.0   SIGNOFF PASS, 29 and 30 checks passed,    clean-5
+                                       figures equal to clean-4's
 Top mutants and coverage, release 2.0  30 of 30, 18 of 20; 98.9% of lines,       clean-4
                                        95.0% of branches
 Scan shift and BIST, release 2.0       all 68 chains pass, BIST 3,060 cycles     clean-4
@@ -955,6 +957,8 @@ Run                What it was
                    partition signed off, the top failed its record alone
 ``top-s5``         the record of the top's timing audit figures, on the ``top-p5``
                    build
+``clean-5``        one ``make signoff`` of release 2.0 (commit 8926942) from a
+                   fresh clone: both levels signed off
 ``release-2.0``    the release bars of both levels, on the ``top-p5`` build
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
