@@ -390,9 +390,8 @@ scripts of commit 053eb7b. One ``make signoff`` from a clean checkout of it
 (run clean-5) signed off both levels. An earlier clean run of commit 053eb7b
 (run clean-4) failed the top's record alone, whose timing audit figures
 were recorded since (run top-s5). The release bars (``signoff run
---release``) passed on the partition (run release-2.0); the top's failed
-there on that record item alone and were started again on run clean-5's
-build, whose result is not yet recorded.
+--release``) passed on the partition (run release-2.0) and on the top
+(on run clean-5's build).
 
 The IDCODE's manufacturer identity is zero until the chip owner's JEDEC code
 is set, as section ECO 1 describes.

@@ -880,6 +880,7 @@ Top sign-off, release 2.0              29 checks passed, DRC and the timing     
                                        excepted endpoints (1,016 against 1,034)
 Sign-off of both levels, release 2.0   SIGNOFF PASS, 29 and 30 checks passed,    clean-5
                                        figures equal to clean-4's
+Top release bars, release 2.0          SIGNOFF PASS with the release bars        clean-5
 Top mutants and coverage, release 2.0  30 of 30, 18 of 20; 98.9% of lines,       clean-4
                                        95.0% of branches
 Scan shift and BIST, release 2.0       all 68 chains pass, BIST 3,060 cycles     clean-4

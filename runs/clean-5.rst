@@ -69,7 +69,17 @@ benches passed. The hand-off built 26 views of 646.4 MB.
 Release bars of the top
 -----------------------
 
-``signoff run signoff/ibc_top.toml --release -j 12`` was started on this
-build at 16:38, into its own folder, once the partition's run above had
-passed. It had not ended when these records were written, and its result is
-not recorded here.
+``signoff run signoff/ibc_top.toml --release -j 12`` ran on this build from
+16:38 to 17:18 (39 minutes), into its own folder, once the partition's run
+above had passed, and gave SIGNOFF PASS with the release bars::
+
+  PASS  mutants      2 of 2 items passed, 709 s
+          note: survivor 95 (control): rtl/ibc_mbist.sv:236
+          note: survivor 102 (control): rtl/ibc_ring.sv:262
+  PASS  drc          3 of 3 items passed, 2152 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS ibc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's release bars passed in run release-2.0.

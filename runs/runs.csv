@@ -34,3 +34,4 @@ release-2.0,ibc_top,195f31b,signoff run --release (top-p5 build),53.5,0,3.7,,0,8
 top-s5,ibc_top,195f31b,timing audit (clocks sdc constrained exceptions) with --record,,,,,,,,all four passed in 95 min at 4 jobs; excepted_endpoints 1016; timed_endpoints 86562; exceptions 15; max_delays_ns 1 written to runs/signoff.csv
 clean-5,ibc_bank,8926942,make signoff (clean clone),4.9,0,6.1,0,0,3542.5,44.5,SIGNOFF PASS with 29 checks incl. the power goal (12.506 mW) and the record; build 1 min; sign-off 13 min at 6 jobs on the replaced machine
 clean-5,ibc_top,8926942,make signoff (clean clone),53.5,0,3.7,,0,8176.2,,SIGNOFF PASS with 30 checks incl. DRC; the timing audit; the record and the power goal (127.41 mW); build 3 min; sign-off 31 min at 12 jobs; checks fail on partition utilization only; hand-off 26 views
+clean-5-release,ibc_top,8926942,signoff run --release (clean-5 build),53.5,0,3.7,,0,8176.2,,SIGNOFF PASS with the release bars; 30 checks; 39 min at 12 jobs

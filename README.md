@@ -37,10 +37,9 @@ clean-4. Later commits change only the run records and the documents.
   same design (run release-2.0).
 * `ibc_top` is signed off: SIGNOFF PASS in run clean-5, with all 30 of its
   checks passed, DRC, the timing audit, the level check, the record and the
-  power goal among them. Its release bars failed in run release-2.0 on the
-  record item alone (the timing audit's count of excepted endpoints, recorded
-  since in run top-s5); they were started again on run clean-5's build, and
-  that run's result is not yet recorded.
+  power goal among them. With the release bars it also gave SIGNOFF PASS on
+  run clean-5's build (recorded in run clean-5); an earlier release run
+  (release-2.0) had failed only the record item that run top-s5 renewed.
 * One target stays open: the partition's utilization, now 44.5% against the
   required 54% (49.4% in release 1.1), since the entry gates removed each
   write-buffer register's load mux. Upright SRAMs fix the core's height at
