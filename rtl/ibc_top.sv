@@ -155,6 +155,7 @@ module ibc_top
   // write distributor to tracker
   logic [1:0] write_waiting;
   logic clear_valid;
+  logic window_held;
   logic [5:0] clear_tx;
   logic [4:0] clear_ty;
   logic write_busy;
@@ -282,6 +283,7 @@ module ibc_top
     .iss_last       (iss_last),
     .ev_invalid     (ev_invalid),
     .ev_timeout     (ev_timeout),
+    .window_held    (window_held),
     .front_busy     (front_busy),
     .write_busy     (write_busy),
     .busy           (tracker_busy)
@@ -297,6 +299,7 @@ module ibc_top
     .cfg_wr_en     (cfg_wr_en),
     .cfg_valid     (cfg_valid),
     .bist_hold     (bist_hold),
+    .window_held   (window_held),
     .wb_credit     (wb_credit),
     .wbus_valid    (wbus_valid),
     .wbus_addr     (wbus_addr),

@@ -51,6 +51,7 @@ module ibc_tracker
 
   output logic        ev_invalid,
   output logic        ev_timeout,
+  output logic        window_held,
 
   input  logic        front_busy,
   input  logic        write_busy,
@@ -121,6 +122,15 @@ module ibc_tracker
   assign apply_claim = win_advance && win_claim;
   assign apply_region = win_advance && win_region;
   assign held = win_valid && win_fetch && !err && blocked;
+
+  // flag a held window for the write channel
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_held <= 1'b0;
+    end else begin
+      window_held <= held;
+    end
+  end
 
   // register the issue
   always_ff @(posedge clk) begin

@@ -14,6 +14,7 @@ module ibc_wdist
   input  logic                 cfg_wr_en,
   input  logic                 cfg_valid,
   input  logic                 bist_hold,
+  input  logic                 window_held,
 
   input  logic [BANKS-1:0]     wb_credit,
 
@@ -63,6 +64,13 @@ module ibc_wdist
   assign pop = count != 2'd0 && credit_ok[bank];
   assign taken = pop ? bank_hot : '0;
 
+  // Take writes while the enables allow. During the BIST hold a window that
+  // waits on a pending tile still needs its write, so the channel stays open
+  // until that window has been issued.
+  logic ready_allowed;
+
+  assign ready_allowed = cfg_wr_en && cfg_valid && (!bist_hold || window_held);
+
   // queue the writes
   assign push = wr_valid && wr_ready;
   assign count_next = count - {1'b0, pop} + {1'b0, push};
@@ -83,7 +91,7 @@ module ibc_wdist
       wr_ready <= 1'b0;
     end else begin
       count <= count_next;
-      wr_ready <= count_next < 2'(SKID_DEPTH) && cfg_wr_en && cfg_valid && !bist_hold;
+      wr_ready <= count_next < 2'(SKID_DEPTH) && ready_allowed;
     end
   end
 
@@ -134,6 +142,6 @@ module ibc_wdist
   assign write_waiting = count;
 
   // Stay busy until wr_ready follows the enables, so that the gated clock gives it an edge.
-  assign write_busy = count != 2'd0 || credit_full != '1 || wr_ready != (cfg_wr_en && cfg_valid && !bist_hold);
+  assign write_busy = count != 2'd0 || credit_full != '1 || wr_ready != ready_allowed;
 
 endmodule
