@@ -462,15 +462,13 @@ begin
     if credits = 0 & (!invalid | INVALID_WINDOW_CREDIT) then
       hold := true;
     end;
-    if front_op_valid & front_op.op = Claim & OLDER_WRITES_FIRST & front_op.older > 0 then
-      hold := true;
-    end;
     issuing := !hold;
-    applying := issuing & front_op_valid;
+    applying := issuing & front_op_valid & !(front_op.op = Claim & OLDER_WRITES_FIRST & front_op.older > 0);
   elsif front_op_valid then
     applying := !(front_op.op = Claim & OLDER_WRITES_FIRST & front_op.older > 0);
   end;
-  front_free := (!front_window.valid & !front_op_valid) | issuing | (applying & !front_window.valid);
+  front_free := (!front_window.valid & !front_op_valid) | (issuing & (!front_op_valid | applying))
+              | (applying & !front_window.valid);
 
   -- return the oldest window
   if deliver then
@@ -674,6 +672,13 @@ begin
         front_op.mask[leave.tile] := true;
       end;
     end;
+  end;
+
+  -- A riding CLAIM that still waits for older writes stays behind its
+  -- issued window and holds the requests after it.
+  if issuing & !front_free then
+    undefine front_window;
+    front_window.valid := false;
   end;
 
   -- split the next window and attach a following CLAIM or REGION

@@ -98,6 +98,9 @@ module ibc_tracker
   logic [BANK_WORDS-1:0] region_clear [BANKS];
   logic [BANK_WORDS-1:0] write_clear [BANKS];
 
+  logic claim_left;
+  logic fetch_now;
+
   logic [15:0] hold_cycles;
   logic hold_match;
   logic hold_counted;
@@ -117,11 +120,24 @@ module ibc_tracker
   // decide the issue
   assign err = |(win_touch & ~region_valid);
   assign blocked = |(win_need & hit);
-  assign issue = win_valid && win_fetch && credit_ok && (err || !blocked) && !claim_wait;
-  assign win_advance = win_valid && !claim_wait && (!win_fetch || issue);
+  assign fetch_now = win_fetch && !claim_left;
+  assign issue = win_valid && fetch_now && credit_ok && (err || !blocked);
+  assign win_advance = win_valid && !claim_wait && (!fetch_now || issue);
   assign apply_claim = win_advance && win_claim;
   assign apply_region = win_advance && win_region;
-  assign held = win_valid && win_fetch && !err && blocked;
+  assign held = win_valid && fetch_now && !err && blocked;
+
+  // Issue a window whose riding CLAIM still waits for older writes, and keep
+  // the CLAIM in place alone. Only the requests behind it wait.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_left <= 1'b0;
+    end else if (win_advance) begin
+      claim_left <= 1'b0;
+    end else if (issue) begin
+      claim_left <= 1'b1;
+    end
+  end
 
   // flag a held window for the write channel
   always_ff @(posedge clk) begin
