@@ -322,7 +322,8 @@ module ibc_tracker
   end
 
   // Time a window held by a pending tile. Each held window is counted once.
-  assign hold_match = hold_cycles + 16'd1 == cfg_timeout;
+  // A TIMEOUT lowered below a wait already under way counts at once. A TIMEOUT of 0 counts at 65,536.
+  assign hold_match = hold_cycles >= cfg_timeout - 16'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
