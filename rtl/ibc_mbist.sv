@@ -2,6 +2,7 @@
 module ibc_mbist (
   input  logic        clk,
   input  logic        rst,
+  input  logic        trst_n,
   input  logic        start_req,
   output logic        start_ack,
   input  logic        core_idle,
@@ -44,6 +45,7 @@ module ibc_mbist (
 
   // Accept start requests
   logic request_sync;
+  logic request_new;
   logic armed;
   logic start;
   bist_state_t state;
@@ -57,20 +59,33 @@ module ibc_mbist (
     .q(request_sync)
   );
 
-  assign start = request_sync & !start_ack & armed & (state == IDLE);
+  assign request_new = request_sync & !start_ack;
+  assign start = request_new & armed & (state == IDLE);
+
+  // Acknowledge in reset too, so that a start loaded then completes its
+  // handshake and is not run. A request runs only if it was seen low since
+  // the reset.
+  always_ff @(posedge clk) begin
+    start_ack <= request_sync;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_ack <= 1'b0;
       armed <= 1'b0;
-    end else begin
-      start_ack <= request_sync;
-
-      if (!request_sync) begin
-        armed <= 1'b1;
-      end
+    end else if (!request_sync) begin
+      armed <= 1'b1;
     end
   end
+
+  // See the TAP reset
+  logic tap_reset;
+
+  ibc_sync u_tap_reset_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(!trst_n),
+    .q(tap_reset)
+  );
 
   // Decode March C- element
   // Elements are 0 up (w0), 1 up (r0 w1), 2 up (r1 w0), 3 down (r0 w1),
@@ -224,19 +239,20 @@ module ibc_mbist (
   end
 
   // Report result
-  // Reset pass low, so that a result cut short by a core reset reads as a
-  // failure
+  // A core reset alone keeps the result of a run that has ended, because
+  // the TAP may copy it only after tck restarts. Both resets together, as at
+  // power-up, clear it. Every new request clears done, run or not.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst & tap_reset) begin
       done <= 1'b0;
       pass <= 1'b0;
       fail_map <= '0;
-    end else if (start) begin
-      done <= 1'b0;
-    end else if (state == FINISH) begin
+    end else if (!rst & (state == FINISH)) begin
       done <= 1'b1;
       pass <= fail_seen == '0;
       fail_map <= fail_seen;
+    end else if (request_new) begin
+      done <= 1'b0;
     end
   end
 

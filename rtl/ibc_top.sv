@@ -387,6 +387,7 @@ module ibc_top
   ibc_mbist u_mbist (
     .clk         (clk),
     .rst         (rst),
+    .trst_n      (trst_n),
     .start_req   (bist_start_req),
     .start_ack   (bist_start_ack),
     .core_idle   (!any_busy),

@@ -59,7 +59,7 @@ reason = "test_mode selects the raw reset, which the tester drives in step with 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 asynchronous TAP reset into the set/reset flops of u_tap; TMS is held high while it is released"
+reason = "IEEE 1149.1 asynchronous TAP reset into the set/reset flops of u_tap, where TMS is held high while it is released, and as a level into the two-flop synchronizer u_mbist.u_tap_reset_sync, which clears the BIST result only while the core reset is also asserted"
 
 [[allow]]
 what = "latch"
@@ -80,7 +80,7 @@ reason = "single-bit levels of the BIST start handshake, the BIST status, the co
 scheme = "qualified"
 from = ["u_mbist.fail_map", "u_mbist.pass"]
 to = ["u_tap.status"]
-reason = "held from the end of a BIST run until the next start; the TAP copies them only after the synchronized done has risen"
+reason = "set on the edge at which done rises and held until the end of the next BIST run, or cleared only while the core and TAP resets are both asserted, when the TAP takes no copy; the TAP copies them only after the synchronized done has risen"
 
 [[crossing]]
 scheme = "qualified"
