@@ -183,9 +183,23 @@ module ibc_tap
   // low. The acknowledge and the fall of done leave clk on the same edge, so
   // two cycles cover the skew of their synchronizers. A TAP reset leaves the
   // copy unarmed, so a done already high is not taken for a new result.
+  // The synchronizer is out of reset and may hold a stale done for its first
+  // two edges, so the copy is not armed before the third.
   logic armed;
   logic ack_wait;
   logic [1:0] ack_cycles;
+  logic [1:0] settle;
+  logic settled;
+
+  assign settled = settle[1];
+
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
 
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
@@ -207,7 +221,7 @@ module ibc_tap
         armed <= 1'b0;
         ack_wait <= 1'b0;
         status <= {bist_fail_map, bist_pass, 1'b1};
-      end else if (!done_sync) begin
+      end else if (settled & !done_sync) begin
         armed <= 1'b1;
         ack_wait <= 1'b0;
       end else if (ack_wait & (ack_cycles == 2'd2)) begin
