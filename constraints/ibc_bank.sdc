@@ -31,19 +31,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Hold the test controls per mode
 # Scan enable and test mode are quasi-static in each mode and are set by the tester or the TAP.
-# The BIST select is held at the port and at its register, whose QN output (low for BIST) steers the SRAM inputs.
+# The BIST select is left free in func and mbist. The BIST controller raises
+# and drops it at speed, so its paths to the root gate, the drain and the SRAM
+# inputs are timed at the core clock in both modes.
 switch $mode {
   func {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports bist_en]
-    set_case_analysis 1 [get_pins bist_en_q*/QN]
   }
   mbist {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 1 [get_ports bist_en]
-    set_case_analysis 0 [get_pins bist_en_q*/QN]
   }
   shift {
     set_case_analysis 1 [get_ports scan_en]

@@ -38,7 +38,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Hold the test controls per mode
 # Scan enable and test mode are quasi-static in each mode and are set by the tester or the TAP.
-# In mbist the BIST controller's enable register (QN low) selects the BIST side of every bank's SRAM inputs.
+# The BIST enable is left free in func and mbist, because the BIST controller
+# switches it at speed, so its wires to the eight partitions are timed at the core clock.
 switch $mode {
   func {
     set_case_analysis 0 [get_ports scan_en]
@@ -47,7 +48,6 @@ switch $mode {
   mbist {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_pins u_mbist.bist_en*/QN]
   }
   shift {
     set_case_analysis 1 [get_ports scan_en]

@@ -9,8 +9,7 @@ set_wire_rc -clock -layer M5
 # Buffer the ports
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
-# Buffer the inputs that buffer_ports leaves out
-# Ports under case analysis in some mode (bist_en, scan_en) get no buffer there.
+# Buffer the inputs that buffer_ports leaves out (bist_en and scan_en)
 # Later repairs remove buffers that a script inserts itself, so these are kept by dont_touch.
 set block [ord::get_db_block]
 foreach term [$block getBTerms] {
