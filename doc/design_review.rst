@@ -153,8 +153,7 @@ their plusargs (see the testbench section of the README).
      - The shortest ``trst_n`` and ``ring_rst_n`` pulses that reset their
        domains are not specified, so a chip's reset generator has no bound.
      - minor
-     - The interface gives 10 ns for ``trst_n`` and 2 ``ring_clk`` cycles
-       for ``ring_rst_n``.
+     - The interface gives both minimums (section Resets).
      - bench run ``test=tap_update``
    * - P1
      - The changed plan gave the partition 14,107 cells against 23,866, but

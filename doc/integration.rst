@@ -111,25 +111,22 @@ Each clock has its own reset, and no reset needs to follow another. The block
 synchronizes ``rst_n`` and ``ring_rst_n`` itself, so you can drive them from
 any glitch-free source. ``trst_n`` resets the TAP asynchronously.
 
-==============  ===========================================  ====================================
-Reset           Apply                                        After the release
-==============  ===========================================  ====================================
-``rst_n``       low for at least 8 ``clk`` cycles            ``req_ready`` and ``wr_ready`` stay
-                                                             low until the ring node has sent
-                                                             its configuration, at most 32
-                                                             ``ring_clk`` cycles, so
-                                                             ``ring_clk`` must run. Every region
-                                                             is invalid.
-``ring_rst_n``  low for at least 2 ``ring_clk`` cycles       ring words at the first four
-                                                             ``ring_clk`` edges are dropped
-``trst_n``      low for at least 10 ns, with ``tms`` held    the TAP is in Test-Logic-Reset with
-                high across the release                      IDCODE selected
-==============  ===========================================  ====================================
+Hold each reset low for at least the pulse that Greybull-IBC interface,
+section Resets, gives, and keep ``tms`` high across the release of ``trst_n``.
 
-``req_ready``, ``wr_ready`` and ``smp_valid`` fall within 6 ``clk`` cycles of
-the fall of ``rst_n``. Set the regions you use valid with REGION requests
-before the first FETCH. What each reset does alone is given in Greybull-IBC
-interface, section Resets.
+==============  =================================================================
+Reset           After the release
+==============  =================================================================
+``rst_n``       ``req_ready`` and ``wr_ready`` stay low until the ring node has
+                sent its configuration, so ``ring_clk`` must run. Every region
+                is invalid.
+``ring_rst_n``  ring words at the first four ``ring_clk`` edges are dropped
+``trst_n``      the TAP is in Test-Logic-Reset with IDCODE selected
+==============  =================================================================
+
+Set the regions you use valid with REGION requests before the first FETCH.
+What each reset does alone, and how soon the ports close, is given in
+Greybull-IBC interface, section Resets.
 
 Test mode
 ---------
@@ -142,7 +139,8 @@ Enter scan test in this order.
    clocks.
 #. Raise ``scan_en`` to shift. It is also the test enable of all nine root
    clock gates, so every gated clock runs, and it keeps ``trst_n`` away from
-   the TAP's flops, which are part of the chains.
+   the TAP's set/reset flops, which are on no chain and keep their state while
+   the chains shift.
 #. Lower ``scan_en`` for capture and keep ``test_mode`` high. Hold ``trst_n``
    high during capture, because it resets the TAP there.
 
@@ -374,8 +372,8 @@ release 1.1.
   the kit's set/reset flops, which have no scan twin, and because the TAP must
   keep its state while the chains shift. The TAP's flops on no chain now
   capture on the falling edge of ``tck`` in capture mode.
-* The minimum reset pulses, which release 1.1 specifies: ``trst_n`` low for
-  10 ns and ``ring_rst_n`` for 2 ``ring_clk`` cycles.
+* The minimum reset pulses, which release 1.1 specifies and Greybull-IBC
+  interface, section Resets, gives.
 
 The IDCODE's manufacturer identity (bits 11 to 1) is 0x000. It must be set to
 the chip owner's JEDEC code before tape-out, which changes the constant

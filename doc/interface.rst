@@ -99,7 +99,7 @@ Bits         Field
 ``[7:0]``    tag, returned on ``smp_tag``
 ===========  ==========================================================
 
-The reference position is ``X = (x + bvx) mod 256`` and ``Y = (y + bvy) mod
+The reference position is ``X = (4x + bvx) mod 256`` and ``Y = (4y + bvy) mod
 128``. A block of width ``W`` and height ``H`` is returned as windows of 8 x 4
 luma samples, left to right and then top to bottom: window ``(i, j)`` covers
 luma ``x = (X + 8i + k) mod 256`` for ``k = 0 .. 7`` and ``y = (Y + 4j + r) mod
@@ -168,7 +168,9 @@ being split or held.
 Each bank partition buffers up to 20 writes, and the write distributor holds
 two more. A write whose bank buffer is full waits in the distributor and holds
 every later write, whatever its bank. ``wr_ready`` falls once the distributor
-is full and rises again when that bank has written an entry to its SRAM. A bank
+is full and rises again when that bank has written an entry to its SRAM, and
+is high again no later than the edge at which ``smp_valid`` first offers the
+last window that reads that bank. A bank
 writes its oldest entry to the SRAM in any cycle without a read, so a full
 buffer never holds a fetch.
 
@@ -206,10 +208,11 @@ tile is pending. Later windows follow one a cycle. A FETCH that follows
 another FETCH starts in the cycle after the other's last window, so a stream
 of FETCHes returns one window every cycle while ``smp_ready`` stays high.
 
-The request queue holds three requests. A CLAIM or REGION that follows a
-FETCH, and has been accepted by the time the FETCH's last window is split,
-takes effect right after the check of that window and takes no cycle of its
-own. A stream of 16 x 16 FETCHes, each followed by its CLAIM, therefore takes
+The request queue holds three requests, and a FETCH keeps its place in it
+until its last window is split. A CLAIM or REGION that directly follows a
+FETCH, and has been accepted at an edge before the one at which the FETCH's
+last window is split, takes effect right after the check of that window and
+takes no cycle of its own. A stream of 16 x 16 FETCHes, each followed by its CLAIM, therefore takes
 eight cycles a block. Any other CLAIM or REGION takes one cycle, and so does a
 malformed request. Blocks of one or two windows followed by a CLAIM take two
 cycles a pair.
@@ -217,13 +220,17 @@ cycles a pair.
 At most three CLAIMs can be accepted and not yet in effect. When three wait
 behind a held window, ``req_ready`` stays low. A CLAIM takes effect only after
 every write accepted before it, or in the same cycle, has left the write
-distributor.
+distributor. A riding CLAIM that waits so does not hold its window, which is
+issued as usual, but the requests behind the CLAIM wait with it.
 
 A window is issued only when every tile that it reads is not pending (unless
 it touches an invalid region) and the output queue of eight windows has room.
 A held window holds every later request. When a window has waited on a pending
 tile for ``TIMEOUT`` cycles, ``CNT_TIMEOUT`` counts it once, and the window
-keeps waiting. Cycles spent waiting for room in the output queue are not
+keeps waiting. The first window of a FETCH transferred at edge 0 that waits
+for a write transferred at edge w has waited w cycles. A ``TIMEOUT`` written
+below the wait of a window that is still waiting counts that window once it
+takes effect. Cycles spent waiting for room in the output queue are not
 counted. A ``TIMEOUT`` of 0 counts after 65,536 cycles. After a core reset
 ``smp_data`` is unknown until the first window, and ``smp_tag``, ``smp_last``
 and ``smp_err`` are 0.
@@ -241,10 +248,11 @@ is ordered only with itself.
      - Outcome
    * - FETCH of a pending tile and the write of that tile, in any cycles
      - The window waits for the write and returns the written samples.
-   * - FETCH of a tile that is not pending and a write of that tile within a
-       few cycles of each other
-     - The order is free: the window returns the old or the new samples.
-       CLAIM the tile first when the order matters.
+   * - FETCH of a tile that is not pending and a write of that tile, in any
+       cycles
+     - The order is free, because a write can wait in the write distributor
+       for as long as reads keep its full bank busy. CLAIM the tile first when
+       the order matters.
    * - CLAIM of a tile, then a write of that tile from the next cycle on
      - The tile is pending from the CLAIM's effect until the write, or not
        at all if the write overtook the CLAIM. A FETCH after the CLAIM sees the
@@ -252,8 +260,9 @@ is ordered only with itself.
    * - Write of a tile accepted before, or in the same cycle as, its CLAIM
      - Not allowed. The tile can stay pending until it is written again or its
        region is cleared, and a FETCH of it waits.
-   * - Write of a claimed tile while an earlier FETCH that reads the tile has
-       not delivered its ``smp_last`` window
+   * - Write of a claimed tile while a FETCH that reads the tile, accepted
+       before the tile's oldest CLAIM that no write has answered, has not
+       delivered its ``smp_last`` window
      - Not allowed, because the FETCH may return the new samples. Send such a
        write only after that ``smp_last`` window.
    * - Two CLAIMs of one tile with no write between
@@ -279,7 +288,9 @@ is ordered only with itself.
        write.
    * - BIST start and traffic
      - BIST waits until every accepted request and write has finished, holding
-       ``req_ready`` and ``wr_ready`` low, then overwrites every tile. After
+       ``req_ready`` low, then overwrites every tile. ``wr_ready`` is low too,
+       except while a window waits on a pending tile, so that the write it
+       waits for can still be sent. After
        BIST every region is invalid and no tile is pending.
 
 Register ring
@@ -307,7 +318,7 @@ Address  Register            Type  Default   Function
 0x00     ``ID``              RO    0x1BC1    block identifier
 0x01     ``CTRL``            RW    0x0007    bit 0 accepts requests, bit 1 accepts
                                              writes, bit 2 enables the hold
-                                             timeout count
+                                             timeout count, bits 15:3 read 0
 0x02     ``TIMEOUT``         RW    1024      hold timeout in ``clk`` cycles
 0x03     ``CNT_INVALID``     RC    0         windows returned with ``smp_err``
 0x04     ``CNT_MALFORMED``   RC    0         malformed requests dropped
@@ -380,7 +391,8 @@ unused        0000, 0010 to 0111,   1       0             bypass register, as BY
 Update-DR has an effect only under MBIST_CTRL. Test-Logic-Reset reached
 through ``tms`` only selects IDCODE, and leaves MBIST_STATUS and a start in
 flight as they are. ``trst_n`` is ignored while ``scan_en`` and ``test_mode``
-are both high, so that the TAP's flops can shift.
+are both high, so the TAP keeps its state while the chains shift. The TAP's
+set/reset flops are on no chain.
 
 Memory BIST
 -----------
@@ -498,7 +510,7 @@ Resets
 ------
 
 Each clock domain has its own reset. Hold ``rst_n`` low for at least 8 ``clk``
-cycles, ``ring_rst_n`` for at least 2 ``ring_clk`` cycles (20 ns) and
+cycles, ``ring_rst_n`` for at least 4 ``ring_clk`` cycles (40 ns) and
 ``trst_n`` for at least 10 ns, which it needs with or without ``tck``.
 ``rst_n`` and ``ring_rst_n`` are sampled on their clocks, so a shorter pulse can
 be missed. ``trst_n`` acts at once on the TAP's set/reset flops, whose minimum
@@ -520,12 +532,16 @@ Reset alone      Effect
                  ring node sends its configuration again, and ``req_ready`` and
                  ``wr_ready`` stay low until it has arrived, at most 32
                  ``ring_clk`` cycles after ``rst_n`` rises. A BIST run in
-                 progress stops and never reports a pass.
+                 progress stops, and MBIST_STATUS stays clear until a later
+                 run ends, so load the start again. The result of a run that
+                 has ended stays, and MBIST_STATUS shows it.
 ``ring_rst_n``   Returns the ring registers to their defaults, which keep traffic
                  running, and sends them to the core. Ring words at the first
-                 four ``ring_clk`` edges after ``ring_rst_n`` rises are dropped.
-                 The core's counters keep counting, and reads return them again
-                 after the first new snapshot. Traffic continues.
+                 four ``ring_clk`` edges after ``ring_rst_n`` falls are handled
+                 as before it. From then until the fourth edge after it rises
+                 every word is dropped, so a frame that spans the reset is
+                 cut. The core's counters keep counting, and reads return
+                 them again after the first new snapshot. Traffic continues.
 ``trst_n``       Resets the TAP to Test-Logic-Reset and clears its status. A
                  BIST run in progress finishes, and its result appears in
                  MBIST_STATUS when done rises. A TAP reset never starts BIST.
@@ -533,7 +549,9 @@ Reset alone      Effect
 
 A start loaded while the core is in reset, or whose request meets a core
 reset, is acknowledged but not run. MBIST_STATUS then stays clear, so load the
-start again after the core reset.
+start again after the core reset. With ``rst_n`` and ``trst_n`` low together,
+as at power-up, the result of the last run is cleared, and MBIST_STATUS reads
+0x00000 until a run ends.
 
 SRAM model
 ----------

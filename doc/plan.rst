@@ -198,7 +198,10 @@ The tracker implements them as follows.
 * The tracker keeps three CLAIM slots. Each slot counts the writes that were
   already in the distributor when its CLAIM arrived, and the CLAIM takes
   effect only after they have left. Such a write answers an earlier CLAIM of
-  the tile and would otherwise clear the new pending bit.
+  the tile and would otherwise clear the new pending bit. A riding CLAIM that
+  waits so lets its window issue and stays in place alone, holding the
+  requests behind it, because a full bank buffer can keep those writes in the
+  distributor for as long as reads keep the bank busy.
 * A write accepted after the CLAIM that leaves the distributor while the CLAIM
   is still queued marks its tile in the CLAIM's mask, and the CLAIM skips
   marked tiles. The mask is indexed by the tile coordinates mod 16, which are
@@ -239,9 +242,9 @@ another, and their periods in each mode are given in `Modes and budgets`_.
 
 Each clock domain has a separate reset, and its logic uses synchronous resets
 because no ASAP7 scan flop has an asynchronous one. The TAP alone resets
-asynchronously on ``trst_n``, as IEEE 1149.1 requires, with 31 of the kit's
-set/reset flops behind scan muxes. What each reset does alone is specified in
-Greybull-IBC interface, section Resets.
+asynchronously on ``trst_n``, as IEEE 1149.1 requires, with the kit's
+set/reset flops, which are on no chain (section `Test`_). What each reset does
+alone is specified in Greybull-IBC interface, section Resets.
 
 ``ibc_rst_sync`` samples the raw reset through three flops and registers the
 selected output, with ``test_mode`` selecting the raw pin. The last register
@@ -268,19 +271,33 @@ configuration, ring to core    ``u_ring.u_req_sync``         ``u_ring.config_hol
 acknowledge, core to ring      ``u_ring.u_ack_sync``         ``u_ring.snapshot``
 core status to ring            ``u_ring.u_status_sync``      none
 BIST start, TAP to core        ``u_mbist.u_start_sync``      none
+TAP reset to core              ``u_mbist.u_tap_reset_sync``  none
 BIST done, core to TAP         ``u_tap.u_status_sync``       ``u_tap.status``
 =============================  ============================  ==========================
 
 The BIST start crosses as a four-phase request and acknowledge, and each reset
-clears only the level on its side. The ``clk`` side acknowledges each request
-but starts only on a request that it has seen low since the last core reset,
-so a reset on either side does not start a run. Its synchronizer is kept out
-of the core reset, so that a request held high across that reset does not look
-new. The pass flag resets low, so a run cut short by a core reset reads as a
-fail.
+clears only the level on its side. The ``clk`` side acknowledges each request,
+in reset too, but starts only on a request that it has seen low since the last
+core reset, so a reset on either side does not start a run, and a start sent
+during a core reset completes its handshake there and is refused. Its
+synchronizer is kept out of the core reset, so that a request held high across
+that reset does not look new. Every new request clears done, whether it runs
+or not.
+
+Done, pass and the fail map change only when a run ends, and a core reset
+alone keeps them, because the TAP copies them only while ``tck`` runs, which
+may be long after the run. Only the core reset and the TAP reset together, as
+at power-up, clear them, and the TAP reset reaches ``clk`` for this through
+``u_mbist.u_tap_reset_sync``. The TAP's done synchronizer is also kept out of
+reset, so that a done already high is not taken as new, and two set/reset
+flops keep the copy unarmed until the third ``tck`` edge after ``trst_n``,
+when the synchronizer carries a done sampled after the reset.
 
 BIST raises ``bist_hold`` one cycle after the start, which drops ``req_ready``
-and ``wr_ready``. It waits until no request or write is in flight, runs, and
+and ``wr_ready``. The tracker registers whether its window waits on a pending
+tile, and while it does the write distributor keeps ``wr_ready`` open under
+the hold, because that window can only finish with its write. BIST waits until
+no request or write is in flight, runs, and
 clears the region bits and the scoreboard with ``bist_clear`` in its last
 cycle. The hold drops one cycle later.
 
