@@ -40,19 +40,28 @@ MODEL_VARIANTS := \
 
 MODEL_SMALL_BUFFER := s/^  WB_DEPTH: 2;/  WB_DEPTH: 1;/; s/^  MAX_WRITES: 2;/  MAX_WRITES: 3;/; s/^  MAX_WRITES_TOTAL: 2;/  MAX_WRITES_TOTAL: 3;/
 
+# A CLAIM waits for an older write only behind a full write buffer, which the
+# pipeline model reaches only with the small buffer. That size runs with three
+# requests, because four take longer than the time limit.
+MODEL_STALL := $(MODEL_SMALL_BUFFER); s/^  MAX_REQUESTS: 4;/  MAX_REQUESTS: 3;/
+
 .PHONY: model model-selftest
 
 model: model/ibc_protocol.m model/ibc_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
+	@sed '$(MODEL_STALL)' model/ibc_pipeline.m > $(MODEL_BUILD)/ibc_pipeline_stall.m
+	@if cmp -s $(MODEL_BUILD)/ibc_pipeline_stall.m model/ibc_pipeline.m; then \
+	  echo "model: the small-buffer sizes were not found in model/ibc_pipeline.m"; exit 1; fi
 	@status=0; \
-	for name in ibc_protocol ibc_pipeline; do \
+	for name in ibc_protocol ibc_pipeline ibc_pipeline_stall; do \
 	  echo "model: checking $$name"; \
 	  case $$name in \
-	    ibc_protocol) flags="$(MODEL_FLAGS_ibc_protocol)" ;; \
-	    *) flags="$(MODEL_FLAGS_ibc_pipeline)" ;; \
+	    ibc_protocol) flags="$(MODEL_FLAGS_ibc_protocol)"; source=model/$$name.m ;; \
+	    ibc_pipeline) flags="$(MODEL_FLAGS_ibc_pipeline)"; source=model/$$name.m ;; \
+	    *) flags="$(MODEL_FLAGS_ibc_pipeline)"; source=$(MODEL_BUILD)/$$name.m ;; \
 	  esac; \
 	  $(RUMUR) --quiet $$flags --threads $(MODEL_THREADS) \
-	    --output $(MODEL_BUILD)/$$name.c model/$$name.m || exit 1; \
+	    --output $(MODEL_BUILD)/$$name.c $$source || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
 	  start=$$(date +%s); \
 	  ( ulimit -v $(MODEL_MEMORY_KB); timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name ) \
