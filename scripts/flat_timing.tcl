@@ -375,6 +375,26 @@ foreach {title limit ends} {
   }
 }
 
+# Keep the BIST enable's worst paths
+# The BIST controller switches the enable at speed, so its wires to the
+# partitions and each partition's paths from its own enable register must be
+# timed like any other. An enable held constant leaves no path and fails here.
+set enable_slack {}
+foreach {title pattern} {
+  "Worst setup path from the BIST enable" u_mbist.bist_en*
+  "Worst setup path from a partition's BIST enable register" u_bank*/bist_en_q*
+} {
+  set cells [get_cells -quiet $pattern]
+  set path [expr {[llength $cells] ? [lindex [find_timing_paths -path_delay max -from $cells -group_path_count 1 -sort_by_slack] 0] : ""}]
+  if {$path eq ""} {
+    fail "no timed path from $pattern"
+    lappend enable_slack none
+    continue
+  }
+  lappend enable_slack [format %.1f [get_property $path slack]]
+  keep $title [list report_checks -path_delay max -from $cells -fields {slew cap fanout}]
+}
+
 # Measure the core clock skew over both levels
 # Each register and SRAM clock pin of clk counts at the middle of its early
 # and late arrival, so that the derates do not widen the spread. Clock gates
@@ -429,8 +449,8 @@ if {$skew > $skew_limit} {
 
 # Write the report and the verdict
 set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
-set summary [format "setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps, inside partitions setup %.1f hold %.1f ps, skew %.1f ps, %d unannotated, %.0f s" \
-  $setup $setup_total $hold $hold_total $bank_max $bank_min $skew $unannotated $seconds]
+set summary [format "setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps, inside partitions setup %.1f hold %.1f ps, BIST enable setup %s and %s ps, skew %.1f ps, %d unannotated, %.0f s" \
+  $setup $setup_total $hold $hold_total $bank_max $bank_min {*}$enable_slack $skew $unannotated $seconds]
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set file [open $::env(FLAT_REPORT) w]
 puts $file "Flat timing of ibc_top in mode $mode at $corner\n"
