@@ -219,8 +219,8 @@ cycles a pair.
 
 At most three CLAIMs can be accepted and not yet in effect. When three wait
 behind a held window, ``req_ready`` stays low. A CLAIM takes effect only after
-every write accepted before it, or in the same cycle, has left the write
-distributor. A riding CLAIM that waits so does not hold its window, which is
+every write of one of its tiles accepted before it, or in the same cycle, has
+left the write distributor. A riding CLAIM that waits so does not hold its window, which is
 issued as usual, but the requests behind the CLAIM wait with it.
 
 A window is issued only when every tile that it reads is not pending (unless

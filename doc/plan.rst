@@ -196,8 +196,9 @@ The tracker implements them as follows.
 * ``req_ready`` is registered. A request accepted on the same edge counts as a
   CLAIM, because its operation is decoded only once it is registered.
 * The tracker keeps three CLAIM slots. Each slot counts the writes that were
-  already in the distributor when its CLAIM arrived, and the CLAIM takes
-  effect only after they have left. Such a write answers an earlier CLAIM of
+  already in the distributor when its CLAIM arrived and flags those of the
+  CLAIM's own tiles, and the CLAIM takes effect only after the flagged ones
+  have left. Such a write answers an earlier CLAIM of
   the tile and would otherwise clear the new pending bit. A riding CLAIM that
   waits so lets its window issue and stays in place alone, holding the
   requests behind it, because a full bank buffer can keep those writes in the

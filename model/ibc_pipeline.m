@@ -46,6 +46,7 @@ type
     second_tiles: TileSet;
     mask: TileSet;
     older: 0..WRITE_SKID;
+    older_hits: array[0..WRITE_SKID-1] of boolean;
     set: boolean;
   end;
 
@@ -157,6 +158,22 @@ begin
   else
     return Region;
   end;
+end;
+
+-- A CLAIM waits only for older writes of its own tiles, which may answer an
+-- earlier CLAIM of the tile.
+function ClaimWaits(request: Request): boolean;
+begin
+  return request.op = Claim & OLDER_WRITES_FIRST
+       & exists i: 0..WRITE_SKID-1 do request.older_hits[i] end;
+end;
+
+procedure ShiftOlder(var request: Request);
+begin
+  for i: 0..WRITE_SKID-2 do
+    request.older_hits[i] := request.older_hits[i+1];
+  end;
+  request.older_hits[WRITE_SKID-1] := false;
 end;
 
 function MakeRequest(kind: Kind): Request;
@@ -463,9 +480,9 @@ begin
       hold := true;
     end;
     issuing := !hold;
-    applying := issuing & front_op_valid & !(front_op.op = Claim & OLDER_WRITES_FIRST & front_op.older > 0);
+    applying := issuing & front_op_valid & !ClaimWaits(front_op);
   elsif front_op_valid then
-    applying := !(front_op.op = Claim & OLDER_WRITES_FIRST & front_op.older > 0);
+    applying := !ClaimWaits(front_op);
   end;
   front_free := (!front_window.valid & !front_op_valid) | (issuing & (!front_op_valid | applying))
               | (applying & !front_window.valid);
@@ -659,6 +676,7 @@ begin
         if skid[i].op = Claim then
           if OLDER_WRITES_FIRST & skid[i].older > 0 then
             skid[i].older := skid[i].older - 1;
+            ShiftOlder(skid[i]);
           elsif CLAIM_MASK & skid[i].tiles[leave.tile] then
             skid[i].mask[leave.tile] := true;
           end;
@@ -668,6 +686,7 @@ begin
     if front_op_valid & !applying & front_op.op = Claim then
       if OLDER_WRITES_FIRST & front_op.older > 0 then
         front_op.older := front_op.older - 1;
+        ShiftOlder(front_op);
       elsif CLAIM_MASK & front_op.tiles[leave.tile] then
         front_op.mask[leave.tile] := true;
       end;
@@ -743,6 +762,12 @@ begin
     request := MakeRequest(kind);
     if request.op = Claim then
       request.older := write_count;
+      for i: 0..WRITE_SKID-1 do
+        request.older_hits[i] := false;
+        if i < write_count then
+          request.older_hits[i] := request.tiles[write_skid[i].tile];
+        end;
+      end;
     end;
     RecordRequest(request);
     skid[skid_count] := request;

@@ -133,11 +133,14 @@ begin
 end;
 
 -- A write accepted before a CLAIM of its tile must leave the distributor
--- before the CLAIM takes effect, or it clears the new pending bit.
-function OlderWrite(claim: Sequence): boolean;
+-- before the CLAIM takes effect, or it clears the new pending bit. Writes of
+-- other tiles do not hold the CLAIM.
+function OlderWrite(claim: Request): boolean;
 begin
   return OLDER_WRITES_FIRST
-       & exists i: 0..WRITE_SLOTS-1 do i < write_count & writes[i].after <= claim end;
+       & exists i: 0..WRITE_SLOTS-1 do
+           i < write_count & writes[i].after <= claim.sequence & claim.tiles[writes[i].tile]
+         end;
 end;
 
 -- A REGION clear may not abandon a claimed tile that a FETCH sent after the
@@ -358,7 +361,7 @@ begin
       PopRequest();
     elsif held & !CLAIMS_WAIT_FOR_FETCH & request_count > 1 then
       -- let a CLAIM behind the held fetch go first
-      if requests[1].op = Claim & !OlderWrite(requests[1].sequence) then
+      if requests[1].op = Claim & !OlderWrite(requests[1]) then
         request := requests[1];
         for t: Tile do
           if request.tiles[t] & !request.mask[t] then
@@ -370,7 +373,7 @@ begin
       end;
     end;
   case Claim:
-    if !OlderWrite(request.sequence) then
+    if !OlderWrite(request) then
       for t: Tile do
         if request.tiles[t] & !request.mask[t] then
           pending[t] := true;

@@ -154,6 +154,8 @@ module ibc_top
 
   // write distributor to tracker
   logic [1:0] write_waiting;
+  logic [11:0] waiting_tx;
+  logic [9:0] waiting_ty;
   logic clear_valid;
   logic window_held;
   logic [5:0] clear_tx;
@@ -265,6 +267,8 @@ module ibc_top
     .claim_width    (claim_width),
     .claim_height   (claim_height),
     .write_waiting  (write_waiting),
+    .waiting_tx     (waiting_tx),
+    .waiting_ty     (waiting_ty),
     .clear_valid    (clear_valid),
     .clear_tx       (clear_tx),
     .clear_ty       (clear_ty),
@@ -308,6 +312,8 @@ module ibc_top
     .clear_tx      (clear_tx),
     .clear_ty      (clear_ty),
     .write_waiting (write_waiting),
+    .waiting_tx    (waiting_tx),
+    .waiting_ty    (waiting_ty),
     .write_busy    (write_busy)
   );
 

@@ -33,6 +33,8 @@ module ibc_tracker
   input  logic [5:0]  clear_tx,
   input  logic [4:0]  clear_ty,
   input  logic [1:0]  write_waiting,
+  input  logic [11:0] waiting_tx,
+  input  logic [9:0]  waiting_ty,
 
   input  logic        out_credit,
   input  logic        cfg_timeout_en,
@@ -81,6 +83,8 @@ module ibc_tracker
   logic [3:0] slot_height [CLAIM_SLOTS];
   logic [255:0] slot_mask [CLAIM_SLOTS];
   logic [1:0] slot_older [CLAIM_SLOTS];
+  logic [1:0] slot_older_hit [CLAIM_SLOTS];
+  logic [1:0] load_older_hit;
   logic claim_wait;
   logic [CLAIM_SLOTS-1:0] alloc_slot;
   logic [CLAIM_SLOTS-1:0] apply_slot;
@@ -219,14 +223,30 @@ module ibc_tracker
   end
 
   // Count the writes accepted before each CLAIM that are still in the write distributor. Such a write
-  // answers an earlier CLAIM of the tile, so it neither marks this CLAIM nor lets it take effect, or it
-  // would clear the new pending bit.
+  // answers an earlier CLAIM of the tile, so it never marks this CLAIM. Those of the CLAIM's own tiles
+  // are flagged by their place in the distributor, and the CLAIM takes effect only after they have
+  // left, or they would clear the new pending bit.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic [5:0] dx;
+      logic [4:0] dy;
+      logic place;
+      place = 1'(i) ^ clear_valid;
+      dx = waiting_tx[6*place +: 6] - claim_tx;
+      dy = waiting_ty[5*place +: 5] - claim_ty;
+      load_older_hit[i] = 2'(i) + {1'b0, clear_valid} < write_waiting &&
+                          dx[5:4] == 2'd0 && dx[3:0] <= claim_width && !dy[4] && dy[3:0] <= claim_height;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < CLAIM_SLOTS; s++) begin
       if (claim_load && alloc_slot[s]) begin
         slot_older[s] <= write_waiting - {1'b0, clear_valid};
+        slot_older_hit[s] <= load_older_hit;
       end else if (clear_valid && slot_older[s] != 2'd0) begin
         slot_older[s] <= slot_older[s] - 2'd1;
+        slot_older_hit[s] <= {1'b0, slot_older_hit[s][1]};
       end
     end
   end
@@ -269,7 +289,7 @@ module ibc_tracker
     claim_skip = '0;
     for (int s = 0; s < CLAIM_SLOTS; s++) begin
       if (apply_slot[s]) begin
-        claim_wait = win_claim && slot_older[s] != 2'd0;
+        claim_wait = win_claim && slot_older_hit[s] != 2'd0;
         head_tx |= slot_tx[s];
         head_ty |= slot_ty[s];
         head_width |= slot_width[s];

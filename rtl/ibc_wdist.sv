@@ -26,6 +26,8 @@ module ibc_wdist
   output logic [5:0]           clear_tx,
   output logic [4:0]           clear_ty,
   output logic [1:0]           write_waiting,
+  output logic [11:0]          waiting_tx,
+  output logic [9:0]           waiting_ty,
 
   output logic                 write_busy
 );
@@ -140,6 +142,8 @@ module ibc_wdist
   assign clear_tx = entry[0].tx;
   assign clear_ty = entry[0].ty;
   assign write_waiting = count;
+  assign waiting_tx = {entry[1].tx, entry[0].tx};
+  assign waiting_ty = {entry[1].ty, entry[0].ty};
 
   // Stay busy until wr_ready follows the enables, so that the gated clock gives it an edge.
   assign write_busy = count != 2'd0 || credit_full != '1 || wr_ready != ready_allowed;
