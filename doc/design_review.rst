@@ -6,7 +6,9 @@ by working concrete cases through it. A second reading of the plan added
 cases S1 to S3, and the comparison of release 1.0 with IEEE 1149.1 added E1
 and E2, which release 1.1 fixes. Release 2.0's entry clock gates were
 reviewed the same way against the requirements and the changed plan, which
-gave P1 to P8, and the first build of the changed partition gave P9. Each row
+gave P1 to P8, and the first build of the changed partition gave P9. Cases
+run against release 2.0's RTL at its ports gave F1 to F7, which the current
+sources fix. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the README).
@@ -222,3 +224,55 @@ their plusargs (see the testbench section of the README).
        The plan states it.
      - sign-off's workload run on the final netlist (power check), run
        bank-p3
+   * - F1
+     - A BIST start while a window waits on a claimed tile never finishes.
+       The hold keeps ``wr_ready`` low, so the tile's write is never taken,
+       the window never issues and the core never goes idle.
+     - serious
+     - While a window waits on a pending tile, ``wr_ready`` stays open under
+       the BIST hold.
+     - bench run ``test=tap``
+   * - F2
+     - A core reset after a BIST run has ended clears the result, or leaves
+       done with pass clear when it falls between the TAP's copies, and with
+       ``tck`` stopped for the run the result is always lost.
+     - serious
+     - A core reset alone keeps done, pass and the fail map. Only the core
+       and TAP resets together clear them.
+     - bench runs ``test=resets`` and ``test=bist_resets``, BIST controller
+       unit testbench
+   * - F3
+     - A second start loaded while the core is in reset waits behind the
+       first one's handshake and runs after the reset, overwriting every
+       tile.
+     - serious
+     - The ``clk`` side acknowledges starts in reset and never runs them, and
+       every new request clears done.
+     - bench run ``test=resets``
+   * - F4
+     - A stale value in the TAP's done synchronizer after power-up makes
+       MBIST_STATUS read done with pass clear with no run.
+     - serious
+     - The copy is armed only from the third ``tck`` edge after ``trst_n``.
+     - TAP unit testbench, bench run ``test=resets``
+   * - F5
+     - A CLAIM riding on a FETCH's last window holds that window while older
+       writes wait behind a full bank, and a CLAIM waits for older writes of
+       any tile, so FETCH and CLAIM pairs lose their full rate.
+     - minor
+     - The window issues and the CLAIM waits alone, and only for older writes
+       of its own tiles.
+     - bench run ``test=hazards``, pipeline model at the stall size
+   * - F6
+     - ``TIMEOUT`` lowered below a wait already under way never counts it.
+     - minor
+     - The wait is compared with ``TIMEOUT`` as at least, not equal.
+     - bench run ``test=errors``
+   * - F7
+     - ``bist_en`` was held by case analysis in func and mbist, though the
+       BIST controller switches it at speed, so its paths were timed only at
+       10 ns.
+     - serious
+     - The case analysis is removed, and its paths are timed at 1.0 GHz in
+       both modes.
+     - sign-off timing of both levels, flat timing's BIST enable report
