@@ -11,6 +11,7 @@ module ibc_tb;
   localparam real TCK_PERIOD_NS = 40.0;
   localparam real WATCHDOG_NS = 120000.0;
   localparam int HANG_CYCLES = 5000;
+  localparam int RESULT_RESET_DELAYS [5] = '{2, 20, 60, 150, 400};
 
   // ports
   logic clk;
@@ -1116,8 +1117,8 @@ module ibc_tb;
                                                                what, limit));
   endtask
 
-  // drop rst_n between edges, hold it, and drop the bench's queued traffic with it
-  task automatic core_reset(int cycles);
+  // drop rst_n between edges, and drop the bench's queued traffic with it
+  task automatic core_reset_enter();
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 0;
@@ -1127,9 +1128,18 @@ module ibc_tb;
     generator = GEN_NONE;
     @(negedge clk);
     model.core_reset();
+  endtask
+
+  // raise rst_n between edges after the given number of edges
+  task automatic core_reset_leave(int cycles);
     repeat (cycles) @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 1;
+  endtask
+
+  task automatic core_reset(int cycles);
+    core_reset_enter();
+    core_reset_leave(cycles);
   endtask
 
   // a ring configuration must reach the core within 32 ring_clk cycles of the reset
@@ -1302,6 +1312,135 @@ module ibc_tb;
           || fetch_last_edge[reader] != fetch_first_edge[reader] + 127) begin
         fail("a gap in the windows that read the full write buffers");
       end
+    end
+  endtask
+
+  // tiles of bank 0 outside region 7 that the FETCHes at X = 13 never read
+  function automatic int full_bank_tile(int n);
+    return tile_index(8 + 4 * (n % 10), 20 + 2 * (n / 10));
+  endfunction
+
+  // wait for the last window of a FETCH; returns 0 when it does not come
+  task automatic wait_fetch_done(int fetch_seq, int limit, output bit done);
+    for (int n = 0; n < limit && !fetch_last_edge.exists(fetch_seq); n++) @(posedge clk);
+    done = fetch_last_edge.exists(fetch_seq);
+  endtask
+
+  // Six 8x64 FETCHes at X = 13 read bank 0 in every window, so writes of
+  // other bank 0 tiles fill its buffer and then the write distributor. A
+  // CLAIM that rides on the last window and is accepted while two writes
+  // wait must not hold that window, so the 96 windows take 96 cycles. A FETCH
+  // of the claimed tile behind it must still see the tile's next write. With
+  // an older write of its own, the CLAIM is of a bank 0 tile claimed before
+  // the FETCHes whose answering write is the last one held in the
+  // distributor, so the CLAIM must wait for that write.
+  task automatic riding_claim_behind_full_bank(bit older_write);
+    localparam int FETCHES = 6;
+    localparam int WINDOWS = 16 * FETCHES;
+    localparam int HELD_WRITE = WB_DEPTH + 1;
+    int first;
+    int accepted;
+    int checked;
+    int span;
+    int tile;
+    bit done;
+    string what;
+    what = "CLAIM riding on the last of six 8x64 FETCHes while bank 0 is full";
+    if (older_write) what = {what, ", an older write of its tile waiting"};
+    $display("hazards: %s", what);
+    set_all_regions(1);
+    wait_idle(1000, what);
+    wait_cycles(40);
+    tile = older_write ? full_bank_tile(HELD_WRITE) : tile_index(50, 25);
+
+    // queue the FETCHes, the CLAIM and a FETCH of the claimed tile
+    if (older_write) push_request(ibc_words::claim(rng, tile_column(tile), tile_row(tile), 1, 1));
+    first = model.request_seq + (older_write ? 2 : 1);
+    accepted = requests_accepted + (older_write ? 1 : 0);
+    checked = model.windows_checked;
+    for (int n = 0; n < FETCHES; n++) push_request(ibc_words::fetch_to(rng, 0, 0, 13, 1 + n % 3, 3, 6, 100 + n));
+    push_request(ibc_words::claim(rng, tile_column(tile), tile_row(tile), 1, 1));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * tile_column(tile), 4 * tile_row(tile), 2, 2, 106));
+
+    // fill bank 0 from the first window on
+    while (model.windows_checked == checked) @(posedge clk);
+    for (int n = 0; n < 24; n++) push_write(full_bank_tile(n), !(older_write && n == HELD_WRITE));
+
+    // check that the CLAIM meets waiting writes and rides
+    while (requests_accepted < accepted + FETCHES + 1) begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+    end
+    if (wr_ready !== 1'b0) fail($sformatf("%s: no write waits in the distributor at the CLAIM", what));
+    if (fetch_first_edge.exists(first + FETCHES - 1)) fail($sformatf("%s: the CLAIM came too late to ride", what));
+
+    // write the claimed tile once the stream has passed
+    wait_fetch_done(first + FETCHES - 1, 1000, done);
+    if (!done) fail($sformatf("%s: the sixth FETCH did not finish", what));
+    wait_cycles(100);
+    push_write(tile, 0);
+    wait_idle(2000, what);
+
+    if (done) begin
+      span = int'(fetch_last_edge[first + FETCHES - 1] - fetch_first_edge[first]) + 1;
+      $display("hazards: %0d windows in %0d cycles", WINDOWS, span);
+      if (span != WINDOWS) fail($sformatf("%s: %0d windows took %0d cycles, expected %0d", what, WINDOWS, span,
+                                          WINDOWS));
+    end
+  endtask
+
+  // Forty 8x32 FETCHes at X = 13, each with a riding CLAIM of 4x4 tiles in
+  // region 7, while writes keep bank 0 full until the last window. The 320
+  // windows must come in 320 cycles, since the peak rate may not depend on
+  // the write buffer, and a FETCH of region 7 afterwards sees the writes.
+  task automatic claim_pairs_behind_full_bank();
+    localparam int PAIRS = 40;
+    localparam int WINDOWS = 8 * PAIRS;
+    int first;
+    int checked;
+    int span;
+    int sent;
+    bit done;
+    string what;
+    what = "forty 8x32 FETCHes with riding CLAIMs while bank 0 is full";
+    $display("hazards: %s", what);
+    set_all_regions(1);
+    wait_idle(1000, what);
+    wait_cycles(40);
+
+    // queue the pairs and a FETCH of the claimed region
+    first = model.request_seq + 1;
+    checked = model.windows_checked;
+    for (int n = 0; n < PAIRS; n++) begin
+      push_request(ibc_words::fetch_to(rng, 0, 0, 13, 1 + n % 3, 3, 5, 120 + n));
+      push_request(ibc_words::claim(rng, 48 + 4 * (n % 4), 16 + 4 * (n / 4 % 4), 4, 4));
+    end
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 52 + 2, 4 * 20 + 1, 4, 4, 160));
+
+    // keep bank 0 full from the first window to the last
+    while (model.windows_checked == checked) @(posedge clk);
+    sent = 0;
+    for (int n = 0; n < 2000 && !fetch_last_edge.exists(first + 2 * (PAIRS - 1)); n++) begin
+      if (write_queue.size() < 2) begin
+        push_write(full_bank_tile(sent % 40), 1);
+        sent++;
+      end
+      @(posedge clk);
+    end
+    done = fetch_last_edge.exists(first + 2 * (PAIRS - 1));
+    if (!done) fail($sformatf("%s: the last pair did not finish", what));
+
+    // write region 7
+    for (int ty = 16; ty < 32; ty++) begin
+      for (int tx = 48; tx < 64; tx++) push_write(tile_index(tx, ty), 0);
+    end
+    wait_idle(3000, what);
+
+    if (done) begin
+      span = int'(fetch_last_edge[first + 2 * (PAIRS - 1)] - fetch_first_edge[first]) + 1;
+      $display("hazards: %0d windows in %0d cycles", WINDOWS, span);
+      if (span != WINDOWS) fail($sformatf("%s: %0d windows took %0d cycles, expected %0d", what, WINDOWS, span,
+                                          WINDOWS));
     end
   endtask
 
@@ -1555,6 +1694,11 @@ module ibc_tb;
     push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 24 + 1, 4 * 4 + 1, 2, 2, 36));
     push_request(ibc_words::region(rng, 1, 1));
     wait_idle(500, "REGION clear riding with a held window");
+
+    // riding CLAIMs while the write distributor waits on bank 0
+    riding_claim_behind_full_bank(0);
+    riding_claim_behind_full_bank(1);
+    claim_pairs_behind_full_bank();
   endtask
 
   // tiles of bank 0 for a write burst
@@ -1656,6 +1800,35 @@ module ibc_tb;
     ring_expect(8'h05, ROUNDS * 256, $sformatf("CNT_TIMEOUT after %0d held windows", ROUNDS * 256));
   endtask
 
+  // Write TIMEOUT 100 cycles into a window's wait on a pending tile, send the
+  // tile's write at the given cycle of the wait, and read CNT_TIMEOUT.
+  task automatic timeout_changed_in_wait(int first_value, int new_value, int write_cycle, int counted, int tx);
+    int accepted;
+    longint fetch_edge;
+    string what;
+    what = $sformatf("TIMEOUT %0d changed to %0d after 100 cycles of a %0d-cycle wait", first_value, new_value, write_cycle);
+    $display("errors: %s", what);
+    ring_write(8'h02, first_value);
+    ring_write(8'h05, 0);
+    ring_wait(20);
+
+    // hold a window on a claimed tile
+    accepted = requests_accepted;
+    push_request(ibc_words::claim(rng, tx, 5, 1, 1));
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * tx, 20, 2, 2, 60));
+    while (requests_accepted < accepted + 2) @(posedge clk);
+    fetch_edge = edge_count;
+
+    // change TIMEOUT, then send the write
+    wait_cycles(100);
+    ring_write(8'h02, new_value);
+    while (edge_count < fetch_edge + write_cycle) @(posedge clk);
+    push_write(tile_index(tx, 5), 0);
+    wait_idle(500, what);
+    ring_settle();
+    ring_expect(8'h05, counted, what);
+  endtask
+
   task automatic test_errors();
     int p;
     int count;
@@ -1749,6 +1922,13 @@ module ibc_tb;
     end
 
     count_many_timeouts();
+
+    // TIMEOUT lowered and raised while a window waits
+    timeout_changed_in_wait(1000, 20, 2000, 1, 30);
+    timeout_changed_in_wait(1000, 500, 2000, 1, 31);
+    timeout_changed_in_wait(600, 1500, 1200, 0, 32);
+    timeout_changed_in_wait(20, 1000, 2000, 1, 33);
+    timeout_changed_in_wait(1000, 0, 2000, 0, 34);
     ring_write(8'h02, TIMEOUT_DEFAULT);
     ring_write(8'h05, 0);
     ring_settle();
@@ -1919,6 +2099,7 @@ module ibc_tb;
     int value;
     bit ignored;
     bit [63:0] out;
+    status_after_power_up();
     fill_buffer();
 
     reset_core_in_traffic();
@@ -1980,6 +2161,13 @@ module ibc_tb;
     wait_idle(1000, "data after a TAP reset");
 
     reset_core_in_test_mode();
+
+    // BIST starts loaded in a core reset
+    starts_in_core_reset(20);
+    starts_in_core_reset(400);
+
+    // a core reset after a run has ended keeps its result, with tck held low
+    foreach (RESULT_RESET_DELAYS[n]) core_reset_after_bist("resets", RESULT_RESET_DELAYS[n], 1);
   endtask
 
   task automatic run_bist(string what, bit expect_done, output int cycles);
@@ -2003,6 +2191,235 @@ module ibc_tb;
                                                         bist_expected));
     end
     else if (status !== 18'b0) fail($sformatf("%s: MBIST_STATUS 0x%05h, expected clear", what, status));
+  endtask
+
+  // Reset the core a given number of cycles after an idle core's BIST run has
+  // set done, with tck running or held low from the falling edge in Update-DR
+  // until after the reset. The result of the finished run must stay.
+  task automatic core_reset_after_bist(string run, int delay, bit tck_low);
+    // Done is set at the latest 2,584 clk edges after the falling edge of tck
+    // in Update-DR: three edges to the synchronized start, then the run.
+    localparam int DONE_CYCLES = 2584;
+    bit [63:0] out;
+    realtime reset_time;
+    string what;
+    what = $sformatf("core reset %0d cycles after BIST done, tck ", delay);
+    if (tck_low) what = {what, "held low"};
+    else what = {what, "running"};
+    $display("%s: %s", run, what);
+    wait_idle(1000, what);
+
+    // start the run
+    tap_load_ir(IR_MBIST_CTRL);
+    if (tck_low) tap_shift_dr_to_update(64'd1, 1, out);
+    else tap_shift_dr(64'd1, 1, out);
+    wait_cycles(100);
+    if (req_ready !== 1'b0) fail($sformatf("%s: BIST did not start", what));
+
+    // reset the core after done
+    reset_time = tap_update_time + real'(DONE_CYCLES + delay) * period_ns;
+    if ($realtime < reset_time) #(reset_time - $realtime);
+    model.bist_complete();
+    core_reset(8);
+    wait_config_after_reset(what);
+
+    // read the result
+    if (tck_low) tap_restart_clock(0);
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_shift_dr(64'd0, 18, out);
+    if (out[17:0] !== bist_expected) begin
+      fail($sformatf("%s: MBIST_STATUS 0x%05h, expected 0x%05h", what, out[17:0], bist_expected));
+    end
+  endtask
+
+  // Load two starts one tck cycle apart while the core is in reset. Neither
+  // may run: the stored samples and regions stay, req_ready stays high and
+  // MBIST_STATUS stays clear.
+  task automatic starts_in_core_reset(int release_cycles);
+    localparam int WATCH_CYCLES = 3000;
+    bit ignored;
+    bit [63:0] out;
+    int first_low;
+    int low_cycles;
+    int cycles;
+    string what;
+    what = $sformatf("two BIST starts in a core reset, released %0d cycles after the second", release_cycles);
+    $display("resets: %s", what);
+    set_all_regions(1);
+    settle_buffer();
+
+    // load both starts in the reset
+    core_reset_enter();
+    wait_cycles(12);
+    bist_start();
+    tap_clock(0, 0, ignored);
+    bist_start();
+    core_reset_leave(release_cycles);
+    wait_config_after_reset(what);
+    set_all_regions(1);
+    wait_idle(200, what);
+
+    // watch for a run
+    first_low = -1;
+    low_cycles = 0;
+    for (int n = 0; n < WATCH_CYCLES; n++) begin
+      @(posedge clk);
+      if (req_ready !== 1'b1) begin
+        if (first_low < 0) first_low = n;
+        low_cycles++;
+      end
+    end
+    if (first_low >= 0) begin
+      fail($sformatf("%s: req_ready low for %0d cycles from %0d cycles after the regions were set", what,
+                     low_cycles, first_low));
+      model.bist_complete();
+      set_all_regions(1);
+    end
+
+    // read the stored samples and the status
+    push_request(ibc_words::fetch_to(rng, 0, 0, 4 * 8 + 1, 4 * 8 + 2, 5, 4, 90));
+    wait_idle(500, what);
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_shift_dr(64'd0, 18, out);
+    if (out[17:0] !== 18'b0) fail($sformatf("%s: MBIST_STATUS 0x%05h, expected clear", what, out[17:0]));
+
+    // a start after the reset runs
+    bist_start();
+    run_bist({what, ", start after the reset"}, 1, cycles);
+    model.bist_complete();
+    wait_ready(200, what);
+  endtask
+
+  // End a run while tck is stopped, then pulse trst_n before tck runs again,
+  // optionally with one tck edge inside the pulse. The run ended before the
+  // TAP reset, so MBIST_STATUS must read clear afterwards.
+  task automatic tap_reset_after_unseen_run(bit edge_in_reset);
+    bit ignored;
+    bit [63:0] out;
+    int waited;
+    string what;
+    what = "TAP reset after a run that tck did not see, ";
+    if (edge_in_reset) what = {what, "one tck edge in the reset"};
+    else what = {what, "tck low throughout"};
+    $display("bist: %s", what);
+    wait_idle(1000, what);
+
+    // start with tck running, so that the TAP sees done low
+    bist_start();
+    repeat (3) tap_clock(0, 0, ignored);
+    tap_stop_clock();
+
+    // wait for the run to end
+    waited = 0;
+    while (req_ready === 1'b1 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (req_ready === 1'b1) fail($sformatf("%s: BIST did not start", what));
+    waited = 0;
+    while (req_ready !== 1'b1 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (req_ready !== 1'b1) fail($sformatf("%s: req_ready still low after 4000 cycles", what));
+    wait_cycles(200);
+    model.bist_complete();
+
+    // pulse trst_n with tck low
+    trst_n = 0;
+    #20.0;
+    if (edge_in_reset) begin
+      tck_stopped = 0;
+      @(posedge tck);
+      tap_stop_clock();
+      #10.0;
+    end
+    trst_n = 1;
+    tap_state = TLR;
+
+    // read the status
+    tap_restart_clock(0);
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_shift_dr(64'd0, 18, out);
+    if (out[17:0] !== 18'b0) fail($sformatf("%s: MBIST_STATUS 0x%05h, expected clear", what, out[17:0]));
+  endtask
+
+  // read MBIST_STATUS a few times before any start
+  task automatic status_after_power_up();
+    bit [63:0] out;
+    $display("resets: MBIST_STATUS after power-up");
+    tap_reset_by_tms();
+    tap_load_ir(IR_MBIST_STATUS);
+    for (int n = 0; n < 3; n++) begin
+      tap_shift_dr(64'd0, 18, out);
+      if (out[17:0] !== 18'b0) fail($sformatf("MBIST_STATUS 0x%05h at read %0d after power-up with no start",
+                                              out[17:0], n + 1));
+    end
+  endtask
+
+  // Start BIST while a window waits on claimed tiles whose writes have not
+  // been sent, then send them. BIST waits for every accepted request, so the
+  // writes must be taken, the windows returned and the run then completed.
+  task automatic bist_behind_waiting_window(string what, int tx0, int ty0, int width, int height, bit [63:0] word);
+    localparam int WRITE_LIMIT = 1000;
+    int accepted;
+    int taken;
+    int waited;
+    int cycles;
+    bit held;
+    what = {"BIST behind a window that waits on ", what};
+    $display("tap: %s", what);
+    set_all_regions(1);
+    wait_idle(500, what);
+
+    // claim the tiles and read them
+    accepted = requests_accepted;
+    push_request(ibc_words::claim(rng, tx0, ty0, width, height));
+    push_request(word);
+    while (requests_accepted < accepted + 2) @(posedge clk);
+    wait_cycles(20);
+    bist_start();
+    wait_cycles(100);
+    if (req_ready !== 1'b0) fail($sformatf("%s: req_ready high while BIST waits", what));
+    if (model.expected.size() == 0) fail($sformatf("%s: window returned before its writes", what));
+
+    // send the writes and wait for each to be taken
+    taken = writes_accepted;
+    for (int j = 0; j < height; j++) begin
+      for (int i = 0; i < width; i++) push_write(tile_index(tx0 + i, ty0 + j), 0);
+    end
+    held = 1;
+    waited = 0;
+    while ((write_queue.size() != 0 || wr_valid) && waited < WRITE_LIMIT) begin
+      @(posedge clk);
+      if (req_ready !== 1'b0) held = 0;
+      waited++;
+    end
+    if (write_queue.size() != 0 || wr_valid) begin
+      fail($sformatf("%s: %0d of %0d writes taken in %0d cycles", what, writes_accepted - taken, width * height,
+                     WRITE_LIMIT));
+
+      // only a core reset ends the wait
+      core_reset(8);
+      wait_config_after_reset(what);
+      return;
+    end
+
+    // the windows return, then the run completes
+    waited = 0;
+    while (model.expected.size() != 0 && waited < 200) begin
+      @(posedge clk);
+      if (req_ready !== 1'b0) held = 0;
+      waited++;
+    end
+    if (model.expected.size() != 0) fail($sformatf("%s: windows not returned after their writes", what));
+    if (!held) fail($sformatf("%s: req_ready rose before the run", what));
+    run_bist(what, 1, cycles);
+    model.bist_complete();
+
+    // every region is invalid after the run
+    push_request(word);
+    wait_idle(200, what);
   endtask
 
   // Stop tck one edge after Update-DR, with the start request raised and its
@@ -2142,6 +2559,10 @@ module ibc_tb;
     if (done) fail("MBIST_STATUS still done right after a new start");
     run_bist("second BIST", 1, cycles);
     model.bist_complete();
+    settle_buffer();
+
+    bist_behind_waiting_window("one claimed tile", 40, 12, 1, 1, ibc_words::fetch_to(rng, 0, 0, 160, 48, 2, 2, 110));
+    bist_behind_waiting_window("six claimed tiles", 20, 14, 3, 2, ibc_words::fetch_to(rng, 0, 0, 80, 56, 4, 3, 111));
     settle_buffer();
 
     bist_with_tck_stopped();
@@ -2367,6 +2788,13 @@ module ibc_tb;
     for (int t = 0; t < 32; t++) push_write(t, 1);
     push_request(ibc_words::fetch_to(rng, 0, 0, 1, 1, 5, 3, 2));
     wait_idle(500, "traffic after BIST resets");
+
+    // a core reset after a run has ended keeps its result
+    foreach (RESULT_RESET_DELAYS[n]) core_reset_after_bist("bist", RESULT_RESET_DELAYS[n], 0);
+
+    // a TAP reset after a run that tck did not see
+    tap_reset_after_unseen_run(0);
+    tap_reset_after_unseen_run(1);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -65,6 +65,9 @@ module tb_core;
   logic [5:0] clear_tx;
   logic [4:0] clear_ty;
   logic [1:0] write_waiting;
+  logic [11:0] waiting_tx;
+  logic [9:0] waiting_ty;
+  logic window_held;
   logic front_busy;
   logic write_busy;
 
@@ -83,14 +86,15 @@ module tb_core;
     .win_valid, .win_fetch, .win_need, .win_addr, .win_row_hot, .win_col_hot, .win_touch,
     .win_xlo, .win_ylo, .win_mask, .win_tag, .win_last, .win_claim, .win_region, .win_region_id,
     .win_region_set, .win_advance, .claim_load, .claim_tx, .claim_ty, .claim_width, .claim_height,
-    .clear_valid, .clear_tx, .clear_ty, .write_waiting, .out_credit, .cfg_timeout_en, .cfg_timeout, .bist_clear,
+    .clear_valid, .clear_tx, .clear_ty, .write_waiting, .waiting_tx, .waiting_ty, .out_credit, .cfg_timeout_en,
+    .cfg_timeout, .bist_clear,
     .iss_valid, .iss_bank, .iss_addr, .iss_xlo, .iss_ylo, .iss_mask, .iss_err, .iss_tag, .iss_last,
-    .ev_invalid, .ev_timeout, .front_busy, .write_busy, .busy
+    .ev_invalid, .ev_timeout, .window_held, .front_busy, .write_busy, .busy
   );
 
   ibc_wdist u_wdist (
-    .clk, .rst, .wr_valid, .wr_ready, .wr_data, .cfg_wr_en, .cfg_valid, .bist_hold, .wb_credit,
-    .wbus_valid, .wbus_addr, .wbus_data, .clear_valid, .clear_tx, .clear_ty, .write_waiting,
+    .clk, .rst, .wr_valid, .wr_ready, .wr_data, .cfg_wr_en, .cfg_valid, .bist_hold, .window_held, .wb_credit,
+    .wbus_valid, .wbus_addr, .wbus_data, .clear_valid, .clear_tx, .clear_ty, .write_waiting, .waiting_tx, .waiting_ty,
     .write_busy
   );
 
@@ -130,6 +134,8 @@ module tb_core;
   int write_cycle = 0;
   int first_issue_cycle = -1;
   int ready_low_cycles = 0;
+  int timeouts_before = 0;
+  int issue_log [$];
 
   // request and write history for the ordering check
   bit ordering_check = 1'b0;
@@ -331,6 +337,7 @@ module tb_core;
     if (iss_valid) begin
       issued <= issued + 1;
       last_issue_cycle <= cycle;
+      issue_log.push_back(cycle);
       if (first_issue_cycle < 0) begin
         first_issue_cycle <= cycle;
       end
@@ -487,6 +494,34 @@ module tb_core;
     wait_idle(200);
     cfg_timeout <= 16'd1024;
 
+    $display("hold timeout lowered below the wait counted once");
+    timeouts_before = timeout_events;
+    cfg_timeout <= 16'd1000;
+    add_claim(14, 6, 1, 1);
+    add_fetch(14, 6, 2, 2, 0, 0, 75);
+    repeat (100) @(posedge clk);
+    cfg_timeout <= 16'd20;
+    repeat (300) @(posedge clk);
+    check(timeout_events == timeouts_before + 1, $sformatf("%0d timeouts after TIMEOUT fell below the wait, expected 1",
+          timeout_events - timeouts_before));
+    add_write(14, 6);
+    wait_idle(200);
+    check(timeout_events == timeouts_before + 1, $sformatf("%0d timeouts for the window after its write, expected 1",
+          timeout_events - timeouts_before));
+
+    $display("hold timeout of 0 written into a wait does not count");
+    timeouts_before = timeout_events;
+    cfg_timeout <= 16'd1000;
+    add_claim(15, 6, 1, 1);
+    add_fetch(15, 6, 2, 2, 0, 0, 76);
+    repeat (100) @(posedge clk);
+    cfg_timeout <= 16'd0;
+    repeat (500) @(posedge clk);
+    add_write(15, 6);
+    wait_idle(200);
+    check(timeout_events == timeouts_before, "a TIMEOUT of 0 counted a wait of 600 cycles");
+    cfg_timeout <= 16'd1024;
+
     $display("write overtakes its queued claim");
     add_fetch(0, 0, 6, 6, 0, 64, 80);
     add_claim(30, 10, 16, 16);
@@ -549,6 +584,36 @@ module tb_core;
     add_write(54, 3);
     wait_idle(200);
     check(expected.size() == 0, "claimed tile still pending after its write");
+
+    // Bank 0 cannot drain, so its last two writes wait in the distributor.
+    // The last one answers a CLAIM of its tile, and a new CLAIM of that tile
+    // rides on the 8x16 FETCH. It must wait for the older write without
+    // holding the window, and the tile is then pending until its next write.
+    $display("riding claim with an older write of its tile lets its window issue");
+    add_claim(20, 22, 1, 1);
+    wait_idle(100);
+    drain_stall[0] <= 1'b1;
+    for (int n = 0; n < WB_DEPTH + 2; n++) begin
+      add_write(4 * (n % 16), 20 + 2 * (n / 16));
+    end
+    repeat (40) @(posedge clk);
+    check(!wr_ready, "write distributor not full behind bank 0");
+    issue_log.delete();
+    add_fetch(3, 0, 3, 4, 0, 0, 101);
+    add_claim(20, 22, 1, 1);
+    add_fetch(20, 22, 2, 2, 0, 0, 102);
+    repeat (30) @(posedge clk);
+    check(issue_log.size() >= 4, $sformatf("%0d of the 4 windows issued while the CLAIM waits", issue_log.size()));
+    if (issue_log.size() >= 4) begin
+      check(issue_log[3] == issue_log[0] + 3, $sformatf("4 windows issued over %0d cycles",
+            issue_log[3] - issue_log[0] + 1));
+    end
+    drain_stall[0] <= 1'b0;
+    repeat (40) @(posedge clk);
+    check(expected.size() == 1, "the older write cleared the tile of the riding CLAIM");
+    add_write(20, 22);
+    wait_idle(300);
+    check(expected.size() == 0, "FETCH behind the waiting CLAIM never issued");
 
     $display("write in the cycle after its claim");
     add_claim(60, 8, 1, 1);

@@ -9,6 +9,7 @@ module tb_bist;
   localparam int BANK_FAIL_CYCLES = 6;
   localparam int STAGES = BANK_FAIL_CYCLES - 1;
   localparam int MACROS = 16;
+  localparam int RESET_DELAYS [5] = '{2, 20, 60, 150, 400};
 
   // Clocks and core reset
   logic clk = 1'b0;
@@ -67,6 +68,7 @@ module tb_bist;
   ibc_mbist u_mbist (
     .clk(clk),
     .rst(rst),
+    .trst_n(tap.trst_n),
     .start_req(start_req),
     .start_ack(start_ack),
     .core_idle(core_idle),
@@ -272,6 +274,48 @@ module tb_bist;
     read_status(status);
   endtask
 
+  // Wait for done to be set by the run of a start just loaded
+  task automatic wait_done(input string what);
+    int waited;
+    waited = 0;
+    while (done !== 1'b0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    waited = 0;
+    while (done !== 1'b1 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(done === 1'b1, $sformatf("%s: done not set", what));
+  endtask
+
+  // Reset the core a number of cycles after done, with tck running or
+  // stopped, and expect the run's result to stay
+  task automatic reset_after_done(input int delay, input bit tck_running, input logic [17:0] expected);
+    string what;
+    logic [17:0] result;
+    what = $sformatf("core reset %0d cycles after done, tck ", delay);
+    if (tck_running) what = {what, "running"};
+    else what = {what, "stopped"};
+    load_start();
+    fork
+      begin
+        wait_done(what);
+        repeat (delay) @(posedge clk);
+        core_reset(8);
+        repeat (20) @(posedge clk);
+      end
+      begin
+        if (tck_running) tap.idle(90);
+      end
+    join
+    check({fail_map, pass, done} === expected, $sformatf("%s: controller holds 0x%05h, expected 0x%05h", what,
+          {fail_map, pass, done}, expected));
+    read_status(result);
+    check(result == expected, $sformatf("%s: status 0x%05h, expected 0x%05h", what, result, expected));
+  endtask
+
   logic [17:0] status;
   int          starts_before;
   int          trial_runs = 0;
@@ -369,15 +413,71 @@ module tb_bist;
     rst_n = 1'b0;
     load_start();
     tap.idle(10);
-    check(start_req === 1'b1, "start request is not waiting in core reset");
+    check(start_req === 1'b0, "start request did not complete its handshake in core reset");
     rst_n = 1'b1;
     tap.idle(90);
     read_status(status);
     check(status == '0, $sformatf("start during core reset gave status 0x%05h", status));
     check(runs_started == starts_before, "a start during core reset was run");
     check(start_req === 1'b0, "start request did not complete after core reset");
+    check(done === 1'b0, "a start refused in core reset left done set");
     run_bist(status);
     check(status == 18'h00003, $sformatf("start after core reset gave 0x%05h", status));
+
+    $display("tb_bist: two starts loaded during a core reset are both refused");
+    starts_before = runs_started;
+    @(posedge clk);
+    rst_n = 1'b0;
+    load_start();
+    tap.idle(1);
+    load_start();
+    repeat (20) @(posedge clk);
+    rst_n = 1'b1;
+    tap.idle(120);
+    check(runs_started == starts_before, $sformatf("%0d runs from two starts loaded in core reset",
+          runs_started - starts_before));
+    check(start_req === 1'b0 && start_ack === 1'b0, "handshake not at rest after two starts in core reset");
+    read_status(status);
+    check(status == '0, $sformatf("two starts in core reset gave status 0x%05h", status));
+    run_bist(status);
+    check(status == 18'h00003, $sformatf("start after two refused starts gave 0x%05h", status));
+
+    $display("tb_bist: a core reset after a run has ended keeps its result");
+    foreach (RESET_DELAYS[n]) begin
+      reset_after_done(RESET_DELAYS[n], 1'b1, 18'h00003);
+      reset_after_done(RESET_DELAYS[n], 1'b0, 18'h00003);
+    end
+    fault_stuck_high = 1'b1;
+    reset_after_done(20, 1'b1, {16'h0020, 1'b0, 1'b1});
+    reset_after_done(20, 1'b0, {16'h0020, 1'b0, 1'b1});
+    fault_stuck_high = 1'b0;
+
+    $display("tb_bist: the core reset and the TAP reset clear the result only together");
+    fault_stuck_high = 1'b1;
+    run_bist(status);
+    fault_stuck_high = 1'b0;
+    tap.reset_by_trst();
+    repeat (20) @(posedge clk);
+    check({fail_map, pass, done} === {16'h0020, 1'b0, 1'b1}, "a TAP reset alone changed the result");
+    core_reset(8);
+    tap.reset_by_trst();
+    repeat (20) @(posedge clk);
+    check({fail_map, pass, done} === {16'h0020, 1'b0, 1'b1}, "a core reset and a later TAP reset changed the result");
+    @(posedge clk);
+    rst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    tap.trst_n = 1'b0;
+    #20ns;
+    tap.trst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    check({fail_map, pass, done} === '0, $sformatf("both resets together left 0x%05h", {fail_map, pass, done}));
+    tap.idle(6);
+    read_status(status);
+    check(status == '0, $sformatf("status 0x%05h after both resets", status));
+    run_bist(status);
+    check(status == 18'h00003, $sformatf("start after both resets gave 0x%05h", status));
 
     $display("tb_bist: a core reset stops a run");
     load_start();

@@ -173,6 +173,58 @@ module tb_tap;
     tap.shift_dr(18, '0, data_out);
     check(data_out[17:0] == 18'h00003, $sformatf("status after a later done 0x%05h", data_out[17:0]));
 
+    // Drive done high only at the last rising edge of tck before trst_n
+    // rises, which leaves the done synchronizer as it can power up: first
+    // stage high, second stage low.
+    $display("tb_tap: a done caught by one synchronizer stage at the end of trst_n is not new");
+    bist_done = 1'b0;
+    bist_pass = 1'b1;
+    bist_fail_map = 16'h0000;
+    tap.tck = 1'b0;
+    #5ns;
+    tap.trst_n = 1'b0;
+    tap.idle(3);
+    bist_done = 1'b1;
+    tap.idle(1);
+    tap.tck = 1'b0;
+    #10ns;
+    tap.trst_n = 1'b1;
+    bist_done = 1'b0;
+    #10ns;
+    tap.idle(4);
+    tap.shift_ir(IR_MBIST_STATUS, captured);
+    for (int n = 0; n < 3; n++) begin
+      tap.shift_dr(18, '0, data_out);
+      check(data_out[17:0] == '0, $sformatf("status 0x%05h at read %0d after trst_n with done in one stage",
+            data_out[17:0], n + 1));
+    end
+
+    $display("tb_tap: a done already high before trst_n rises is not new");
+    bist_pass = 1'b0;
+    bist_fail_map = 16'h0102;
+    tap.tck = 1'b0;
+    #5ns;
+    tap.trst_n = 1'b0;
+    tap.idle(3);
+    bist_done = 1'b1;
+    tap.idle(1);
+    tap.tck = 1'b0;
+    #10ns;
+    tap.trst_n = 1'b1;
+    #10ns;
+    tap.idle(4);
+    tap.shift_ir(IR_MBIST_STATUS, captured);
+    tap.shift_dr(18, '0, data_out);
+    check(data_out[17:0] == '0, $sformatf("status 0x%05h after trst_n with done already high", data_out[17:0]));
+
+    $display("tb_tap: the next done after those resets is copied");
+    bist_done = 1'b0;
+    tap.idle(4);
+    bist_done = 1'b1;
+    tap.idle(4);
+    tap.shift_dr(18, '0, data_out);
+    check(data_out[17:0] == {16'h0102, 1'b0, 1'b1}, $sformatf("status 0x%05h after a later done", data_out[17:0]));
+
     $display("tb_tap: Test-Logic-Reset through tms selects IDCODE");
     tap.reset_by_tms();
     tap.shift_dr(32, '0, data_out);
