@@ -35,3 +35,6 @@ top-s5,ibc_top,195f31b,timing audit (clocks sdc constrained exceptions) with --r
 clean-5,ibc_bank,8926942,make signoff (clean clone),4.9,0,6.1,0,0,3542.5,44.5,SIGNOFF PASS with 29 checks incl. the power goal (12.506 mW) and the record; build 1 min; sign-off 13 min at 6 jobs on the replaced machine
 clean-5,ibc_top,8926942,make signoff (clean clone),53.5,0,3.7,,0,8176.2,,SIGNOFF PASS with 30 checks incl. DRC; the timing audit; the record and the power goal (127.41 mW); build 3 min; sign-off 31 min at 12 jobs; checks fail on partition utilization only; hand-off 26 views
 clean-5-release,ibc_top,8926942,signoff run --release (clean-5 build),53.5,0,3.7,,0,8176.2,,SIGNOFF PASS with the release bars; 30 checks; 39 min at 12 jobs
+repair-1,ibc_bank,fc5bbfa,make signoff (clean clone),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF FAIL on the record alone (exceptions 8 against 12 after the bist_en case analysis was removed); release 2.0 bench
+repair-1,ibc_top,fc5bbfa,make signoff (clean clone),62.0,0,2.1,,0,7898.4,,SIGNOFF FAIL on the record (cell area; exceptions; excepted endpoints) and the level check alone; flat func SS +72.3/+27.4 ps; BIST enable setup +349.3 ps to the partitions
+repair-2,ibc_bank,7f59af2,signoff run --record (clean clone),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF PASS with 27 checks; figures written to runs/signoff.csv

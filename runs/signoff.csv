@@ -6,18 +6,18 @@ ibc_bank,bench_latency_cycles,8
 ibc_bank,bench_mbist_cycles,3060
 ibc_bank,bench_workload_end_ns,6319
 ibc_bank,bench_workload_start_ns,2220
-ibc_bank,cell_area_um2,3542.46
+ibc_bank,cell_area_um2,3536.79
 ibc_bank,core_area_um2,11190.4
 ibc_bank,die_area_um2,14929.9
 ibc_bank,excepted_endpoints,0
-ibc_bank,exceptions,12
-ibc_bank,hold_slack_ns,0.006087
+ibc_bank,exceptions,8
+ibc_bank,hold_slack_ns,0.008501
 ibc_bank,period_ns,1
-ibc_bank,power_mw,12.5063
-ibc_bank,setup_slack_ns,0.004857
-ibc_bank,synth_cells,14105
-ibc_bank,timed_endpoints,47403
-ibc_bank,wire_length_um,188912
+ibc_bank,power_mw,12.4923
+ibc_bank,setup_slack_ns,0.011879
+ibc_bank,synth_cells,14097
+ibc_bank,timed_endpoints,47404
+ibc_bank,wire_length_um,190588
 ibc_top,bench_cycles_per_block16,8
 ibc_top,bench_idle_end_ns,5270
 ibc_top,bench_idle_start_ns,2270
