@@ -570,8 +570,11 @@ are estimates, because they rest on the SRAM's typical-only views.
 Test
 ----
 
-Every flop except the TAP's 31 set/reset flops, which sit behind scan muxes in
-the RTL, is swapped for a muxed-D scan flop after the floorplan. Chains are
+Every flop except the TAP's 36 set/reset flops is swapped for a muxed-D scan
+flop after the floorplan. The kit has no scan flop with an asynchronous set
+or reset, so the TAP's flops are on no chain, and ``trst_n`` is ignored while
+``scan_en`` and ``test_mode`` are both high, so the TAP keeps its state while
+the chains shift. Chains are
 stitched by placement at each level, with a lockup latch wherever a chain
 passes from one clock gate's branch or clock to another. One chain length
 serves the whole block, because all chains must be within 5% of one another
@@ -581,13 +584,13 @@ and at most 900 flops long.
 Level             Flops     Chains  Length         Run
 ================  ========  ======  =============  ========
 ``ibc_bank``      5,581     7       797 to 798     bank-p2
-``ibc_top``       9,359     12      779 to 780     top-p3
+``ibc_top``       9,369     12      780 to 781     repair-2
 ================  ========  ======  =============  ========
 
 Six partition chains would be 931 flops long, over 900, so the partition takes
-seven. The top's 9,359 flops exclude the TAP's 31. Eleven top chains of 851
-would leave the partition's chains 6.2% shorter, and thirteen of 720 would be
-9.8% shorter than the partition's, so twelve is the only count within 5%. That
+seven. The top's 9,369 flops exclude the TAP's 36. Eleven top chains of 852
+would leave the partition's chains 6.3% shorter, and thirteen of 721 would be
+9.6% shorter than the partition's, so twelve is the only count within 5%. That
 gives 8 x 7 + 12 = 68 chain ports. Every one of the 68 chains passes the shift
 simulation on the final netlist (run top-p4). ``test_mode`` bypasses the reset
 synchronizers.
