@@ -38,3 +38,4 @@ clean-5-release,ibc_top,8926942,signoff run --release (clean-5 build),53.5,0,3.7
 repair-1,ibc_bank,fc5bbfa,make signoff (clean clone),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF FAIL on the record alone (exceptions 8 against 12 after the bist_en case analysis was removed); release 2.0 bench
 repair-1,ibc_top,fc5bbfa,make signoff (clean clone),62.0,0,2.1,,0,7898.4,,SIGNOFF FAIL on the record (cell area; exceptions; excepted endpoints) and the level check alone; flat func SS +72.3/+27.4 ps; BIST enable setup +349.3 ps to the partitions
 repair-2,ibc_bank,7f59af2,signoff run --record (clean clone),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF PASS with 27 checks; figures written to runs/signoff.csv
+repair-2,ibc_top,7f59af2,signoff run --record (clean clone),54.5,0,8.2,,0,7957.0,,SIGNOFF PASS with 28 checks incl. DRC; the timing audit and the level check; power 126.74 mW; figures written to runs/signoff.csv; 60 min at 12 jobs
