@@ -381,18 +381,18 @@ register.
 Open items
 ----------
 
-Release 2.0 is commit 8926942, with the design, constraints and layout
-scripts of commit 053eb7b. One ``make signoff`` from a clean checkout of it
-(run clean-5) signed off both levels. An earlier clean run of commit 053eb7b
-(run clean-4) failed the top's record alone, whose timing audit figures
-were recorded since (run top-s5). The release bars (``signoff run
---release``) passed on the partition (run release-2.0) and on the top
-(on run clean-5's build).
+The current sources repair release 2.0 (commit 8926942), as the design review
+lists in rows F1 to F7. One ``make signoff`` from a clean checkout (run
+clean-6) signed off both levels. The release bars (``signoff run
+--release``) were not run on the repaired design, and release 2.0 passed
+them (runs release-2.0 and clean-5). Because the RTL of the top changed, its
+netlist, Liberty, SPEF, SDC and GDS must be taken again, and the partition's
+views too, because its layout was redone with ``bist_en`` timed at speed.
 
 The IDCODE's manufacturer identity is zero until the chip owner's JEDEC code
 is set, as section ECO 1 describes.
 
-The partition's utilization is 44.5% of its core in the final layout, against
+The partition's utilization is 44.4% of its core in the final layout, against
 the required 54%. The upright SRAMs fix the core at 84.24 um tall, the 2:1
 outline of 172.8 x 86.4 um then holds more than the logic fills, and no cells
 are added to reach the figure. Release 2.0 widened the gap from 49.4%, because

@@ -907,6 +907,13 @@ Top mutants and coverage, release 2.0  30 of 30, 18 of 20; 98.9% of lines,      
 Scan shift and BIST, release 2.0       all 68 chains pass, BIST 3,060 cycles     clean-4
 Flat timing, release 2.0               +53.4 ps setup, +3.2 ps hold              clean-4
 Workload power, release 2.0            block 127.41 mW, partition 12.51 mW       clean-4
+Sign-off of both levels, repairs       SIGNOFF PASS on both levels               clean-6
+Top mutants and coverage, repairs      30 of 30, 19 of 20; 98.9% of lines,       clean-6
+                                       95.3% of branches
+Flat timing, repairs                   +75.6 ps setup, +8.8 ps hold, BIST        clean-6
+                                       enable +241.5 ps
+Workload power, repairs                block 126.74 mW, partition 12.49 mW       repair-2,
+                                                                                 clean-6
 =====================================  ========================================  ===============
 
 The partition's DRC deck ran on 36 of its 162 windows, and the markers of
@@ -982,6 +989,11 @@ Run                What it was
 ``clean-5``        one ``make signoff`` of release 2.0 (commit 8926942) from a
                    fresh clone: both levels signed off
 ``release-2.0``    the release bars of both levels, on the ``top-p5`` build
+``repair-1``       one ``make signoff`` of the first form of release 2.0's repairs
+                   from a fresh clone: every check but the record passed
+``repair-2``       the sign-off of both levels of the repaired design with its
+                   figures recorded
+``clean-6``        one ``make signoff`` of the repaired design from a fresh clone
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench

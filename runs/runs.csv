@@ -39,3 +39,5 @@ repair-1,ibc_bank,fc5bbfa,make signoff (clean clone),11.9,0,8.5,0,0,3536.8,44.4,
 repair-1,ibc_top,fc5bbfa,make signoff (clean clone),62.0,0,2.1,,0,7898.4,,SIGNOFF FAIL on the record (cell area; exceptions; excepted endpoints) and the level check alone; flat func SS +72.3/+27.4 ps; BIST enable setup +349.3 ps to the partitions
 repair-2,ibc_bank,7f59af2,signoff run --record (clean clone),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF PASS with 27 checks; figures written to runs/signoff.csv
 repair-2,ibc_top,7f59af2,signoff run --record (clean clone),54.5,0,8.2,,0,7957.0,,SIGNOFF PASS with 28 checks incl. DRC; the timing audit and the level check; power 126.74 mW; figures written to runs/signoff.csv; 60 min at 12 jobs
+clean-6,ibc_bank,eef9090,make signoff (clean clone),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF PASS with 29 checks incl. the lock; the power goal (12.49 mW) and the record; build 2 min; sign-off 23 min at 6 jobs; checks fail on partition utilization only; hand-off 26 views 643.6 MB
+clean-6,ibc_top,e3c980b,make signoff (clean clone; brought from eef9090 before the top's sign-off),54.5,0,8.2,,0,7957.0,,SIGNOFF PASS with 30 checks incl. DRC; the timing audit; the record and the power goal (126.74 mW); build 4 min; sign-off 55 min at 12 jobs; mutants 30/30 and 19/20; coverage 98.9%/95.3%

@@ -13,71 +13,76 @@ memory BIST and an IEEE 1149.1 TAP.
 
 The partition, with its two SRAMs standing at the short ends, is pictured in
 `doc/images/bank_place.png`. Both pictures come from `make pictures` on the
-placed layouts of release 2.0 (run top-p5), which run clean-4 rebuilt
-identically; run clean-5 gave the same sign-off figures.
+placed layouts of run repair-2, which run clean-6 rebuilt from the same
+sources.
 
 ## Status
 
-Release 2.0 is commit 8926942, whose RTL, constraints and layout scripts
-are those of commit 053eb7b. It has the function, ports,
-register map, TAP, BIST, outlines and targets of release 1.1, and draws 28%
-less power on the sustained workload: 127.41 mW for the whole block, against
-178.5 mW in release 1.1 and the goal of 160.6 mW. Each write-buffer entry of
-the partition now clocks on a gate of its own, so its 248 registers take a
-clock only when a write lands in their slot (design specification, sections
-Clock gating and Power recovery: release 2.0). ECO 1 of release 1.1 is part
-of the sources, and both levels are rebuilt from them. The figures below
-come from one `make signoff` run from a fresh clone of the release commit
-(run clean-5), whose sign-off figures equal those of the earlier run
-clean-4. Later commits change only the run records and the documents.
+The current sources repair release 2.0 (commit 8926942) where it broke the
+interface specification: a BIST start could hang behind a window waiting on a
+claimed tile, a core reset lost or falsified the result of a finished BIST
+run, a second start loaded in a core reset ran after it, MBIST_STATUS could
+read done after power-up with no run, a CLAIM riding on a FETCH held its
+window while older writes waited behind a full bank, and a `TIMEOUT` lowered
+during a wait lost its count. The BIST enable, which release 2.0 held by case
+analysis, is now timed at 1.0 GHz in func and mbist. Function, ports,
+register map, outlines and targets are otherwise those of release 2.0. The
+design review lists each fault as F1 to F7, and the RTL freeze table below
+gives each change. Both levels were laid out again from the sources.
 
-* `ibc_bank` is signed off: SIGNOFF PASS in run clean-5, with all 29 of its
-  checks passed, the power goal and the record among them. With the release
-  bars (`signoff run --release`) it also gave SIGNOFF PASS on a build of the
-  same design (run release-2.0).
-* `ibc_top` is signed off: SIGNOFF PASS in run clean-5, with all 30 of its
+The figures below come from one `make signoff` run from a fresh clone (run
+clean-6). The clone was made at commit eef9090 and brought to commit e3c980b
+before the top's sign-off, a step that adds only the top's recorded figures
+and documents. Its layouts equal byte for byte those of run repair-2, whose
+sign-off recorded the figures that the record check compares. Later commits
+change only run records and documents.
+
+* `ibc_bank` is signed off: SIGNOFF PASS in run clean-6, with all 29 of its
+  checks passed, the lock, the power goal and the record among them.
+* `ibc_top` is signed off: SIGNOFF PASS in run clean-6, with all 30 of its
   checks passed, DRC, the timing audit, the level check, the record and the
-  power goal among them. With the release bars it also gave SIGNOFF PASS on
-  run clean-5's build (recorded in run clean-5); an earlier release run
-  (release-2.0) had failed only the record item that run top-s5 renewed.
-* One target stays open: the partition's utilization, now 44.5% against the
-  required 54% (49.4% in release 1.1), since the entry gates removed each
-  write-buffer register's load mux. Upright SRAMs fix the core's height at
-  84.24 um, and the smallest 2:1 outline then holds more area than the
-  function fills. The design specification derives this, and it stands in
-  `signoff/pending` for the customer to settle. It is the only failure of the
-  project's checks.
+  power goal among them.
+* One target stays open: the partition's utilization, 44.4% against the
+  required 54% (49.4% in release 1.1), since the entry gates of release 2.0
+  removed each write-buffer register's load mux. Upright SRAMs fix the core's
+  height at 84.24 um, and the smallest 2:1 outline then holds more area than
+  the function fills. The design specification derives this, and it stands
+  in `signoff/pending` for the customer to settle. It is the only failure of
+  the project's checks.
+* The release bars (`signoff run --release`) were not run on this design.
+  Release 2.0 passed them (runs release-2.0 and clean-5).
 
 Releases 1.0 and 1.1 still build from their own commits with `make
 RELEASE=1.0` or `make RELEASE=1.1` (see Building).
 
-The breakdown of release 1.1's power by group and unit that led to the change
-is run power-a1, and release 2.0's against it is run power-a2. Figures that
-rest on the SRAM's typical-only timing and power views are estimates.
+The breakdown of release 1.1's power by group and unit that led to release
+2.0's entry gates is run power-a1, and release 2.0's against it is run
+power-a2. Figures that rest on the SRAM's typical-only timing and power views
+are estimates.
 
-| Target | Required | Measured in run clean-5 |
+| Target | Required | Measured in run clean-6 |
 |---|---|---|
-| Workload power of the block (sign-off) | 160.6 mW at most (release 2.0 goal) | 127.41 mW (178.5 mW in release 1.1) |
-| Workload power of a partition (sign-off) | 16.7 mW at most (release 2.0 goal) | 12.51 mW (18.94 mW in release 1.1) |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +4.9 ps, hold +6.1 ps over four modes and three corners (estimate, SRAM typical view); top: setup +53.5 ps, hold +3.7 ps over four modes at SS and FF (estimate, partition views) |
-| Flat timing across the hierarchy | every mode at SS and FF | setup +53.4 ps, hold +3.2 ps (a scan input against the flat mean clock arrival); inside the partitions hold +10.1 ps at FF |
+| Workload power of the block (sign-off) | 160.6 mW at most (release 2.0 goal) | 126.74 mW (127.41 mW in release 2.0, 178.5 mW in release 1.1) |
+| Workload power of a partition (sign-off) | 16.7 mW at most (release 2.0 goal) | 12.49 mW (18.94 mW in release 1.1) |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +11.9 ps, hold +8.5 ps over four modes and three corners (estimate, SRAM typical view); top: setup +54.5 ps, hold +8.2 ps over four modes at SS and FF (estimate, partition views) |
+| Flat timing across the hierarchy | every mode at SS and FF | setup +75.6 ps, hold +8.8 ps; inside the partitions hold +9.0 ps at FF; the BIST enable has +241.5 ps of setup slack to the partitions and +275.1 ps from their registers in func and mbist at SS |
 | Latency, request to samples | 8 cycles at most | 8 cycles (bench `test=workload`) |
-| 16 x 16 FETCH and CLAIM stream | 8 cycles a block | 8.0 cycles (bench `test=workload`) |
+| 16 x 16 FETCH and CLAIM stream | 8 cycles a block | 8.0 cycles (bench `test=workload`); FETCHes with riding CLAIMs keep one window a cycle while a full bank holds older writes (bench `test=hazards`) |
 | BIST over all 16 macros | under 10,000 cycles | 3,060 cycles from Update-DR to the first status poll that shows done, in RTL and on the final netlists |
-| Core skew across the hierarchy | 100 ps at most | 46.9 ps flat at SS (36.0 ps at FF) |
-| Hold buffers | under 8% of cell area | partition 5.1%, top 3.1% of final cell area |
-| Idle standard-cell power | 15% of full load at most, and 4.52 mW at most (release 2.0 goal) | 6.29% (4.27 mW idle against 67.91 mW on the workload, TT, estimate) |
-| SLVT instances | 32% at most | partition 4.1%, top 4.4% of final logic cells |
-| Partition utilization | 54% | 44.5% of the core in the final layout, **not met** |
+| Core skew across the hierarchy | 100 ps at most | 47.9 ps flat at SS (32.7 ps at FF) |
+| Hold buffers | under 8% of cell area | partition 4.6%, top 2.2% of final cell area |
+| Idle standard-cell power | 15% of full load at most, and 4.52 mW at most (release 2.0 goal) | 6.48% (4.35 mW idle against 67.15 mW on the workload, TT, estimate) |
+| SLVT instances | 32% at most | partition 4.8%, top 7.8% of final logic cells |
+| Partition utilization | 54% | 44.4% of the core in the final layout, **not met** |
 | Top channels | 12 um at most | 4.32 um |
-| Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798 with 144 lockup latches, top 12 x 779 to 780; all 68 chains shift on the final netlists |
-| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.341% on VDD and 0.326% on VSS at the workload's power (estimate); top 0.957% on VDD and 0.961% on VSS |
-| Cells per partition | 25,000 estimate | 14,105 synthesized (23,866 in release 1.1) |
-| Cells in the top-level logic | 15,000 estimate, about 38,200 planned from trial synthesis | 38,219 synthesized, against the size check's bound of 45,000 |
+| Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798 with 142 lockup latches, top 12 x 780 to 781; all 68 chains shift on the final netlists |
+| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.359% on VDD and 0.371% on VSS at the workload's power (estimate); top 0.955% on VDD and 0.959% on VSS |
+| Cells per partition | 25,000 estimate | 14,097 synthesized (23,866 in release 1.1) |
+| Cells in the top-level logic | 15,000 estimate, about 38,200 planned from trial synthesis | 38,303 synthesized, against the size check's bound of 45,000 |
 | DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; top: none on 332 of 1,656 windows |
-| Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20; partition 29 of 30 and 18 of 20 with the partition bench, and 26 of 30 and 16 of 20 with the top-level bench alone, as a release counts them |
+| Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 18 of 20 with the partition bench, and 26 of 30 and 16 of 20 with the top-level bench alone, as a release counts them |
 
-Run clean-5 is recorded in `runs/clean-5.rst` with the wall time of each
+Run clean-6 is recorded in `runs/clean-6.rst` with the wall time of each
 build and sign-off. Besides sign-off, `make signoff` runs the project's own
 checks (`make checks`): the four-state simulation after reset, the scan shift
 through all 68 chains, flat timing, BIST and idle power on the final
@@ -85,27 +90,35 @@ netlists, the unit benches and the target report. All passed except the
 target report, which fails on the partition's utilization alone, so `make
 signoff` ends with a failing status until that target is settled. `make
 handoff` gathers the views that chip integration needs, as the integration
-notes describe. In run clean-5 it built 26 views of 646.4 MB, none missing or
+notes describe. In run clean-6 it built 26 views of 643.6 MB, none missing or
 empty, and listed each with its size and checksum.
 
 The synthesized partition is proved equal to release 1.1's partition RTL by
 the equivalence check (`make bank-equiv-release`, on every landing), so the
 entry gates keep the partition's cycle-by-cycle behaviour at its ports.
 
-Some faults stay out of the bench's reach, and are listed here. At the top,
-control mutants 95 and 102 survive, as in releases 1.0 and 1.1. They change
-the BIST fail map while a run is still draining and the ring's request enable
-after reset, and neither reaches a port, since the status is copied only once
-done rises and every use of the enable is qualified by a reset flag. In the
-partition, mutants 13, 98 and 110 survive the sign-off benches. They open an
-entry's clock gate while no write lands in its slot, hold the root gate open,
-and set `bist_en_q` during reset, which costs power but is not seen at the
-ports. The partition's unit testbench checks each of them from inside, and
-`make unit-benches-bad` sees all three caught. The top bench's line coverage
-is 98.9% and its branch coverage 95.0%, as in release 1.1: no run loads a
-second BIST start while the handshake of the first is still in progress, so
-the branch of the TAP that holds such a start in `start_pending` is not
-reached.
+Some faults stay out of the bench's reach, and are listed here. At the top, control mutant 101
+survives, as the same fault did in releases 1.0 to 2.0. It keeps the ring's
+request enable from being reset with the core, and it never reaches a port,
+because every use of the enable is qualified by a reset flag.
+In the partition, mutants 13, 98 and 110 survive the sign-off benches. They
+open an entry's clock gate while no write lands in its slot, hold the root
+gate open, and set `bist_en_q` during reset, which costs power but is not
+seen at the ports. The partition's unit testbench checks each of them from
+inside, and `make unit-benches-bad` sees all three caught. The top bench's line coverage
+is 98.9% and its branch coverage 95.3%: no run loads a second BIST start
+while the handshake of the first is still in progress, so the branch of the
+TAP that holds such a start in `start_pending` is not reached.
+
+Other known weaknesses of the tests: the core resets after a BIST run are
+timed from the latest cycle at which done can be set, because done is not
+seen at the ports, so a reset meant 2 cycles after done may fall 3 after it;
+the top-level bench imitates a power-up state of the TAP's synchronizer
+through legal inputs only, and the real random start is covered by the TAP
+unit testbench and the gate-level runs from random starts; the bench checks
+that `req_ready` stays low while BIST waits behind a window, not the cycle at
+which `wr_ready` opens; and the test of the shortest `ring_rst_n` pulse still
+uses 2 `ring_clk` cycles, below the 4 that the interface now requires.
 
 ## RTL freeze
 
@@ -123,6 +136,12 @@ change needs a reason from a report, a review or a failing test.
 | 9d5cd08 | ECO 1's patch applied to `rtl/ibc_tap.sv`, the testbench and the unit benches | both levels are rebuilt from RTL after release 1.1, so the ECO becomes the sources |
 | b85de1f | each write-buffer entry of the partition clocks on a gate of its own behind the root gate, in place of a load enable | run power-a1: the entries' registers drew 5.9 mW of each partition's 18.94 mW on the workload, clocked in every active cycle though an entry loads only on a write to its slot (release 2.0) |
 | 195f31b | the write-buffer entries are held in packed arrays | with one gated clock an entry, the mutant prover read the unpacked arrays as a memory of 20 write clocks that it could not model, so a harmless top-level mutant stayed a survivor (run top-p5) |
+| d48fef9 | `wr_ready` stays open under the BIST hold while a window waits on a pending tile | a BIST start behind such a window never ran, because the hold kept out the write that the window waited for (design review F1) |
+| e21b0c2, 7f59af2 | a riding CLAIM that waits for older writes lets its window issue, and waits only for older writes of its own tiles | a full bank buffer held the FETCH's last window and every FETCH after a CLAIM, below the peak rate (F5) |
+| 90a9832 | the hold timeout compares the wait with `TIMEOUT` as at least | a `TIMEOUT` lowered below a wait under way never counted it (F6) |
+| d76c022 | the BIST result survives a core reset alone, starts are acknowledged in reset and never run, and every new request clears done | a reset after a run lost or falsified its result, and a second start loaded in reset ran after it (F2, F3) |
+| dbfa539 | the TAP arms its status copy only from the third `tck` edge after `trst_n` | a stale done in the synchronizer read as a failed run after power-up (F4) |
+| fc5bbfa | `bist_en` is free of case analysis in func and mbist | the controller switches it at speed, so its paths must be timed at 1.0 GHz (F7) |
 
 ## Documents
 
@@ -221,13 +240,13 @@ reference model (`tb/ibc_ref.sv`). Each run is named by its plusargs.
 |---|---|
 | `+test=workload` | sustained decoder traffic, latency, the 16 x 16 block rate and the activity for power |
 | `+test=sizes` | every block size and alignment, wrap-around at 256 and 128 |
-| `+test=hazards` | CLAIMs queued behind long or held fetches, 4-wide blocks, riding CLAIMs, invalid regions, repeated writes and CLAIMs |
+| `+test=hazards` | CLAIMs queued behind long or held fetches, 4-wide blocks, riding CLAIMs, invalid regions, repeated writes and CLAIMs, and the full rate of FETCHes with riding CLAIMs while a full bank holds older writes |
 | `+test=stress +seed=N` | random decoder traffic with random back-pressure |
-| `+test=errors` | invalid regions, malformed requests and the hold timeout |
-| `+test=resets` | each reset alone in mid-traffic, an access in the first cycle after it, and the core reset with `test_mode` high |
+| `+test=errors` | invalid regions, malformed requests and the hold timeout, also with `TIMEOUT` changed during a wait |
+| `+test=resets` | each reset alone in mid-traffic, an access in the first cycle after it, the core reset with `test_mode` high, MBIST_STATUS after power-up, BIST starts loaded in a core reset, and core resets after a run with `tck` held low |
 | `+test=ring` | register ring reads, writes, enables, counters and frames of other nodes |
-| `+test=tap` | TAP instructions, BIST through the TAP under traffic, and the status after BIST |
-| `+test=bist_resets +sram_fault=LIST +sram_fault_ns=32000` | TAP and core resets before and during a BIST run, with one SRAM bit held at 0 in one macro of every partition (the list is in `design.json`), which every BIST run must report exactly, and a clean run once the faults are gone |
+| `+test=tap` | TAP instructions, BIST through the TAP under traffic, BIST started while a window waits on claimed tiles, and the status after BIST |
+| `+test=bist_resets +sram_fault=LIST +sram_fault_ns=32000` | TAP and core resets before, during and after a BIST run, with one SRAM bit held at 0 in one macro of every partition (the list is in `design.json`), which every BIST run must report exactly, and a clean run once the faults are gone |
 | `+test=idle` | no traffic, for idle power |
 | `+test=cases` | the protocol models' twelve counterexamples as directed cases, with exact cycles and the write each tile must hold |
 | `+test=tap_update` | a BIST start with `tck` held low after its falling edge in Update-DR, read back at the first MBIST_STATUS poll, a second start, and the shortest `trst_n` and `ring_rst_n` pulses; it also runs at the end of `+test=tap`, which is how the bench runs it |
