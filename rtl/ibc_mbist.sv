@@ -87,6 +87,16 @@ module ibc_mbist (
     .q(tap_reset)
   );
 
+  // Find the start of a TAP reset
+  logic tap_reset_seen;
+  logic tap_reset_start;
+
+  always_ff @(posedge clk) begin
+    tap_reset_seen <= tap_reset;
+  end
+
+  assign tap_reset_start = tap_reset & !tap_reset_seen;
+
   // Decode March C- element
   // Elements are 0 up (w0), 1 up (r0 w1), 2 up (r1 w0), 3 down (r0 w1),
   // 4 down (r1 w0) and 5 up (r0).
@@ -242,6 +252,9 @@ module ibc_mbist (
   // A core reset alone keeps the result of a run that has ended, because
   // the TAP may copy it only after tck restarts. Both resets together, as at
   // power-up, clear it. Every new request clears done, run or not.
+  // A TAP reset that starts with no run in progress clears done, so that the
+  // TAP can take any done it sees after the reset as the result of a run
+  // that ended after the reset began.
   always_ff @(posedge clk) begin
     if (rst & tap_reset) begin
       done <= 1'b0;
@@ -251,7 +264,7 @@ module ibc_mbist (
       done <= 1'b1;
       pass <= fail_seen == '0;
       fail_map <= fail_seen;
-    end else if (request_new) begin
+    end else if (request_new | (tap_reset_start & (state == IDLE))) begin
       done <= 1'b0;
     end
   end

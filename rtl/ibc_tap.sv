@@ -181,23 +181,27 @@ module ibc_tap
   // The copy is armed once done is seen low, or two cycles after the start
   // is acknowledged, because tck may stop for a whole run and never see done
   // low. The acknowledge and the fall of done leave clk on the same edge, so
-  // two cycles cover the skew of their synchronizers. A TAP reset leaves the
-  // copy unarmed, so a done already high is not taken for a new result.
-  // The synchronizer is out of reset and may hold a stale done for its first
-  // two edges, so the copy is not armed before the third.
+  // two cycles cover the skew of their synchronizers.
+  // After a TAP reset the copy is armed at the third tck edge whatever done
+  // is. The synchronizer is out of reset and may hold a stale done for the
+  // first two edges. The clk side clears a done that was high when the TAP
+  // reset began with no run in progress, so a done seen from the third edge
+  // on belongs to a run that ended after the reset began.
   logic armed;
   logic ack_wait;
   logic [1:0] ack_cycles;
-  logic [1:0] settle;
+  logic [2:0] settle;
   logic settled;
+  logic arm_after_reset;
 
   assign settled = settle[1];
+  assign arm_after_reset = settle[1] & !settle[2];
 
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       settle <= '0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      settle <= {settle[1:0], 1'b1};
     end
   end
 
@@ -221,7 +225,7 @@ module ibc_tap
         armed <= 1'b0;
         ack_wait <= 1'b0;
         status <= {bist_fail_map, bist_pass, 1'b1};
-      end else if (settled & !done_sync) begin
+      end else if (arm_after_reset | (settled & !done_sync)) begin
         armed <= 1'b1;
         ack_wait <= 1'b0;
       end else if (ack_wait & (ack_cycles == 2'd2)) begin

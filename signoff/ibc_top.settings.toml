@@ -59,7 +59,7 @@ reason = "test_mode selects the raw reset, which the tester drives in step with 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 asynchronous TAP reset into the set/reset flops of u_tap, where TMS is held high while it is released, and as a level into the two-flop synchronizer u_mbist.u_tap_reset_sync, which clears the BIST result only while the core reset is also asserted"
+reason = "IEEE 1149.1 asynchronous TAP reset into the set/reset flops of u_tap, where TMS is held high while it is released, and as a level into the two-flop synchronizer u_mbist.u_tap_reset_sync, which clears BIST done when a TAP reset starts with no run in progress, and the whole BIST result while the core reset is also asserted"
 
 [[allow]]
 what = "latch"
