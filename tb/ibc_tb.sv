@@ -2485,6 +2485,77 @@ module ibc_tb;
     run_bist("BIST with tck stopped", 1, cycles);
   endtask
 
+  // Lower trst_n with tms high while an idle core's run is in progress, and
+  // raise it a given number of tck cycles from the clk edge that sets done.
+  // The run was in progress when trst_n fell, so MBIST_STATUS must show its
+  // result wherever the release falls.
+  task automatic tap_reset_across_done(real release_tck, int lead_cycles);
+    // The run's 2,580 cycles start in the clk cycle after the second or third
+    // clk edge that follows the falling edge of tck in Update-DR, so done is
+    // set by the 2,582nd or 2,583rd edge after it. With this bench's clock
+    // phases the start crosses in two edges, so each fall and release lands
+    // 0.3 clk cycles after the edge it is placed at. On other phases it can
+    // land one clk cycle early, which is 2.5% of a tck cycle.
+    localparam int DONE_EDGES = 2582;
+    realtime fall_time;
+    realtime release_time;
+    bit ignored;
+    bit [63:0] out;
+    int read_tck;
+    string moment;
+    string what;
+    if (release_tck == 0.0) moment = "at done";
+    else if (release_tck < 0.0) moment = $sformatf("%0.1f tck cycles before done", -release_tck);
+    else moment = $sformatf("%0.1f tck cycles after done", release_tck);
+    what = $sformatf("trst_n low from %0d clk cycles before BIST done, released %s", lead_cycles, moment);
+    $display("tap: %s", what);
+    wait_idle(1000, what);
+
+    // start the run
+    bist_start();
+
+    // lower trst_n between clk edges
+    fall_time = tap_update_time + real'(DONE_EDGES - lead_cycles - 1) * period_ns;
+    if ($realtime > fall_time) fail($sformatf("%s: trst_n fell late, the start took too long", what));
+    else #(fall_time - $realtime);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    trst_n = 0;
+    tms = 1;
+
+    // raise it between clk edges
+    release_time = tap_update_time + real'(DONE_EDGES - 1) * period_ns + release_tck * TCK_PERIOD_NS;
+    if ($realtime < release_time) #(release_time - $realtime);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    trst_n = 1;
+    release_time = $realtime;
+    tap_state = TLR;
+
+    // read the result once
+    tap_clock(0, 0, ignored);
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_shift_dr(64'd0, 18, out);
+    read_tck = int'(($realtime - release_time) / TCK_PERIOD_NS);
+    if (out[0] !== 1'b1) begin
+      fail($sformatf("%s: MBIST_STATUS 0x%05h, done not set %0d tck cycles after the release", what, out[17:0],
+                     read_tck));
+    end
+    else if (out[17:0] !== bist_expected) begin
+      fail($sformatf("%s: MBIST_STATUS 0x%05h, expected 0x%05h", what, out[17:0], bist_expected));
+    end
+    model.bist_complete();
+    wait_ready(200, what);
+  endtask
+
+  // Sweep the release of trst_n across the end of a run, with the fall at
+  // a different distance from done each time
+  task automatic tap_resets_across_done();
+    real releases [9] = '{-4.0, -1.0, -0.5, 0.0, 0.5, 1.0, 2.0, 3.0, 4.0};
+    int leads [9] = '{200, 64, 35, 47, 59, 17, 12, 30, 85};
+    foreach (releases[n]) tap_reset_across_done(releases[n], leads[n]);
+  endtask
+
   task automatic test_tap();
     bit [63:0] out;
     bit [3:0] captured;
@@ -2566,6 +2637,7 @@ module ibc_tb;
     settle_buffer();
 
     bist_with_tck_stopped();
+    tap_resets_across_done();
   endtask
 
   // A start whose tck stops low after the falling edge in Update-DR must run

@@ -317,6 +317,7 @@ module tb_bist;
   endtask
 
   logic [17:0] status;
+  logic [17:0] expected;
   int          starts_before;
   int          trial_runs = 0;
   int          trial_clear = 0;
@@ -452,17 +453,53 @@ module tb_bist;
     reset_after_done(20, 1'b0, {16'h0020, 1'b0, 1'b1});
     fault_stuck_high = 1'b0;
 
-    $display("tb_bist: the core reset and the TAP reset clear the result only together");
+    // Done must fall while trst_n is still low. The clear comes at the third
+    // clk edge after the fall (two synchronizer edges, then the edge that
+    // finds the start of the reset), so four edges leave one spare.
+    $display("tb_bist: a TAP reset that starts while idle clears done and keeps pass and the fail map");
     fault_stuck_high = 1'b1;
     run_bist(status);
     fault_stuck_high = 1'b0;
-    tap.reset_by_trst();
+    check({fail_map, pass, done} === {16'h0020, 1'b0, 1'b1}, "no result before the TAP reset while idle");
+    tap.tck = 1'b0;
+    @(posedge clk);
+    #0.3ns;
+    tap.trst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #0.1ns;
+    check(done === 1'b0, "done still set 4 clk cycles after a TAP reset that started while idle");
+    check({fail_map, pass} === {16'h0020, 1'b0},
+          $sformatf("a TAP reset while idle changed pass and fail map to %b 0x%04h", pass, fail_map));
+    #20ns;
+    tap.trst_n = 1'b1;
+    tap.idle(1);
     repeat (20) @(posedge clk);
-    check({fail_map, pass, done} === {16'h0020, 1'b0, 1'b1}, "a TAP reset alone changed the result");
+    expected = {16'h0020, 1'b0, 1'b0};
+    check({fail_map, pass, done} === expected, $sformatf("0x%05h after a TAP reset while idle, expected 0x%05h",
+          {fail_map, pass, done}, expected));
+    read_status(status);
+    check(status == '0, $sformatf("status 0x%05h after a TAP reset while idle", status));
+
+    $display("tb_bist: a core reset alone keeps the result, and a later TAP reset clears done");
+    fault_stuck_high = 1'b1;
+    run_bist(status);
+    fault_stuck_high = 1'b0;
     core_reset(8);
+    repeat (20) @(posedge clk);
+    expected = {16'h0020, 1'b0, 1'b1};
+    check({fail_map, pass, done} === expected, $sformatf("a core reset alone changed the result to 0x%05h",
+          {fail_map, pass, done}));
     tap.reset_by_trst();
     repeat (20) @(posedge clk);
-    check({fail_map, pass, done} === {16'h0020, 1'b0, 1'b1}, "a core reset and a later TAP reset changed the result");
+    expected = {16'h0020, 1'b0, 1'b0};
+    check({fail_map, pass, done} === expected,
+          $sformatf("0x%05h after a core reset and a later TAP reset, expected 0x%05h", {fail_map, pass, done},
+                    expected));
+
+    $display("tb_bist: the core reset and the TAP reset together clear the result");
+    fault_stuck_high = 1'b1;
+    run_bist(status);
+    fault_stuck_high = 1'b0;
     @(posedge clk);
     rst_n = 1'b0;
     repeat (10) @(posedge clk);
@@ -503,6 +540,33 @@ module tb_bist;
     check(clears_seen > 0 && operations == 2560, "the run did not finish after trst_n");
     read_status(status);
     check(status == 18'h00003, $sformatf("run across trst_n gave 0x%05h", status));
+
+    // Keep tck running while trst_n is low across the end of the run, so
+    // that the TAP's synchronizer already holds done when trst_n rises
+    $display("tb_bist: trst_n held low across the end of a run");
+    fault_stuck_high = 1'b1;
+    starts_before = runs_started;
+    load_start();
+    tap.idle(20);
+    check(bist_en === 1'b1 && done === 1'b0, "BIST is not running before trst_n is held low");
+    tap.trst_n = 1'b0;
+    for (int n = 0; n < 100 && done !== 1'b1; n++) begin
+      tap.idle(1);
+    end
+    check(done === 1'b1, "done not set at the end of a run with trst_n held low");
+    check(operations == 2560 && runs_started == starts_before + 1, "the run did not finish with trst_n held low");
+    tap.idle(3);
+    expected = {16'h0020, 1'b0, 1'b1};
+    check({fail_map, pass, done} === expected,
+          $sformatf("0x%05h with trst_n still low after the run, expected 0x%05h", {fail_map, pass, done},
+                    expected));
+    tap.trst_n = 1'b1;
+    tap.idle(1);
+    read_status(status);
+    check(status == expected,
+          $sformatf("status 0x%05h after trst_n was held low across the end of a run, expected 0x%05h", status,
+                    expected));
+    fault_stuck_high = 1'b0;
 
     $display("tb_bist: a TAP reset clears the status and never starts BIST");
     starts_before = runs_started;

@@ -48,6 +48,15 @@ module tb_tap;
     if (start_req) bist_done = 1'b0;
   end
 
+  // Clear done a few clk cycles after trst_n falls, like the clk side does
+  // for a TAP reset that starts with no run in progress. During a run done
+  // is already low, so the stub clears it every time. Checks that end a run
+  // inside the reset raise done after this.
+  always @(negedge tap.trst_n) begin
+    #4ns;
+    bist_done = 1'b0;
+  end
+
   // Reference state machine
   int model_state;
   int next_state[16][2] = '{
@@ -158,12 +167,17 @@ module tb_tap;
     tap.shift_dr(18, '0, data_out);
     check(data_out[17:0] == 18'h00003, $sformatf("status after pass 0x%05h", data_out[17:0]));
 
-    $display("tb_tap: trst_n clears the status and a high done is not copied again");
+    $display("tb_tap: trst_n clears the status, and the done cleared by the reset is not copied");
+    check(bist_done === 1'b1, "done is not high before trst_n");
     tap.reset_by_trst();
+    check(bist_done === 1'b0, "the clk side stub did not clear done at trst_n");
     tap.idle(4);
     tap.shift_ir(IR_MBIST_STATUS, captured);
-    tap.shift_dr(18, '0, data_out);
-    check(data_out[17:0] == '0, $sformatf("status after trst_n 0x%05h", data_out[17:0]));
+    for (int n = 0; n < 2; n++) begin
+      tap.shift_dr(18, '0, data_out);
+      check(data_out[17:0] == '0, $sformatf("status 0x%05h at read %0d after trst_n, expected clear",
+            data_out[17:0], n + 1));
+    end
 
     $display("tb_tap: a done that rises after trst_n is copied");
     bist_done = 1'b0;
@@ -199,7 +213,9 @@ module tb_tap;
             data_out[17:0], n + 1));
     end
 
-    $display("tb_tap: a done already high before trst_n rises is not new");
+    // The clk side clears done when the reset starts, so a done that rises
+    // while trst_n is low belongs to a run that ended inside the reset.
+    $display("tb_tap: a done that rises while trst_n is low is copied after it");
     bist_pass = 1'b0;
     bist_fail_map = 16'h0102;
     tap.tck = 1'b0;
@@ -215,9 +231,70 @@ module tb_tap;
     tap.idle(4);
     tap.shift_ir(IR_MBIST_STATUS, captured);
     tap.shift_dr(18, '0, data_out);
-    check(data_out[17:0] == '0, $sformatf("status 0x%05h after trst_n with done already high", data_out[17:0]));
+    check(data_out[17:0] == 18'h00409, $sformatf("status 0x%05h after a run ended during trst_n, expected 0x00409",
+          data_out[17:0]));
+
+    // Raise done after trst_n rises and before the first tck edge. The
+    // synchronizer then shows it high at the third edge, which arms the copy
+    // all the same.
+    $display("tb_tap: a done high at the third tck edge after trst_n is copied at the fourth");
+    bist_done = 1'b0;
+    bist_pass = 1'b1;
+    bist_fail_map = 16'h4000;
+    tap.idle(2);
+    tap.tck = 1'b0;
+    #20ns;
+    tap.trst_n = 1'b0;
+    #10ns;
+    tap.trst_n = 1'b1;
+    #5ns;
+    bist_done = 1'b1;
+    #5ns;
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      tap.tick(1'b1, 1'b0, unused);
+      if (edge_number == 2) begin
+        check(dut.done_sync === 1'b1, "done not high in the synchronizer before the third tck edge after trst_n");
+      end
+      if (edge_number < 4) begin
+        check(dut.status == '0, $sformatf("status 0x%05h copied at tck edge %0d after trst_n, before the fourth",
+              dut.status, edge_number));
+      end
+    end
+    check(dut.status == 18'h10003, $sformatf("status 0x%05h at the fourth tck edge after trst_n, expected 0x10003",
+          dut.status));
+    tap.idle(1);
+
+    // Fill both synchronizer stages with done, then pulse trst_n with tck
+    // stopped. The stub clears done inside the pulse, so only the stale
+    // copy in the synchronizer is high when tck starts again.
+    $display("tb_tap: a stale done in both synchronizer stages is not copied after trst_n");
+    bist_done = 1'b1;
+    bist_pass = 1'b1;
+    bist_fail_map = 16'h0000;
+    tap.idle(3);
+    tap.tck = 1'b0;
+    #10ns;
+    tap.trst_n = 1'b0;
+    #10ns;
+    tap.trst_n = 1'b1;
+    #5ns;
+    check(bist_done === 1'b0, "the clk side stub did not clear done inside the trst_n pulse");
+    check(dut.done_sync === 1'b1 && dut.u_status_sync.metastable[0] === 1'b1,
+          "the synchronizer does not hold a stale done after trst_n");
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      tap.tick(1'b1, 1'b0, unused);
+      check(dut.status == '0, $sformatf("stale done copied at tck edge %0d after trst_n: status 0x%05h",
+            edge_number, dut.status));
+    end
+    tap.idle(1);
+    tap.shift_ir(IR_MBIST_STATUS, captured);
+    tap.shift_dr(18, '0, data_out);
+    check(data_out[17:0] == '0, $sformatf("status 0x%05h after trst_n with a stale done in the synchronizer",
+          data_out[17:0]));
 
     $display("tb_tap: the next done after those resets is copied");
+    bist_pass = 1'b0;
+    bist_fail_map = 16'h0102;
     bist_done = 1'b0;
     tap.idle(4);
     bist_done = 1'b1;
