@@ -150,11 +150,12 @@ all three resets, because every flop then holds test data.
 Scan and TAP
 ------------
 
-The block has 68 scan chains. The 56 chains through the partitions hold 797
-or 798 flops and the 12 top-level chains 779 or 780, so a load takes 798
-shift cycles, about 8 us at 100 MHz. Lockup latches join every change of
-clock gate subtree or clock within a chain and add no shift cycle. Every
-chain passes the shift simulation on the final netlists (run top-p4).
+The block has 68 scan chains, 56 through the partitions and 12 in the top
+level, whose lengths the chain table in section Scan chains gives. The
+longest holds 798 flops, so a load takes 798 shift cycles, about 8 us at 100
+MHz. Lockup latches join every change of clock gate subtree or clock within a
+chain and add no shift cycle. Every chain passes the shift simulation on the
+final netlists of the sign-off run that the README's table of targets names.
 
 Connect the TAP into the chip's JTAG chain and use ``tdo_en`` to select its
 ``tdo``. The block has no boundary-scan register. Its instructions are listed
@@ -236,23 +237,23 @@ package and the chip's bump feed come on top of it. Because the drops of the
 two levels add, the limit is shared out at the workload power as 1.8% for the
 top and 0.6% for a partition, and (1.8 + 0.6) x 1.25 = 3.0%.
 
-=============================  ======  ========  ========  ========
-Level                          Share   VDD       VSS       Run
-=============================  ======  ========  ========  ========
-Top                            1.8%    0.957%    0.961%    clean-4
-Partition                      0.6%    0.341%    0.326%    clean-4
-Block, at the workload power   2.4%    1.298%    1.287%
-Block, at 1.25 times           3.0%    1.62%     1.61%
-=============================  ======  ========  ========  ========
+=============================  ======
+Level                          Share
+=============================  ======
+Top                            1.8%
+Partition                      0.6%
+Block, at the workload power   2.4%
+Block, at 1.25 times           3.0%
+=============================  ======
 
-In release 2.0 the block draws 127.41 mW on the sustained workload, and one
-partition 12.51 mW, its SRAMs included (run clean-4). Each of the 16 SRAM
-macros counts 4 mW. With no request or write, the standard cells draw 4.27 mW
-against 67.91 mW on the workload at TT (``make idle-power``, run clean-4).
-All of these figures are estimates, because they rest on the SRAM's
-typical-only views. ``req_valid`` and ``wr_valid`` set the ``wake`` register,
-which opens the clock gates of the block, so hold them low whenever no
-request or write is offered, or the idle draw rises.
+The README's table of targets gives the drop that sign-off measured on each
+rail of each level, the power of the block and of one partition on the
+sustained workload, and the standard cells' idle draw, all from one run.
+Each of the 16 SRAM macros counts 4 mW in these figures, which are estimates,
+because they rest on the SRAM's typical-only views. ``req_valid`` and
+``wr_valid`` set the ``wake`` register, which opens the clock gates of the
+block, so hold them low whenever no request or write is offered, or the idle
+draw rises.
 
 Hand-off views
 --------------
