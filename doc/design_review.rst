@@ -7,8 +7,8 @@ cases S1 to S3, and the comparison of release 1.0 with IEEE 1149.1 added E1
 and E2, which release 1.1 fixes. Release 2.0's entry clock gates were
 reviewed the same way against the requirements and the changed plan, which
 gave P1 to P8, and the first build of the changed partition gave P9. Cases
-run against release 2.0's RTL at its ports gave F1 to F7, which the current
-sources fix. Each row
+run against release 2.0's RTL at its ports gave F1 to F7, and a case run
+against the first repair of it gave F8. The current sources fix all eight. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the README).
@@ -237,7 +237,7 @@ their plusargs (see the testbench section of the README).
        done with pass clear when it falls between the TAP's copies, and with
        ``tck`` stopped for the run the result is always lost.
      - serious
-     - A core reset alone keeps done, pass and the fail map. Only the core
+     - A core reset alone keeps done, pass and the fail map, and the core
        and TAP resets together clear them.
      - bench runs ``test=resets`` and ``test=bist_resets``, BIST controller
        unit testbench
@@ -276,3 +276,14 @@ their plusargs (see the testbench section of the README).
      - The case analysis is removed, and its paths are timed at 1.0 GHz in
        both modes.
      - sign-off timing of both levels, flat timing's BIST enable report
+   * - F8
+     - A TAP reset that falls during a BIST run and is released at done, or
+       up to about four ``tck`` cycles after it, loses the run's result.
+       The TAP armed its copy again only on a done seen low, so a done that
+       rose during the reset or before the third ``tck`` edge after it was
+       taken for an older run's, and MBIST_STATUS never showed done.
+     - serious
+     - A TAP reset that starts with no run in progress clears done on the
+       ``clk`` side, and the TAP arms its copy at the third ``tck`` edge
+       after ``trst_n`` whatever done is.
+     - bench run ``test=tap``, TAP and BIST controller unit testbenches

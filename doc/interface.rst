@@ -511,7 +511,8 @@ Resets
 
 Each clock domain has its own reset. Hold ``rst_n`` low for at least 8 ``clk``
 cycles, ``ring_rst_n`` for at least 4 ``ring_clk`` cycles (40 ns) and
-``trst_n`` for at least 10 ns, which it needs with or without ``tck``.
+``trst_n`` for at least 10 ns, which it needs with or without ``tck``, with
+``clk`` running, because the BIST controller sees the TAP reset on ``clk``.
 ``rst_n`` and ``ring_rst_n`` are sampled on their clocks, so a shorter pulse can
 be missed. ``trst_n`` acts at once on the TAP's set/reset flops, whose minimum
 pulse width the 10 ns cover many times over. Within 6 cycles after ``rst_n`` falls, ``req_ready``, ``wr_ready`` and
@@ -543,8 +544,11 @@ Reset alone      Effect
                  cut. The core's counters keep counting, and reads return
                  them again after the first new snapshot. Traffic continues.
 ``trst_n``       Resets the TAP to Test-Logic-Reset and clears its status. A
-                 BIST run in progress finishes, and its result appears in
-                 MBIST_STATUS when done rises. A TAP reset never starts BIST.
+                 BIST run still in progress 4 ``clk`` cycles after ``trst_n``
+                 falls finishes, and its result appears in MBIST_STATUS when
+                 done rises, however long ``trst_n`` stays low. The result of
+                 a run that ended earlier is cleared. A TAP reset never
+                 starts BIST.
 ===============  ==============================================================
 
 A start loaded while the core is in reset, or whose request meets a core

@@ -285,14 +285,19 @@ synchronizer is kept out of the core reset, so that a request held high across
 that reset does not look new. Every new request clears done, whether it runs
 or not.
 
-Done, pass and the fail map change only when a run ends, and a core reset
-alone keeps them, because the TAP copies them only while ``tck`` runs, which
-may be long after the run. Only the core reset and the TAP reset together, as
-at power-up, clear them, and the TAP reset reaches ``clk`` for this through
-``u_mbist.u_tap_reset_sync``. The TAP's done synchronizer is also kept out of
-reset, so that a done already high is not taken as new, and two set/reset
-flops keep the copy unarmed until the third ``tck`` edge after ``trst_n``,
-when the synchronizer carries a done sampled after the reset.
+Done, pass and the fail map are set when a run ends, and a core reset alone
+keeps them, because the TAP copies them only while ``tck`` runs, which may be
+long after the run. The core reset and the TAP reset together, as at
+power-up, clear all three. The TAP reset reaches ``clk`` through
+``u_mbist.u_tap_reset_sync``, and a TAP reset that starts with no run in
+progress also clears done, since the TAP clears its status then. The TAP's
+done synchronizer is kept out of reset, and three set/reset flops arm the copy
+at the third ``tck`` edge after ``trst_n``, when the synchronizer first
+carries a done sampled after the reset. Whatever done is then, it belongs to
+a run that ended after the TAP reset began, so the copy takes it. The
+synchronized TAP reset starts two or three ``clk`` cycles after ``trst_n``
+falls, which sets the 4 cycles that Greybull-IBC interface, section Resets,
+allows.
 
 BIST raises ``bist_hold`` one cycle after the start, which drops ``req_ready``
 and ``wr_ready``. The tracker registers whether its window waits on a pending
@@ -570,7 +575,7 @@ are estimates, because they rest on the SRAM's typical-only views.
 Test
 ----
 
-Every flop except the TAP's 36 set/reset flops is swapped for a muxed-D scan
+Every flop except the TAP's 37 set/reset flops is swapped for a muxed-D scan
 flop after the floorplan. The kit has no scan flop with an asynchronous set
 or reset, so the TAP's flops are on no chain, and ``trst_n`` is ignored while
 ``scan_en`` and ``test_mode`` are both high, so the TAP keeps its state while
@@ -584,15 +589,15 @@ and at most 900 flops long.
 Level             Flops     Chains  Length         Run
 ================  ========  ======  =============  ========
 ``ibc_bank``      5,581     7       797 to 798     bank-p2
-``ibc_top``       9,369     12      780 to 781     repair-2
+``ibc_top``       9,370     12      780 to 781     clean-7
 ================  ========  ======  =============  ========
 
 Six partition chains would be 931 flops long, over 900, so the partition takes
-seven. The top's 9,369 flops exclude the TAP's 36. Eleven top chains of 852
+seven. The top's 9,370 flops exclude the TAP's 37. Eleven top chains of 852
 would leave the partition's chains 6.3% shorter, and thirteen of 721 would be
 9.6% shorter than the partition's, so twelve is the only count within 5%. That
 gives 8 x 7 + 12 = 68 chain ports. Every one of the 68 chains passes the shift
-simulation on the final netlist (run top-p4). ``test_mode`` bypasses the reset
+simulation on the final netlist (run clean-7). ``test_mode`` bypasses the reset
 synchronizers.
 
 A synchronizer stage other than the last never ends a clock stretch of a

@@ -117,8 +117,19 @@ the top-level bench imitates a power-up state of the TAP's synchronizer
 through legal inputs only, and the real random start is covered by the TAP
 unit testbench and the gate-level runs from random starts; the bench checks
 that `req_ready` stays low while BIST waits behind a window, not the cycle at
-which `wr_ready` opens; and the test of the shortest `ring_rst_n` pulse still
-uses 2 `ring_clk` cycles, below the 4 that the interface now requires.
+which `wr_ready` opens; the test of the shortest `ring_rst_n` pulse still
+uses 2 `ring_clk` cycles, below the 4 that the interface now requires; and
+the TAP resets around the end of a BIST run are timed from the BIST length
+with this bench's clock phases, so on other phases a release can fall one
+`clk` cycle early, and each is read back once.
+
+Two limits of the BIST result across a TAP reset follow from the design and
+are stated in the interface, section Resets. A run whose done rises within
+about 3 `clk` cycles after `trst_n` falls is taken as ended before the reset,
+so its result is cleared, because the `clk` side sees the TAP reset only
+through its synchronizer. With `clk` stopped while `trst_n` is low, the
+`clk` side does not see the reset, and MBIST_STATUS shows the result of a run
+that had already ended again after the reset. Neither case is in the bench.
 
 ## RTL freeze
 
@@ -142,6 +153,7 @@ change needs a reason from a report, a review or a failing test.
 | d76c022 | the BIST result survives a core reset alone, starts are acknowledged in reset and never run, and every new request clears done | a reset after a run lost or falsified its result, and a second start loaded in reset ran after it (F2, F3) |
 | dbfa539 | the TAP arms its status copy only from the third `tck` edge after `trst_n` | a stale done in the synchronizer read as a failed run after power-up (F4) |
 | fc5bbfa | `bist_en` is free of case analysis in func and mbist | the controller switches it at speed, so its paths must be timed at 1.0 GHz (F7) |
+| 411c512 | a TAP reset that starts with no run in progress clears done on the `clk` side, and the TAP arms its status copy at the third `tck` edge after `trst_n` whatever done is | a TAP reset during a run, released at done or up to about four `tck` cycles after it, lost the run's result (F8) |
 
 ## Documents
 
@@ -245,7 +257,7 @@ reference model (`tb/ibc_ref.sv`). Each run is named by its plusargs.
 | `+test=errors` | invalid regions, malformed requests and the hold timeout, also with `TIMEOUT` changed during a wait |
 | `+test=resets` | each reset alone in mid-traffic, an access in the first cycle after it, the core reset with `test_mode` high, MBIST_STATUS after power-up, BIST starts loaded in a core reset, and core resets after a run with `tck` held low |
 | `+test=ring` | register ring reads, writes, enables, counters and frames of other nodes |
-| `+test=tap` | TAP instructions, BIST through the TAP under traffic, BIST started while a window waits on claimed tiles, and the status after BIST |
+| `+test=tap` | TAP instructions, BIST through the TAP under traffic, BIST started while a window waits on claimed tiles, the status after BIST, and TAP resets that fall during a run and are released from four `tck` cycles before its end to four after it |
 | `+test=bist_resets +sram_fault=LIST +sram_fault_ns=32000` | TAP and core resets before, during and after a BIST run, with one SRAM bit held at 0 in one macro of every partition (the list is in `design.json`), which every BIST run must report exactly, and a clean run once the faults are gone |
 | `+test=idle` | no traffic, for idle power |
 | `+test=cases` | the protocol models' twelve counterexamples as directed cases, with exact cycles and the write each tile must hold |
