@@ -25,16 +25,16 @@ ibc_top,bench_latency_cycles,8
 ibc_top,bench_mbist_cycles,3060
 ibc_top,bench_workload_end_ns,6319
 ibc_top,bench_workload_start_ns,2220
-ibc_top,cell_area_um2,7956.96
+ibc_top,cell_area_um2,8160.82
 ibc_top,core_area_um2,32320.9
 ibc_top,die_area_um2,163203
-ibc_top,excepted_endpoints,1036
+ibc_top,excepted_endpoints,1042
 ibc_top,exceptions,14
-ibc_top,hold_slack_ns,0.008173
+ibc_top,hold_slack_ns,0.007455
 ibc_top,max_delays_ns,1
 ibc_top,period_ns,1
-ibc_top,power_mw,126.744
-ibc_top,setup_slack_ns,0.05454
-ibc_top,synth_cells,38303
-ibc_top,timed_endpoints,86685
-ibc_top,wire_length_um,978850
+ibc_top,power_mw,127.55
+ibc_top,setup_slack_ns,0.074102
+ibc_top,synth_cells,38348
+ibc_top,timed_endpoints,86696
+ibc_top,wire_length_um,981685
