@@ -385,8 +385,8 @@ Open items
 ----------
 
 The current sources repair release 2.0 (commit 8926942), as the design review
-lists in rows F1 to F7. One ``make signoff`` from a clean checkout (run
-clean-6) signed off both levels. The release bars (``signoff run
+lists in rows F1 to F8. One ``make signoff`` from a clean checkout (run
+clean-7) signed off both levels. The release bars (``signoff run
 --release``) were not run on the repaired design, and release 2.0 passed
 them (runs release-2.0 and clean-5). Because the RTL of the top changed, its
 netlist, Liberty, SPEF, SDC and GDS must be taken again, and the partition's

@@ -912,13 +912,13 @@ Top mutants and coverage, release 2.0  30 of 30, 18 of 20; 98.9% of lines,      
 Scan shift and BIST, release 2.0       all 68 chains pass, BIST 3,060 cycles     clean-4
 Flat timing, release 2.0               +53.4 ps setup, +3.2 ps hold              clean-4
 Workload power, release 2.0            block 127.41 mW, partition 12.51 mW       clean-4
-Sign-off of both levels, repairs       SIGNOFF PASS on both levels               clean-6
-Top mutants and coverage, repairs      30 of 30, 19 of 20; 98.9% of lines,       clean-6
+Sign-off of both levels, repairs       SIGNOFF PASS on both levels               clean-7
+Top mutants and coverage, repairs      30 of 30, 19 of 20; 98.9% of lines,       clean-7
                                        95.3% of branches
-Flat timing, repairs                   +75.6 ps setup, +8.8 ps hold, BIST        clean-6
-                                       enable +241.5 ps
-Workload power, repairs                block 126.74 mW, partition 12.49 mW       repair-2,
-                                                                                 clean-6
+Flat timing, repairs                   +80.6 ps setup, +8.1 ps hold, BIST        clean-7
+                                       enable +446.8 ps
+Workload power, repairs                block 127.55 mW, partition 12.49 mW       repair-3,
+                                                                                 clean-7
 =====================================  ========================================  ===============
 
 The partition's DRC deck ran on 36 of its 162 windows, and the markers of
@@ -999,6 +999,9 @@ Run                What it was
 ``repair-2``       the sign-off of both levels of the repaired design with its
                    figures recorded
 ``clean-6``        one ``make signoff`` of the repaired design from a fresh clone
+``repair-3``       the sign-off of both levels after the TAP reset mend (case F8),
+                   with its figures recorded
+``clean-7``        one ``make signoff`` of the current sources from a fresh clone
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench

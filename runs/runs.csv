@@ -43,3 +43,5 @@ clean-6,ibc_bank,eef9090,make signoff (clean clone),11.9,0,8.5,0,0,3536.8,44.4,S
 clean-6,ibc_top,e3c980b,make signoff (clean clone; brought from eef9090 before the top's sign-off),54.5,0,8.2,,0,7957.0,,SIGNOFF PASS with 30 checks incl. DRC; the timing audit; the record and the power goal (126.74 mW); build 4 min; sign-off 55 min at 12 jobs; mutants 30/30 and 19/20; coverage 98.9%/95.3%
 repair-3,ibc_bank,3aa6b18,signoff run --record (working folder),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF PASS with 28 checks; layout and figures equal to repair-2; 24 min at 14 jobs
 repair-3,ibc_top,3aa6b18,signoff run --record (working folder),74.1,0,7.5,,0,8160.8,,SIGNOFF PASS with 29 checks incl. DRC; the timing audit and the level check; power 127.55 mW; TAP reset mend (F8); figures written to runs/signoff.csv; 64 min at 14 jobs
+clean-7,ibc_bank,d31f2f2,make signoff (clean clone),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF PASS with 29 checks incl. the lock; the power goal and the record; build 2 min; sign-off 42 min at 6 jobs beside the landing checks; checks fail on partition utilization only; hand-off 26 views 644.1 MB
+clean-7,ibc_top,d31f2f2,make signoff (clean clone),74.1,0,7.5,,0,8160.8,,SIGNOFF PASS with 30 checks incl. DRC; the timing audit; the record and the power goal (127.55 mW); build 8 min; sign-off 75 min at 12 jobs; mutants 30/30 and 19/20; coverage 98.9%/95.3%

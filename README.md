@@ -13,33 +13,24 @@ memory BIST and an IEEE 1149.1 TAP.
 
 The partition, with its two SRAMs standing at the short ends, is pictured in
 `doc/images/bank_place.png`. Both pictures come from `make pictures` on the
-placed layouts of run repair-2, which run clean-6 rebuilt from the same
-sources.
+placed layouts of run clean-7.
 
 ## Status
 
-The current sources repair release 2.0 (commit 8926942) where it broke the
-interface specification: a BIST start could hang behind a window waiting on a
-claimed tile, a core reset lost or falsified the result of a finished BIST
-run, a second start loaded in a core reset ran after it, MBIST_STATUS could
-read done after power-up with no run, a CLAIM riding on a FETCH held its
-window while older writes waited behind a full bank, and a `TIMEOUT` lowered
-during a wait lost its count. The BIST enable, which release 2.0 held by case
-analysis, is now timed at 1.0 GHz in func and mbist. Function, ports,
-register map, outlines and targets are otherwise those of release 2.0. The
-design review lists each fault as F1 to F7, and the RTL freeze table below
-gives each change. Both levels were laid out again from the sources.
+The current sources are release 2.0 (commit 8926942) with the repairs that
+the design review lists as F1 to F8, and the RTL freeze table below gives
+each change. Function, ports, register map, outlines and targets are
+otherwise those of release 2.0. Both levels were laid out again from the
+current sources.
 
-The figures below come from one `make signoff` run from a fresh clone (run
-clean-6). The clone was made at commit eef9090 and brought to commit e3c980b
-before the top's sign-off, a step that adds only the top's recorded figures
-and documents. Its layouts equal byte for byte those of run repair-2, whose
-sign-off recorded the figures that the record check compares. Later commits
-change only run records and documents.
+The figures below come from one `make signoff` run from a fresh clone of
+commit d31f2f2 (run clean-7). Later commits change only run records,
+documents and the layout picture, which `make pictures` drew from the same
+layout.
 
-* `ibc_bank` is signed off: SIGNOFF PASS in run clean-6, with all 29 of its
+* `ibc_bank` is signed off: SIGNOFF PASS in run clean-7, with all 29 of its
   checks passed, the lock, the power goal and the record among them.
-* `ibc_top` is signed off: SIGNOFF PASS in run clean-6, with all 30 of its
+* `ibc_top` is signed off: SIGNOFF PASS in run clean-7, with all 30 of its
   checks passed, DRC, the timing audit, the level check, the record and the
   power goal among them.
 * One target stays open: the partition's utilization, 44.4% against the
@@ -60,29 +51,29 @@ The breakdown of release 1.1's power by group and unit that led to release
 power-a2. Figures that rest on the SRAM's typical-only timing and power views
 are estimates.
 
-| Target | Required | Measured in run clean-6 |
+| Target | Required | Measured in run clean-7 |
 |---|---|---|
-| Workload power of the block (sign-off) | 160.6 mW at most (release 2.0 goal) | 126.74 mW (127.41 mW in release 2.0, 178.5 mW in release 1.1) |
+| Workload power of the block (sign-off) | 160.6 mW at most (release 2.0 goal) | 127.55 mW (127.41 mW in release 2.0, 178.5 mW in release 1.1) |
 | Workload power of a partition (sign-off) | 16.7 mW at most (release 2.0 goal) | 12.49 mW (18.94 mW in release 1.1) |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +11.9 ps, hold +8.5 ps over four modes and three corners (estimate, SRAM typical view); top: setup +54.5 ps, hold +8.2 ps over four modes at SS and FF (estimate, partition views) |
-| Flat timing across the hierarchy | every mode at SS and FF | setup +75.6 ps, hold +8.8 ps; inside the partitions hold +9.0 ps at FF; the BIST enable has +241.5 ps of setup slack to the partitions and +275.1 ps from their registers in func and mbist at SS |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +11.9 ps, hold +8.5 ps over four modes and three corners (estimate, SRAM typical view); top: setup +74.1 ps, hold +7.5 ps over four modes at SS and FF (estimate, partition views) |
+| Flat timing across the hierarchy | every mode at SS and FF | setup +80.6 ps, hold +8.1 ps; inside the partitions hold +9.0 ps at FF; the BIST enable has +446.8 ps of setup slack to the partitions and +275.1 ps from their registers in func and mbist at SS |
 | Latency, request to samples | 8 cycles at most | 8 cycles (bench `test=workload`) |
 | 16 x 16 FETCH and CLAIM stream | 8 cycles a block | 8.0 cycles (bench `test=workload`); FETCHes with riding CLAIMs keep one window a cycle while a full bank holds older writes (bench `test=hazards`) |
 | BIST over all 16 macros | under 10,000 cycles | 3,060 cycles from Update-DR to the first status poll that shows done, in RTL and on the final netlists |
-| Core skew across the hierarchy | 100 ps at most | 47.9 ps flat at SS (32.7 ps at FF) |
-| Hold buffers | under 8% of cell area | partition 4.6%, top 2.2% of final cell area |
-| Idle standard-cell power | 15% of full load at most, and 4.52 mW at most (release 2.0 goal) | 6.48% (4.35 mW idle against 67.15 mW on the workload, TT, estimate) |
-| SLVT instances | 32% at most | partition 4.8%, top 7.8% of final logic cells |
+| Core skew across the hierarchy | 100 ps at most | 58.6 ps flat at SS (50.3 ps at FF) |
+| Hold buffers | under 8% of cell area | partition 4.6%, top 2.5% of final cell area |
+| Idle standard-cell power | 15% of full load at most, and 4.52 mW at most (release 2.0 goal) | 6.44% (4.38 mW idle against 67.94 mW on the workload, TT, estimate) |
+| SLVT instances | 32% at most | partition 4.8%, top 7.4% of final logic cells |
 | Partition utilization | 54% | 44.4% of the core in the final layout, **not met** |
 | Top channels | 12 um at most | 4.32 um |
 | Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798 with 142 lockup latches, top 12 x 780 to 781; all 68 chains shift on the final netlists |
-| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.359% on VDD and 0.371% on VSS at the workload's power (estimate); top 0.955% on VDD and 0.959% on VSS |
+| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.359% on VDD and 0.371% on VSS at the workload's power (estimate); top 0.954% on VDD and 0.960% on VSS |
 | Cells per partition | 25,000 estimate | 14,097 synthesized (23,866 in release 1.1) |
-| Cells in the top-level logic | 15,000 estimate, about 38,200 planned from trial synthesis | 38,303 synthesized, against the size check's bound of 45,000 |
+| Cells in the top-level logic | 15,000 estimate, about 38,200 planned from trial synthesis | 38,348 synthesized, against the size check's bound of 45,000 |
 | DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; top: none on 332 of 1,656 windows |
 | Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 18 of 20 with the partition bench, and 26 of 30 and 16 of 20 with the top-level bench alone, as a release counts them |
 
-Run clean-6 is recorded in `runs/clean-6.rst` with the wall time of each
+Run clean-7 is recorded in `runs/clean-7.rst` with the wall time of each
 build and sign-off. Besides sign-off, `make signoff` runs the project's own
 checks (`make checks`): the four-state simulation after reset, the scan shift
 through all 68 chains, flat timing, BIST and idle power on the final
@@ -90,7 +81,7 @@ netlists, the unit benches and the target report. All passed except the
 target report, which fails on the partition's utilization alone, so `make
 signoff` ends with a failing status until that target is settled. `make
 handoff` gathers the views that chip integration needs, as the integration
-notes describe. In run clean-6 it built 26 views of 643.6 MB, none missing or
+notes describe. In run clean-7 it built 26 views of 644.1 MB, none missing or
 empty, and listed each with its size and checksum.
 
 The synthesized partition is proved equal to release 1.1's partition RTL by
