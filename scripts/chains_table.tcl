@@ -170,5 +170,7 @@ puts $file ""
 puts $file $clock_table
 puts $file ""
 puts $file $chain_table
+puts $file ""
+puts $file ".. End of generated text."
 close $file
 puts "chains_table: [llength $groups] rows of chains, written to $output"

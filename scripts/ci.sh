@@ -63,9 +63,10 @@ check unit-benches-bad make unit-benches-bad
 check floorplan make bank-floorplan-check
 check floorplan-bad make floorplan-check-bad
 
-# Check the hand-off and sign-off summaries on bad inputs
+# Check the hand-off and sign-off summaries and the integration notes' tables on bad inputs
 check handoff-bad make handoff-bad
 check summary-bad make signoff-summary-bad
+check doc-figures-bad make doc-figures-bad
 
 wait $top_job $bank_job
 
