@@ -499,8 +499,9 @@ done is set. If ``tck`` was stopped during the run, they arrive within six
 ``tck`` cycles of its restart, which is sooner than MBIST_STATUS can be loaded
 and captured. In the top-level testbench a start given with traffic in flight
 showed done at the first poll 3,060 ``clk`` cycles after its Update-DR, with
-``tck`` at 25 MHz, both on the RTL and on the final netlists (runs bank-s1
-and top-p4). A start loaded while a run is in progress is acknowledged and
+``tck`` at 25 MHz, both on the RTL in sign-off and on the final netlists of
+both levels (``make bist-netlist``), in the sign-off run that the README's
+table of targets names. A start loaded while a run is in progress is acknowledged and
 ignored, and the running test's result then appears. Testbench run
 ``tap_update``, which run ``tap`` also ends with, stops ``tck`` low after its
 falling edge in Update-DR for 4 us and expects 0x00003 at the first
