@@ -84,6 +84,12 @@ handoff` gathers the views that chip integration needs, as the integration
 notes describe. In run clean-7 it built 26 views of 644.1 MB, none missing or
 empty, and listed each with its size and checksum.
 
+After the top's sign-off, `make signoff` also compares the tables that the
+integration notes take from the layout as built (the pins, the core clock's
+insertion delay, skew, mean arrival and Liberty arcs, and the scan chains)
+with the final layout, flat timing, views and sign-off report of the same
+run (`make doc-figures`), and fails when one is stale.
+
 The synthesized partition is proved equal to release 1.1's partition RTL by
 the equivalence check (`make bank-equiv-release`, on every landing), so the
 entry gates keep the partition's cycle-by-cycle behaviour at its ports.
@@ -174,8 +180,10 @@ Stages rebuild when the content of their inputs changes.
 | Target | What it builds |
 |---|---|
 | `make ci` | the checks that run on every landing |
-| `make signoff` | every level from a clean checkout to GDS, the partition's sign-off beside the top's build, the project's checks and the hand-off views, then the top's sign-off, which counts each partition with the power of the partition's finished run (`SIGNOFF_JOBS`, 12 by default, sets the top's jobs) |
+| `make signoff` | every level from a clean checkout to GDS, the partition's sign-off beside the top's build, the project's checks and the hand-off views, then the top's sign-off, which counts each partition with the power of the partition's finished run (`SIGNOFF_JOBS`, 12 by default, sets the top's jobs), and last the check of the integration notes' tables (`make doc-figures`) |
 | `make handoff` | the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, per-mode SDC and chain description of both levels, with a checked manifest |
+| `make doc-figures` | the integration notes' pin, core clock and scan chain tables written again from the final layout, flat timing, the top's views and its sign-off report, and compared with the notes; it reads the report of a finished sign-off of the top |
+| `make doc-figures-update` | the same tables written into the integration notes |
 | `make RELEASE=1.0 TARGET...`, `make RELEASE=1.1 TARGET...` | the targets of an earlier release, in that release's own make (see below) |
 | `make bank-synth` | synthesis of the partition |
 | `make bank-place` | the partition through global placement, with its timing reports in every mode and its placement checks |
@@ -231,7 +239,10 @@ against release 1.1's partition and its failing case, the unit testbenches on
 their planted faults (the partition's surviving mutants among them), the
 top's synthesis and early sign-off, and the floorplan and scan check on the
 placed partition and on a layout broken on purpose, which must fail, and the
-hand-off and sign-off summaries on bad inputs, which must fail too. It prints each check as it starts and ends, and a count of
+hand-off and sign-off summaries on bad inputs, which must fail too, and the
+check of the integration notes' tables on made-up inputs, which must pass on
+notes written from them and fail on a changed figure, a missing table, a
+stray pin and a sign-off report without a figure. It prints each check as it starts and ends, and a count of
 passes and failures.
 
 ### Testbench
