@@ -1001,7 +1001,9 @@ Run                What it was
 ``clean-6``        one ``make signoff`` of the repaired design from a fresh clone
 ``repair-3``       the sign-off of both levels after the TAP reset mend (case F8),
                    with its figures recorded
-``clean-7``        one ``make signoff`` of the current sources from a fresh clone
+``clean-7``        one ``make signoff`` of the mended design from a fresh clone
+``clean-8``        one ``make signoff`` from a fresh clone with the check of the
+                   integration notes' tables, the design unchanged since ``clean-7``
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench

@@ -45,3 +45,5 @@ repair-3,ibc_bank,3aa6b18,signoff run --record (working folder),11.9,0,8.5,0,0,3
 repair-3,ibc_top,3aa6b18,signoff run --record (working folder),74.1,0,7.5,,0,8160.8,,SIGNOFF PASS with 29 checks incl. DRC; the timing audit and the level check; power 127.55 mW; TAP reset mend (F8); figures written to runs/signoff.csv; 64 min at 14 jobs
 clean-7,ibc_bank,d31f2f2,make signoff (clean clone),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF PASS with 29 checks incl. the lock; the power goal and the record; build 2 min; sign-off 42 min at 6 jobs beside the landing checks; checks fail on partition utilization only; hand-off 26 views 644.1 MB
 clean-7,ibc_top,d31f2f2,make signoff (clean clone),74.1,0,7.5,,0,8160.8,,SIGNOFF PASS with 30 checks incl. DRC; the timing audit; the record and the power goal (127.55 mW); build 8 min; sign-off 75 min at 12 jobs; mutants 30/30 and 19/20; coverage 98.9%/95.3%
+clean-8,ibc_bank,aced1e5,make signoff (clean clone),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF PASS with 29 checks incl. the lock; figures equal to clean-7; build 3 min; sign-off 40 min at 6 jobs beside the landing checks; checks fail on partition utilization only
+clean-8,ibc_top,aced1e5,make signoff (clean clone),74.1,0,7.5,,0,8160.8,,SIGNOFF PASS with 30 checks; figures equal to clean-7; build 9 min; sign-off 73 min at 12 jobs; integration notes' tables match the layout (make doc-figures)

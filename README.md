@@ -13,7 +13,7 @@ memory BIST and an IEEE 1149.1 TAP.
 
 The partition, with its two SRAMs standing at the short ends, is pictured in
 `doc/images/bank_place.png`. Both pictures come from `make pictures` on the
-placed layouts of run clean-7.
+placed layouts of run clean-7, which run clean-8 built again unchanged.
 
 ## Status
 
@@ -24,13 +24,14 @@ otherwise those of release 2.0. Both levels were laid out again from the
 current sources.
 
 The figures below come from one `make signoff` run from a fresh clone of
-commit d31f2f2 (run clean-7). Later commits change only run records,
-documents and the layout picture, which `make pictures` drew from the same
-layout.
+commit aced1e5 (run clean-8). Every figure of both sign-off reports equals
+that of run clean-7 (commit d31f2f2), since the commits between them add only
+the check of the integration notes' tables and change documents. Later
+commits change only run records.
 
-* `ibc_bank` is signed off: SIGNOFF PASS in run clean-7, with all 29 of its
+* `ibc_bank` is signed off: SIGNOFF PASS in run clean-8, with all 29 of its
   checks passed, the lock, the power goal and the record among them.
-* `ibc_top` is signed off: SIGNOFF PASS in run clean-7, with all 30 of its
+* `ibc_top` is signed off: SIGNOFF PASS in run clean-8, with all 30 of its
   checks passed, DRC, the timing audit, the level check, the record and the
   power goal among them.
 * One target stays open: the partition's utilization, 44.4% against the
@@ -51,7 +52,7 @@ The breakdown of release 1.1's power by group and unit that led to release
 power-a2. Figures that rest on the SRAM's typical-only timing and power views
 are estimates.
 
-| Target | Required | Measured in run clean-7 |
+| Target | Required | Measured in run clean-8 |
 |---|---|---|
 | Workload power of the block (sign-off) | 160.6 mW at most (release 2.0 goal) | 127.55 mW (127.41 mW in release 2.0, 178.5 mW in release 1.1) |
 | Workload power of a partition (sign-off) | 16.7 mW at most (release 2.0 goal) | 12.49 mW (18.94 mW in release 1.1) |
@@ -73,7 +74,7 @@ are estimates.
 | DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; top: none on 332 of 1,656 windows |
 | Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 18 of 20 with the partition bench, and 26 of 30 and 16 of 20 with the top-level bench alone, as a release counts them |
 
-Run clean-7 is recorded in `runs/clean-7.rst` with the wall time of each
+Run clean-8 is recorded in `runs/clean-8.rst` with the wall time of each
 build and sign-off. Besides sign-off, `make signoff` runs the project's own
 checks (`make checks`): the four-state simulation after reset, the scan shift
 through all 68 chains, flat timing, BIST and idle power on the final
@@ -81,14 +82,18 @@ netlists, the unit benches and the target report. All passed except the
 target report, which fails on the partition's utilization alone, so `make
 signoff` ends with a failing status until that target is settled. `make
 handoff` gathers the views that chip integration needs, as the integration
-notes describe. In run clean-7 it built 26 views of 644.1 MB, none missing or
+notes describe. In run clean-8 it built 26 views of 644.1 MB, none missing or
 empty, and listed each with its size and checksum.
 
 After the top's sign-off, `make signoff` also compares the tables that the
 integration notes take from the layout as built (the pins, the core clock's
 insertion delay, skew, mean arrival and Liberty arcs, and the scan chains)
 with the final layout, flat timing, views and sign-off report of the same
-run (`make doc-figures`), and fails when one is stale.
+run (`make doc-figures`), and fails when one is stale. In run clean-8 all
+three generated blocks matched. The check covers only those blocks: other
+figures of the documents, such as the README's table of targets and the
+design specification's results, are still copied by hand from the run that
+names them, and the check reads the functional mode alone.
 
 The synthesized partition is proved equal to release 1.1's partition RTL by
 the equivalence check (`make bank-equiv-release`, on every landing), so the
