@@ -503,8 +503,12 @@ partition and M7 runs north and south. Ring, TAP, scan, ``test_mode`` and
 the south edge. The pin counts by edge are given in Greybull-IBC integration
 notes.
 
-Partitions route on M1 to M6 with supply pins on M6. The top routes signals on
+Partitions route on M2 to M6 with supply pins on M6. The top routes signals on
 M2 to M7, only M7 passes over partitions, and M8 and M9 carry the power mesh.
+M1 holds the cells' pins and rails alone at both levels: a router wire on M1
+that crosses a pin's leg over its V0 leaves the merged M1 there wider than the
+V0 (rule V0.M1.AUX.3 of the kit's deck), and its ends meet the pins' tips
+closer than the kit's tip spacing rules allow (run drc-1).
 
 Clock tree and power
 --------------------
