@@ -68,6 +68,9 @@ check handoff-bad make handoff-bad
 check summary-bad make signoff-summary-bad
 check doc-figures-bad make doc-figures-bad
 
+# See the tip spacing check pass on a clean layout and fail on each of its rules and on a missing layer
+check short-edges-bad make short-edges-bad
+
 wait $top_job $bank_job
 
 # Count the results

@@ -21,7 +21,7 @@ SRAM_MODEL := models/fakeram_256x128.sv
 CHECKS_MAIN_MAKE := $(MAKE) -f Makefile --no-print-directory
 
 checks:
-	@failed=""; for check in xprop scan-shift targets unit-benches; do \
+	@failed=""; for check in xprop scan-shift targets unit-benches short-edges; do \
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
 	  for check in flat-timing bist-netlist idle-power; do \
 	  $(CHECKS_MAIN_MAKE) $$check || failed="$$failed $$check"; done; \
@@ -297,3 +297,43 @@ define bank_mutant
 	  grep -m 1 -E "$$pattern" $(CHECKS)/unit-bad/$(1)/simulator/bank.log | sed 's/[0-9a-f]\{24,\}/.../g'; done
 	@echo "unit-benches-bad: $(1) caught"
 endef
+
+# Measure tip spacing on M1 to M3 over each level's whole die
+# Sign-off's DRC deck leaves out the spacing rules that depend on edge length
+# (see signoff/pending), and reads only some windows of a large die. This check
+# measures those rules over the whole die of both levels' GDS, and fails on any
+# marker. Set SHORT_EDGES_THREADS for its tiles.
+SHORT_EDGES := $(CHECKS)/short_edges
+SHORT_EDGES_THREADS ?= 8
+KLAYOUT ?= klayout
+
+.PHONY: short-edges short-edges-bank short-edges-top short-edges-bad
+
+short-edges:
+	@failed=""; for level in bank top; do $(CHECKS_MAKE) short-edges-$$level || failed="$$failed $$level"; done; \
+	  if [ -n "$$failed" ]; then echo "short-edges: FAIL:$$failed"; exit 1; fi; echo "short-edges: PASS"
+
+short-edges-bank:
+	@KLAYOUT=$(KLAYOUT) scripts/short_edges.sh build/bank/10_final.gds ibc_bank $(SHORT_EDGES) $(SHORT_EDGES_THREADS)
+
+short-edges-top:
+	@KLAYOUT=$(KLAYOUT) scripts/short_edges.sh build/top/10_final.gds ibc_top $(SHORT_EDGES) $(SHORT_EDGES_THREADS)
+
+# See the check pass on a clean case and fail on each rule, on M1, M2 and M3, and on a missing layer
+# The cases are written at run time by tests/cases/short_edges/make_cases.py.
+SHORT_EDGES_CASES := $(SHORT_EDGES)/cases
+
+short-edges-bad:
+	@rm -rf $(SHORT_EDGES_CASES)
+	@$(KLAYOUT) -b -r tests/cases/short_edges/make_cases.py -rd out=$(SHORT_EDGES_CASES) > /dev/null
+	@failed=0; while read -r name rule; do \
+	  line=$$(scripts/short_edges.sh $(SHORT_EDGES_CASES)/$$name.gds case $(SHORT_EDGES_CASES)/$$name 2); status=$$?; \
+	  case $$rule in \
+	    none) [ $$status -eq 0 ] && ok=1 || ok=0 ;; \
+	    empty) [ $$status -ne 0 ] && echo "$$line" | grep -q 'no edges read on layer(s) M2' && ok=1 || ok=0 ;; \
+	    *) [ $$status -ne 0 ] && echo "$$line" | grep -q "markers: $$rule 1;" && ok=1 || ok=0 ;; \
+	  esac; \
+	  if [ $$ok -eq 1 ]; then echo "short-edges-bad: $$name ($$rule) as expected: $$line"; \
+	  else echo "short-edges-bad: $$name ($$rule) NOT as expected: $$line"; failed=1; fi; \
+	done < $(SHORT_EDGES_CASES)/cases.txt; \
+	  [ $$failed -eq 0 ] && echo "short-edges-bad: PASS" || { echo "short-edges-bad: FAIL"; exit 1; }
