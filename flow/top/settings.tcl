@@ -74,10 +74,9 @@ set enable_branch_buffer BUFx8_ASAP7_75t_L
 
 # clock tree
 # The trunk uses one cell at every level, so that its branches match.
-# The leaf trees may not use BUFx24: a leaf drives at most 32 sinks, and
-# where the tree builder took it for 91 leaves its internal power alone
-# raised the idle standard-cell power from 4.40 to 4.86 mW, over the
-# 4.52 mW goal (run drc-2).
+# The leaf trees use no BUFx24: a leaf drives at most 32 sinks, and the
+# internal power of BUFx24 leaves, which toggle in every idle cycle, takes
+# the idle standard-cell power over its 4.52 mW goal (run drc-2).
 set root_buffer BUFx12f_ASAP7_75t_L
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
