@@ -47,3 +47,7 @@ clean-7,ibc_bank,d31f2f2,make signoff (clean clone),11.9,0,8.5,0,0,3536.8,44.4,S
 clean-7,ibc_top,d31f2f2,make signoff (clean clone),74.1,0,7.5,,0,8160.8,,SIGNOFF PASS with 30 checks incl. DRC; the timing audit; the record and the power goal (127.55 mW); build 8 min; sign-off 75 min at 12 jobs; mutants 30/30 and 19/20; coverage 98.9%/95.3%
 clean-8,ibc_bank,aced1e5,make signoff (clean clone),11.9,0,8.5,0,0,3536.8,44.4,SIGNOFF PASS with 29 checks incl. the lock; figures equal to clean-7; build 3 min; sign-off 40 min at 6 jobs beside the landing checks; checks fail on partition utilization only
 clean-8,ibc_top,aced1e5,make signoff (clean clone),74.1,0,7.5,,0,8160.8,,SIGNOFF PASS with 30 checks; figures equal to clean-7; build 9 min; sign-off 73 min at 12 jobs; integration notes' tables match the layout (make doc-figures)
+drc-1,ibc_bank,aaa9200,final (routed from M1),,,,,1,3536.8,44.4,V0.M1.AUX.3 at (100.52; 16.07) in the windows of --seed 2; 837 tip spacing markers over the whole die (M1.S.2 682; M1.S.4 149; M1.S.5 6)
+drc-1,ibc_bank,f412896,final (routed from M2),,,,,0,3536.8,44.4,no tip spacing marker and no V0.M1.AUX.3 over the whole die; DRC on the windows of --seed 2 passes
+drc-2,ibc_bank,2293675,sign-off with --record,12.9,0,8.0,0,0,3536.8,44.4,SIGNOFF PASS with 28 checks; record written; 12.51 mW; sign-off 18 min at 10 jobs
+drc-2,ibc_top,2293675,sign-off with --record,75.1,0,6.3,,0,8025.6,,SIGNOFF PASS with 29 checks; record written; 126.59 mW; idle 4.18 mW (6.25%); leaf trees up to BUFx16f; sign-off 35 min at 12 jobs
