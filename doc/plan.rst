@@ -509,6 +509,9 @@ M1 holds the cells' pins and rails alone at both levels: a router wire on M1
 that crosses a pin's leg over its V0 leaves the merged M1 there wider than the
 V0 (rule V0.M1.AUX.3 of the kit's deck), and its ends meet the pins' tips
 closer than the kit's tip spacing rules allow (run drc-1).
+The top's leaf clock trees use buffers up to BUFx16f: BUFx24 leaves, which
+toggle in every idle cycle, take the idle standard-cell power over its goal
+(run drc-2).
 
 Clock tree and power
 --------------------
@@ -923,6 +926,12 @@ Flat timing, repairs                   +80.6 ps setup, +8.1 ps hold, BIST       
                                        enable +446.8 ps
 Workload power, repairs                block 127.55 mW, partition 12.49 mW       repair-3,
                                                                                  clean-7
+Sign-off of both levels, from M2       SIGNOFF PASS on both levels               drc-2
+Tip spacing over each whole die        no marker on either level                 drc-2
+Flat timing, from M2                   +82.3 ps setup, +6.4 ps hold, BIST        drc-2
+                                       enable +314.9 ps
+Workload power, from M2                block 126.59 mW, partition 12.51 mW       drc-2
+Idle standard-cell power, from M2      4.18 mW, 6.25% of full load               drc-2
 =====================================  ========================================  ===============
 
 The partition's DRC deck ran on 36 of its 162 windows, and the markers of
@@ -933,6 +942,38 @@ windows, with 316,431 markers in the 16 rules that stock blocks also break,
 and its metal was traced to every pin (run clean-2). The SRAMs are an empty
 cell in both GDS files, because the kit ships no layout for them. The
 partition's utilization stands as a pending miss of the sign-off.
+
+Layout checks beside sign-off
+-----------------------------
+
+The kit's design rule manual sets the spacing of two facing M1, M2 or M3
+edges by the length of each (ASAP7 DRM, section 3.12, table 3.12.1):
+
+====  ==============================================  =======
+Rule  Edge lengths                                    Spacing
+====  ==============================================  =======
+S.1   both over 36 nm                                 18 nm
+S.2   one of 36 nm or less, the other over 36 nm      25 nm
+S.3   both from 24 to 36 nm                           27 nm
+S.4   both under 24 nm                                31 nm
+S.5   one from 24 to 36 nm, the other under 24 nm     31 nm
+====  ==============================================  =======
+
+Sign-off's DRC judges none of these where lines end, and reads only some
+windows of each die. The item stands open in the sign-off's pending list as
+a fault of the tool, and ``make short-edges`` stands in: it merges each
+level's GDS, cells and wires together, measures every pair of facing edges
+on M1 to M3 over the whole die where the two overlap in projection, and fails
+on any pair closer than its rule. It works flat in tiles of 20 um, so a
+marker on a tile line may count twice. It leaves out corner-to-corner
+spacing (S.6), which the deck judges, and every other rule of the deck in
+the windows that sign-off leaves out.
+
+Both levels route from M2, so that no router wire on M1 meets a pin's tip
+or crosses a pin's leg over its V0 (see Floorplan), and neither level has a
+marker (run drc-2). The flow's stock block for the kit gives 121 markers in
+the same check (run drc-1), so the check holds the design to more than a
+stock block meets.
 
 Runs quoted
 -----------
@@ -1008,6 +1049,11 @@ Run                What it was
 ``clean-7``        one ``make signoff`` of the mended design from a fresh clone
 ``clean-8``        one ``make signoff`` from a fresh clone with the check of the
                    integration notes' tables, the design unchanged since ``clean-7``
+``drc-1``          the partition and top routed from M1 and from M2, measured by
+                   the tip spacing check, the V0 rule over the whole die, and
+                   sign-off's DRC on the windows of ``--seed 2``
+``drc-2``          the sign-off of both levels routed from M2, with the top's
+                   leaf clock trees up to BUFx16f, which wrote the record
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench

@@ -13,7 +13,7 @@ memory BIST and an IEEE 1149.1 TAP.
 
 The partition, with its two SRAMs standing at the short ends, is pictured in
 `doc/images/bank_place.png`. Both pictures come from `make pictures` on the
-placed layouts of run clean-7, which run clean-8 built again unchanged.
+placed layouts of run drc-2.
 
 ## Status
 
@@ -21,19 +21,18 @@ The current sources are release 2.0 (commit 8926942) with the repairs that
 the design review lists as F1 to F8, and the RTL freeze table below gives
 each change. Function, ports, register map, outlines and targets are
 otherwise those of release 2.0. Both levels were laid out again from the
-current sources.
+current sources, routed from M2 up, with the top's leaf clock trees built
+from buffers up to BUFx16f.
 
-The figures below come from one `make signoff` run from a fresh clone of
-commit aced1e5 (run clean-8). Every figure of both sign-off reports equals
-that of run clean-7 (commit d31f2f2), since the commits between them add only
-the check of the integration notes' tables and change documents. Later
-commits change only run records.
+The figures below come from the sign-off of both levels on the layout of
+commit 2293675 (run drc-2), which wrote them into `runs/signoff.csv`.
 
-* `ibc_bank` is signed off: SIGNOFF PASS in run clean-8, with all 29 of its
-  checks passed, the lock, the power goal and the record among them.
-* `ibc_top` is signed off: SIGNOFF PASS in run clean-8, with all 30 of its
-  checks passed, DRC, the timing audit, the level check, the record and the
-  power goal among them.
+* `ibc_bank` is signed off: SIGNOFF PASS in run drc-2, with 28 of its checks
+  passed, the lock and the power goal among them; the record wrote its
+  figures and was not compared.
+* `ibc_top` is signed off: SIGNOFF PASS in run drc-2, with 29 of its checks
+  passed, DRC, the timing audit, the level check and the power goal among
+  them; the record wrote its figures and was not compared.
 * One target stays open: the partition's utilization, 44.4% against the
   required 54% (49.4% in release 1.1), since the entry gates of release 2.0
   removed each write-buffer register's load mux. Upright SRAMs fix the core's
@@ -52,48 +51,61 @@ The breakdown of release 1.1's power by group and unit that led to release
 power-a2. Figures that rest on the SRAM's typical-only timing and power views
 are estimates.
 
-| Target | Required | Measured in run clean-8 |
+| Target | Required | Measured in run drc-2 |
 |---|---|---|
-| Workload power of the block (sign-off) | 160.6 mW at most (release 2.0 goal) | 127.55 mW (127.41 mW in release 2.0, 178.5 mW in release 1.1) |
-| Workload power of a partition (sign-off) | 16.7 mW at most (release 2.0 goal) | 12.49 mW (18.94 mW in release 1.1) |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +11.9 ps, hold +8.5 ps over four modes and three corners (estimate, SRAM typical view); top: setup +74.1 ps, hold +7.5 ps over four modes at SS and FF (estimate, partition views) |
-| Flat timing across the hierarchy | every mode at SS and FF | setup +80.6 ps, hold +8.1 ps; inside the partitions hold +9.0 ps at FF; the BIST enable has +446.8 ps of setup slack to the partitions and +275.1 ps from their registers in func and mbist at SS |
+| Workload power of the block (sign-off) | 160.6 mW at most (release 2.0 goal) | 126.59 mW (127.41 mW in release 2.0, 178.5 mW in release 1.1) |
+| Workload power of a partition (sign-off) | 16.7 mW at most (release 2.0 goal) | 12.51 mW (18.94 mW in release 1.1) |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, every mode | partition: setup +12.9 ps, hold +8.0 ps over four modes and three corners (estimate, SRAM typical view); top: setup +75.1 ps, hold +6.3 ps over four modes at SS and FF (estimate, partition views) |
+| Flat timing across the hierarchy | every mode at SS and FF | setup +82.3 ps, hold +6.4 ps; inside the partitions hold +9.2 ps at FF; the BIST enable has +314.9 ps of setup slack to the partitions and +274.5 ps from their registers in func and mbist at SS |
 | Latency, request to samples | 8 cycles at most | 8 cycles (bench `test=workload`) |
 | 16 x 16 FETCH and CLAIM stream | 8 cycles a block | 8.0 cycles (bench `test=workload`); FETCHes with riding CLAIMs keep one window a cycle while a full bank holds older writes (bench `test=hazards`) |
 | BIST over all 16 macros | under 10,000 cycles | 3,060 cycles from Update-DR to the first status poll that shows done, in RTL and on the final netlists |
-| Core skew across the hierarchy | 100 ps at most | 58.6 ps flat at SS (50.3 ps at FF) |
-| Hold buffers | under 8% of cell area | partition 4.6%, top 2.5% of final cell area |
-| Idle standard-cell power | 15% of full load at most, and 4.52 mW at most (release 2.0 goal) | 6.44% (4.38 mW idle against 67.94 mW on the workload, TT, estimate) |
-| SLVT instances | 32% at most | partition 4.8%, top 7.4% of final logic cells |
+| Core skew across the hierarchy | 100 ps at most | 59.6 ps flat at SS (43.8 ps at FF) |
+| Hold buffers | under 8% of cell area | partition 4.6%, top 2.8% of final cell area |
+| Idle standard-cell power | 15% of full load at most, and 4.52 mW at most (release 2.0 goal) | 6.25% (4.18 mW idle against 66.91 mW on the workload, TT, estimate) |
+| SLVT instances | 32% at most | partition 4.8%, top 2.9% of final logic cells |
 | Partition utilization | 54% | 44.4% of the core in the final layout, **not met** |
 | Top channels | 12 um at most | 4.32 um |
 | Scan chains | 900 flops at most, within 5% | partition 7 x 797 to 798 with 142 lockup latches, top 12 x 780 to 781; all 68 chains shift on the final netlists |
-| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.359% on VDD and 0.371% on VSS at the workload's power (estimate); top 0.954% on VDD and 0.960% on VSS |
+| Static IR drop at 1.25 x workload power | 3% per rail (0.6% partition, 1.8% top) | partition 0.358% on VDD and 0.370% on VSS at the workload's power (estimate); top 0.955% on VDD and 0.960% on VSS |
 | Cells per partition | 25,000 estimate | 14,097 synthesized (23,866 in release 1.1) |
 | Cells in the top-level logic | 15,000 estimate, about 38,200 planned from trial synthesis | 38,348 synthesized, against the size check's bound of 45,000 |
-| DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; top: none on 332 of 1,656 windows |
+| DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; top: none on 332 of 1,656 windows; M1 to M3 tip spacing over each whole die (project's check, standing in for sign-off): no marker on either level |
 | Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 18 of 20 with the partition bench, and 26 of 30 and 16 of 20 with the top-level bench alone, as a release counts them |
 
-Run clean-8 is recorded in `runs/clean-8.rst` with the wall time of each
-build and sign-off. Besides sign-off, `make signoff` runs the project's own
-checks (`make checks`): the four-state simulation after reset, the scan shift
-through all 68 chains, flat timing, BIST and idle power on the final
-netlists, the unit benches and the target report. All passed except the
+Run drc-2 is recorded in `runs/drc-2.rst`. Besides sign-off, `make signoff`
+runs the project's own checks (`make checks`): the four-state simulation
+after reset, the scan shift through all 68 chains, flat timing, BIST and idle
+power on the final netlists, the unit benches, the tip spacing check and the
+target report. In run drc-2, all passed except the
 target report, which fails on the partition's utilization alone, so `make
 signoff` ends with a failing status until that target is settled. `make
 handoff` gathers the views that chip integration needs, as the integration
-notes describe. In run clean-8 it built 26 views of 644.1 MB, none missing or
+notes describe. In run drc-2 it built 26 views of 648.2 MB, none missing or
 empty, and listed each with its size and checksum.
 
 After the top's sign-off, `make signoff` also compares the tables that the
 integration notes take from the layout as built (the pins, the core clock's
 insertion delay, skew, mean arrival and Liberty arcs, and the scan chains)
 with the final layout, flat timing, views and sign-off report of the same
-run (`make doc-figures`), and fails when one is stale. In run clean-8 all
+run (`make doc-figures`), and fails when one is stale. In run drc-2 all
 three generated blocks matched. The check covers only those blocks: other
 figures of the documents, such as the README's table of targets and the
 design specification's results, are still copied by hand from the run that
 names them, and the check reads the functional mode alone.
+
+Sign-off's DRC runs the kit's deck on 36 of the partition's 162 windows of
+10 um and on 332 of the top's 1,656, and judges none of the M1 to M3
+spacings that the kit's design rule manual sets by edge length (ASAP7 DRM,
+table 3.12.1) where lines end. That stands open in `signoff/pending` as a
+fault of the tool (`drc_tip_spacing`), and the project's own check stands in:
+`make short-edges` (run by `make checks`) measures those five rules over the
+whole die of each level's GDS, cells and wires merged, and fails on any
+marker. It does not measure corner-to-corner spacing (S.6), nor any other rule
+of the deck in the windows that sign-off leaves out. Both levels route from
+M2, so that no router wire on M1 meets a pin's tip or crosses a pin's leg over
+its V0 (rule V0.M1.AUX.3), and the check finds no marker on either level (run
+drc-2).
 
 The synthesized partition is proved equal to release 1.1's partition RTL by
 the equivalence check (`make bank-equiv-release`, on every landing), so the
@@ -203,7 +215,8 @@ Stages rebuild when the content of their inputs changes.
 | `make top-floorplan`, `make top-place` | the top's floorplan, pins, grid and placement, with pictures and timing reports |
 | `make top-check` | the floorplan and scan check of the placed top |
 | `make bench` | the testbench runs listed below |
-| `make checks` | the project's own checks beside sign-off: four-state simulation after reset, scan shift through every chain, the targets that sign-off does not measure, and the unit testbenches |
+| `make checks` | the project's own checks beside sign-off: four-state simulation after reset, scan shift through every chain, the targets that sign-off does not measure, the unit testbenches, the tip spacing check, flat timing, BIST and idle power on the final netlists |
+| `make short-edges` | the M1 to M3 spacing rules that depend on edge length, measured over the whole die of both levels' GDS; it fails on any marker |
 | `make idle-power` | standard-cell power of the idle and workload runs on the final netlists, held to 15% of full load and to 4.52 mW idle |
 | `make power-breakdown` | the workload's power on the final netlists by group (clock network, registers, combinational, hold buffers, SRAMs) and by unit, at TT |
 | `make model` | the protocol models, outside CI |
@@ -244,10 +257,12 @@ against release 1.1's partition and its failing case, the unit testbenches on
 their planted faults (the partition's surviving mutants among them), the
 top's synthesis and early sign-off, and the floorplan and scan check on the
 placed partition and on a layout broken on purpose, which must fail, and the
-hand-off and sign-off summaries on bad inputs, which must fail too, and the
+hand-off and sign-off summaries on bad inputs, which must fail too, the
 check of the integration notes' tables on made-up inputs, which must pass on
 notes written from them and fail on a changed figure, a missing table, a
-stray pin and a sign-off report without a figure. It prints each check as it starts and ends, and a count of
+stray pin and a sign-off report without a figure, and the tip spacing check
+on small layouts written at run time, which must pass on a clean one and
+fail on a breach of each of its five rules and on a layout without M2. It prints each check as it starts and ends, and a count of
 passes and failures.
 
 ### Testbench
@@ -284,7 +299,7 @@ the ring, TAP and BIST controller are in `tests/unit/`.
 | `model/` | Murphi models of the hazard protocol and the pipeline |
 | `constraints/` | one SDC file for each level, covering the four modes |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree and routing scripts for each level |
-| `scripts/` | the CI driver, the floorplan and scan check, the chain description writer, flat timing, idle power and its breakdown by group and unit |
+| `scripts/` | the CI driver, the floorplan and scan check, the chain description writer, flat timing, idle power and its breakdown by group and unit, and the tip spacing check |
 | `signoff/` | sign-off configuration and locked limits of each level |
 | `design.json`, `designs/` | the design descriptions that sign-off reads for the top and the partition |
 | `runs/` | the table of runs and a record of each run that decided something |
