@@ -105,7 +105,8 @@ marker. It does not measure corner-to-corner spacing (S.6), nor any other rule
 of the deck in the windows that sign-off leaves out. Both levels route from
 M2, so that no router wire on M1 meets a pin's tip or crosses a pin's leg over
 its V0 (rule V0.M1.AUX.3), and the check finds no marker on either level (run
-drc-2).
+drc-2). The deck's V0.M1.AUX.3 rule alone ran once over the whole die of each
+level, by hand, and found no marker (run drc-1); no project check repeats it.
 
 The synthesized partition is proved equal to release 1.1's partition RTL by
 the equivalence check (`make bank-equiv-release`, on every landing), so the
