@@ -932,6 +932,8 @@ Flat timing, from M2                   +82.3 ps setup, +6.4 ps hold, BIST       
                                        enable +314.9 ps
 Workload power, from M2                block 126.59 mW, partition 12.51 mW       drc-2
 Idle standard-cell power, from M2      4.18 mW, 6.25% of full load               drc-2
+Clean sign-off, from M2                SIGNOFF PASS on both levels, figures      clean-9
+                                       equal to drc-2's
 =====================================  ========================================  ===============
 
 The partition's DRC deck ran on 36 of its 162 windows, and the markers of
@@ -1054,6 +1056,8 @@ Run                What it was
                    sign-off's DRC on the windows of ``--seed 2``
 ``drc-2``          the sign-off of both levels routed from M2, with the top's
                    leaf clock trees up to BUFx16f, which wrote the record
+``clean-9``        one ``make signoff`` from a fresh clone of the design routed
+                   from M2, with the tip spacing check
 landing checks     the bench, coverage and mutant checks that run on every landing
 unit testbenches   the front end, crossbar, ring, TAP and BIST controller alone,
                    and a top-level smoke testbench

@@ -51,3 +51,5 @@ drc-1,ibc_bank,aaa9200,final (routed from M1),,,,,1,3536.8,44.4,V0.M1.AUX.3 at (
 drc-1,ibc_bank,f412896,final (routed from M2),,,,,0,3536.8,44.4,no tip spacing marker and no V0.M1.AUX.3 over the whole die; DRC on the windows of --seed 2 passes
 drc-2,ibc_bank,2293675,sign-off with --record,12.9,0,8.0,0,0,3536.8,44.4,SIGNOFF PASS with 28 checks; record written; 12.51 mW; sign-off 18 min at 10 jobs
 drc-2,ibc_top,2293675,sign-off with --record,75.1,0,6.3,,0,8025.6,,SIGNOFF PASS with 29 checks; record written; 126.59 mW; idle 4.18 mW (6.25%); leaf trees up to BUFx16f; sign-off 35 min at 12 jobs
+clean-9,ibc_bank,4a88a19,make signoff (clean clone),12.9,0,8.0,0,0,3536.8,44.4,SIGNOFF PASS with 29 checks incl. the lock and the record; figures equal to drc-2; build 1 min; sign-off 23 min at 6 jobs; tip spacing check finds no marker; checks fail on partition utilization only
+clean-9,ibc_top,4a88a19,make signoff (clean clone),75.1,0,6.3,,0,8025.6,,SIGNOFF PASS with 30 checks incl. DRC and the record; figures equal to drc-2; build 4 min; sign-off 35 min at 12 jobs; idle 6.25%; notes' tables match

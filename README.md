@@ -24,15 +24,17 @@ otherwise those of release 2.0. Both levels were laid out again from the
 current sources, routed from M2 up, with the top's leaf clock trees built
 from buffers up to BUFx16f.
 
-The figures below come from the sign-off of both levels on the layout of
-commit 2293675 (run drc-2), which wrote them into `runs/signoff.csv`.
+The figures below come from one `make signoff` run from a fresh clone of
+commit 4a88a19 (run clean-9). Every figure of both sign-off reports equals
+that of run drc-2, the sign-off of the same layout that wrote the record, but
+the RTL simulation's wall time. Later commits change only documents and run
+records.
 
-* `ibc_bank` is signed off: SIGNOFF PASS in run drc-2, with 28 of its checks
-  passed, the lock and the power goal among them; the record wrote its
-  figures and was not compared.
-* `ibc_top` is signed off: SIGNOFF PASS in run drc-2, with 29 of its checks
-  passed, DRC, the timing audit, the level check and the power goal among
-  them; the record wrote its figures and was not compared.
+* `ibc_bank` is signed off: SIGNOFF PASS in run clean-9, with all 29 of its
+  checks passed, the lock, the power goal and the record among them.
+* `ibc_top` is signed off: SIGNOFF PASS in run clean-9, with all 30 of its
+  checks passed, DRC, the timing audit, the level check, the record and the
+  power goal among them.
 * One target stays open: the partition's utilization, 44.4% against the
   required 54% (49.4% in release 1.1), since the entry gates of release 2.0
   removed each write-buffer register's load mux. Upright SRAMs fix the core's
@@ -51,7 +53,7 @@ The breakdown of release 1.1's power by group and unit that led to release
 power-a2. Figures that rest on the SRAM's typical-only timing and power views
 are estimates.
 
-| Target | Required | Measured in run drc-2 |
+| Target | Required | Measured in run clean-9 |
 |---|---|---|
 | Workload power of the block (sign-off) | 160.6 mW at most (release 2.0 goal) | 126.59 mW (127.41 mW in release 2.0, 178.5 mW in release 1.1) |
 | Workload power of a partition (sign-off) | 16.7 mW at most (release 2.0 goal) | 12.51 mW (18.94 mW in release 1.1) |
@@ -73,22 +75,23 @@ are estimates.
 | DRC | no class beyond a stock block's | partition: none on 36 of 162 windows; top: none on 332 of 1,656 windows; M1 to M3 tip spacing over each whole die (project's check, standing in for sign-off): no marker on either level |
 | Mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 18 of 20 with the partition bench, and 26 of 30 and 16 of 20 with the top-level bench alone, as a release counts them |
 
-Run drc-2 is recorded in `runs/drc-2.rst`. Besides sign-off, `make signoff`
+Run clean-9 is recorded in `runs/clean-9.rst` with the wall time of each
+build and sign-off. Besides sign-off, `make signoff`
 runs the project's own checks (`make checks`): the four-state simulation
 after reset, the scan shift through all 68 chains, flat timing, BIST and idle
 power on the final netlists, the unit benches, the tip spacing check and the
-target report. In run drc-2, all passed except the
+target report. In run clean-9, all passed except the
 target report, which fails on the partition's utilization alone, so `make
 signoff` ends with a failing status until that target is settled. `make
 handoff` gathers the views that chip integration needs, as the integration
-notes describe. In run drc-2 it built 26 views of 648.2 MB, none missing or
+notes describe. In run clean-9 it built 26 views of 648.2 MB, none missing or
 empty, and listed each with its size and checksum.
 
 After the top's sign-off, `make signoff` also compares the tables that the
 integration notes take from the layout as built (the pins, the core clock's
 insertion delay, skew, mean arrival and Liberty arcs, and the scan chains)
 with the final layout, flat timing, views and sign-off report of the same
-run (`make doc-figures`), and fails when one is stale. In run drc-2 all
+run (`make doc-figures`), and fails when one is stale. In run clean-9 all
 three generated blocks matched. The check covers only those blocks: other
 figures of the documents, such as the README's table of targets and the
 design specification's results, are still copied by hand from the run that
@@ -105,7 +108,7 @@ marker. It does not measure corner-to-corner spacing (S.6), nor any other rule
 of the deck in the windows that sign-off leaves out. Both levels route from
 M2, so that no router wire on M1 meets a pin's tip or crosses a pin's leg over
 its V0 (rule V0.M1.AUX.3), and the check finds no marker on either level (run
-drc-2). The deck's V0.M1.AUX.3 rule alone ran once over the whole die of each
+clean-9). The deck's V0.M1.AUX.3 rule alone ran once over the whole die of each
 level, by hand, and found no marker (run drc-1); no project check repeats it.
 
 The synthesized partition is proved equal to release 1.1's partition RTL by
